@@ -1,0 +1,226 @@
+Design review
+=============
+
+The plan was checked against the requirements by working concrete cases through it and
+recomputing its budgets. Every fault below has its failing case, and its fix is now part of
+the specification. A row stays open until the test or run that covers it has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 14 6
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - state
+   * - R1
+     - Only the pipeline writes the model macros, and a reset clears flops, not SRAM. After
+       power-up every offset is random across the tone range, so no tone starts near its
+       resonator and the LMS has nothing to lock to. Random fill in gate-level runs makes
+       every tone word unpredictable.
+     - serious
+     - A clear sweep zeroes every model and snapshot entry after each core reset and on
+       request, with samples ignored and tone valid low (interface, Clear sweep).
+     - workload (from random memory contents), core_reset
+     - open
+   * - R2
+     - Ten register ranks lie between the ``iq`` and ``tone`` pins, so a sample in cycle n
+       gives its word in cycle n + 10, not n + 9. Two spare stages would make 12 against
+       the bound of 11.
+     - serious
+     - Latency is defined at the ports, the first cut is 10 and one stage is spare (plan,
+       Lane pipeline).
+     - workload (worst latency of every sample), lanes
+     - open
+   * - R3
+     - Synthesis folds the tied carry-in into the adder and deletes the unread low product
+       bits, so ECO 1 would rebuild about 320 cells against its 200. Even kept, rounding
+       logic in front of the carry-in costs 0.9 to 1.5 ns against 0.4 ns of reserve.
+     - serious
+     - Full-width kept product nets, a kept adder with its own tie on the carry-in, guard and
+       sticky registered in E5, one gate at E6, and reserves of 0.5 ns at E6 and 1.0 ns on
+       the low bits (plan, ECO provisions).
+     - CI check of the ECO provisions in the synthesized netlist, routed base revision
+       (runs/)
+     - open
+   * - R4
+     - Closing a lane's clock gate with a full pipeline leaves tone valid stuck high on a
+       stale word. On re-enable the counter is hundreds of channels off. A disabled lane
+       never fills its snapshot, so the CORDIC waits forever or sends stale words.
+     - serious
+     - An enable change acts at a channel-zero marker, the pipeline drains before the gate
+       closes, tone valid is low while a lane is off or waiting, and a lane that is not
+       captured gives zero pairs (interface, Lanes and Frames).
+     - lanes, frames
+     - open
+   * - R5
+     - The core reset ends while the channelizer is at channel 100. The counter restarts at
+       0 and 156 samples update the wrong channels before the marker raises a sync error.
+     - serious
+     - After a reset or an enable a lane waits and locks at the next marker without a sync
+       error (interface, Lanes).
+     - core_reset, lanes
+     - open
+   * - R6
+     - With the lane enables in the APB domain, a ``presetn`` pulse clears them and both
+       lanes stop.
+     - serious
+     - The enables are core registers behind the bridge (interface, Registers and Resets).
+     - apb_reset
+     - open
+   * - R7
+     - ``rst_n`` asserts while a bridge write holds its request. A level handshake keeps
+       PREADY low through the reset and then writes into the fresh core. A toggle handshake
+       replays the write or answers OKAY for a write that never happened.
+     - serious
+     - The core-reset state reaches ``pclk`` asynchronously, a pending request ends with
+       PSLVERR, and both sides of each handshake return to matching idle states (interface,
+       Resets, and plan, Resets).
+     - core_reset, reset_min
+     - open
+   * - R8
+     - Firmware clears a flag and reads ``STATUS`` 40 ns later. The shadow comes from a
+       round trip that was already in flight, so the flag still reads set.
+     - serious
+     - A ``STATUS`` write completes when the round trip that carried its mask returns, and
+       the shadow is loaded from that round (interface, Registers).
+     - status
+     - open
+   * - R9
+     - The estimates give about 28,500 cells with two harmonics and 37,400 with three, so the
+       sizing rule can pick three. Five macros per lane then need a row of three (2,189 um)
+       in a region about 1,750 um wide.
+     - serious
+     - With three harmonics the calibration macro stands at the west end of its band with
+       its pins facing east, and the variant is reviewed again before placement (plan,
+       Floorplan).
+     - first synthesis (runs/)
+     - open
+   * - R10
+     - The vectoring gain of 1.6468 takes a pair of magnitude above 39,795 past 65,535.
+     - minor
+     - The gain is removed at unload, and the amplitude is half the magnitude and saturates
+       (interface, Frames and the result stream).
+     - saturate, stream
+     - open
+   * - R11
+     - A core reset after word 300 ends the frame, and a receiver that counts 512 words
+       misplaces every later word.
+     - minor
+     - Bit 15 of the result word marks the first word of a frame (interface, Number
+       formats).
+     - core_reset, stream
+     - open
+   * - R12
+     - ECO 2 needs the flag and a status and a mask bit across the synchronizer, three flops
+       per lane in two domains. The fanout limit of 8 binds clock nets too, and a frozen leaf
+       that is full cannot take a new flop.
+     - minor
+     - Three flops and five gates per lane are counted, and the leaves beside the E5
+       registers and the status synchronizer have at most 6 sinks (plan, ECO provisions).
+     - routed base revision (runs/)
+     - open
+   * - R13
+     - The calibration port-B read data, with the macro's derated clock-to-output and a
+       buffered wire of 1.4 to 2.1 mm to the bridge, misses the 7.05 ns budget by about
+       0.3 ns.
+     - minor
+     - The read data is registered at the macro pins and crosses one cycle later (plan,
+       Memories and port use).
+     - routed base revision (runs/)
+     - open
+   * - R14
+     - About 280 north-south signals (reference 128, bridge 75, capture 42, status, reset
+       and scan) meet about 300 usable tracks in the corridor beside lane 0's inner row.
+     - minor
+     - None yet, because the real overflow is known only after routing. If the neck
+       overflows, the sine tables are duplicated per lane and only the phase crosses (plan,
+       Floorplan).
+     - first global route (runs/)
+     - open
+   * - R15
+     - An asynchronous reset of a macro's enable registers near its clock edge breaks the
+       macro's setup and can write an undefined word to an undefined entry.
+     - minor
+     - The macro enable and write-enable registers reset synchronously, and a calibration
+       write in flight at a core reset may or may not take effect (interface, Resets, and
+       plan, Memories and port use).
+     - core_reset, reset_min
+     - open
+
+Recomputed and found sound: the frame budget, the macro read path into the E2 registers
+(about 1 ns of slack), the port budgets with the planned register placement, the fit of ten
+macros, the static IR drop, the read-after-write spacing on the model macros, and the
+one-cycle wait of a calibration write that meets the pipeline's read address.
+
+Further cases
+-------------
+
+These cases came from reading the plan against the requirements, after the fixes above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 14 6
+
+   * - id
+     - failing case
+     - severity
+     - decision
+     - covered by
+     - state
+   * - F1
+     - Every ramp reset corrupts every channel's model, and the snapshot captures the
+       corrupted pair. The first sample after the strobe sees an error of up to twice the
+       harmonic amplitude, because its tone word was predicted for the old ramp.
+     - serious
+     - The first 256 samples that a lane accepts after each restart update with g = 0.
+       Write-back, capture and prediction still run (interface, Lanes).
+     - workload (snapshot pairs equal the converged model), lanes
+     - open
+   * - F2
+     - A lane that stops during capture, or is enabled but never locks, blocks the result
+       stream of both lanes.
+     - serious
+     - A capture is cut when its lane stops, is unlocked by a sweep request or has a sync
+       error, or 512 cycles after the restart. Uncaptured channels give zero pairs and
+       ``CAPTURE_CUTn`` is set (interface, Frames and the result stream).
+     - lanes
+     - open
+   * - F3
+     - The core-reset state reaches the APB logic asynchronously and can falsely complete
+       or hang a transfer.
+     - serious
+     - The asynchronous assertion only sets a catch flop, and two plain ``pclk`` flops
+       follow before any APB or handshake logic (plan, Resets).
+     - reset_min, core_reset
+     - open
+   * - F4
+     - A clear sweep requested by firmware collides with the conversion's snapshot reads.
+     - minor
+     - The lanes stop at the request, the sweep waits for the frame's last snapshot read,
+       and strobes during a pending or running sweep are dropped and counted (interface,
+       Clear sweep).
+     - frames
+     - open
+   * - F5
+     - A core reset in traffic disturbs the macros. An address changes inside the setup
+       window at an asynchronous reset edge, or a clock-gate enable glitches.
+     - serious
+     - The whole core domain uses a reset synchronized to ``clk`` for assertion and release,
+       so no register that drives a macro pin or a gate enable changes asynchronously. The
+       synchronizer's delay lies inside the minimum reset length (plan, Resets).
+     - core_reset, reset_min, static timing of the synchronous reset paths
+     - open
+   * - F6
+     - An APB reset during a bridge write changes the wrong register or calibration entry.
+     - serious
+     - The bridge's command, address and data registers have no reset and hold until the
+       core has finished. The minimum length of ``presetn`` covers the request's return to
+       idle (plan, Resets).
+     - reset_min, apb_reset
+     - open
+
+The three-harmonic variant (twelve macros) gets a review of its own before its placement,
+and only if the first synthesis chooses it.

@@ -1,0 +1,524 @@
+Nasturtium-FRD plan
+===================
+
+``frd`` is the flux-ramp demodulator and tone tracker of the SQUID-multiplexer readout chip.
+It serves 512 resonator channels on two lanes of 256. Each lane takes one channelizer sample
+per cycle at 137.5 MHz and serves its channels in fixed rotation, so every channel is updated
+once every 256 cycles (537 kHz). For each sample the lane rotates I/Q by the channel's
+calibration constant to get the tone's frequency error, updates the channel's model of
+resonator frequency against flux-ramp phase by LMS, and predicts the channel's next
+tone-frequency word. Once per ramp the fundamental pair of every channel is captured, and one
+iterative CORDIC turns the 512 pairs into phase and amplitude on a valid/ready result stream.
+
+The block is one flat level in IHP SG13G2 with about 33,000 cells and ten two-port 256x32
+SRAM macros (RM_IHPSG13_2P_256x32_c2_bm_bist) in an L-shaped outline beside the tone
+synthesizer. What is seen at the ports and registers, with every number needed to verify it,
+is specified in `Nasturtium-FRD interface <interface.rst>`_. The units, their cycle alignment
+and exact port lists are in `Units and their interfaces <units.rst>`_.
+
+Function and number formats
+---------------------------
+
+We keep five values per channel with ``HARMONICS`` = 2: the offset ``c0`` and the sine and
+cosine coefficients of the fundamental and of the second harmonic of the ramp phase. They live
+in three model macros per lane, one 32-bit word each, so a lane reads and writes a 96-bit model
+word every cycle. The formats, the arithmetic of every step and the CORDIC are defined bit for
+bit in the interface (Number formats, Lanes, Frames and the result stream), and the reference
+model follows them.
+
+A few choices behind those tables:
+
+- The offset carries 8 fraction bits below the tone word, so that a small gain still moves it.
+  The prediction is summed in the offset's units and truncated once, in E9.
+- The gain ``mu`` is in units of 2^-12 and the sine table has a full scale of 2^15, which makes
+  the harmonic updates ``asr(g * s, 27)``. The offset, with its 8 fraction bits, takes
+  ``asr(g, 4)``.
+- The sine table holds a quarter wave at half-step offsets, so no entry is zero and quadrant
+  folding needs no special case.
+- The coefficient adders saturate by the signed-overflow rule. The overflow is taken from the
+  signs of the operands and the sum, as derived for an n-bit adder in Estructuras de
+  Computadores Digitales, section 10.1. Each adder is a two-level carry-lookahead adder of 4-bit
+  blocks with block generate and propagate, as in Laboratory Exercise #10, An Introduction to
+  High-Speed Addition, section 2. Its carry-in enters the first block's carry equations
+  directly, so the rounding carry of ECO 1 costs no extra level (see ECO provisions).
+
+Size and the number of harmonics
+--------------------------------
+
+The customer accepts two or three tracked harmonics (three or four model macros per lane). We
+plan two. The estimate below is rough, and the first synthesis replaces it.
+
+==========================================================  ==============  ======
+unit                                                        cells per copy  copies
+==========================================================  ==============  ======
+lane datapath and control                                   9,500           2
+ramp-phase and harmonic reference                           4,500           1
+CORDIC and result stream                                    2,000           1
+APB slave, register bridge, status synchronizer, registers  1,500           1
+macro wrappers, clock gates, reset synchronizers            1,500           1
+total                                                       about 28,500
+==========================================================  ==============  ======
+
+With three harmonics the estimate is about 37,400 cells. Both are about 4,500 cells from the
+33,000 that the customer expects, so the estimate can't decide. At the first synthesis we
+count logic cells (buffers and ties aside) for both values of ``HARMONICS`` and keep the one
+nearer 33,000. The three-harmonic variant has twelve macros and a different floorplan, and it
+is reviewed again before its placement.
+
+Lane pipeline
+-------------
+
+Latency is counted at the ports. A sample on the ``iq`` pins in cycle n is captured at edge E0
+at the end of that cycle, and the E\ *k* registers hold it in cycle n + k + 1. Its tone word is
+launched from E9 and is on the ``tone`` pins in cycle n + 10. The bound is 11 cycles, so the
+first cut has latency 10 and one spare stage. The spare is kept for splitting a stage that
+misses timing after placement. Folding the 24-bit saturation into E8 would win a stage back.
+
+====  ========================================================================  ==============================
+edge  work before the edge                                                      held after it
+====  ========================================================================  ==============================
+E0    input registers beside the west pins, channel counter and lock            sample, valid, channel
+E1    port-A address of the calibration and model macros latched by the macros  sample, channel
+E2    read data registered at the macro pins, with no logic in front            calibration word, model word
+E3    rotation, two 16x12 products, their sum, shift and 16-bit saturation      error ``e``
+E4    ``e`` times the 8-bit gain, or zero in the restart window                 ``g``
+E5    ``g`` times each update reference, full product kept                      update terms
+E6    coefficient add with carry-in and saturation                              new model, write-back, capture
+E7    each new coefficient times its prediction reference                       prediction terms
+E8    sum of the offset and the prediction terms                                ``y``
+E9    shift and 24-bit saturation, register beside the tone pins                tone word
+====  ========================================================================  ==============================
+
+The update finishes before the prediction starts, with no bypass from the old coefficients,
+because ECO 1 changes the coefficient that the prediction uses.
+
+- The macro's clock-to-output at the slow corner is 5.25 to 5.57 ns over its load range (up
+  to 64 fF). With 5% OCV that is 5.85 ns, which leaves 7.272 - 0.22 - 5.85 = 1.20 ns for the
+  register's setup and the wire. That is why E2 stands at the pins with nothing in front.
+- The macro inputs need up to 0.34 ns of hold at the fast corner, so the address and control
+  paths from E0 get hold buffers.
+- The write-back goes to port B of the same macros at the edge after E6. A channel is read
+  again only 256 cycles later, so there is no read-after-write hazard in normal operation.
+- After a sync error a new read can meet an old write-back of the same entry in one cycle,
+  which gives undefined read data. An old sample accepted in cycle a writes at the end of
+  a + 7 and a new one accepted in cycle b reads at the end of b + 1, so they can meet only for
+  b up to six cycles after the marker. The samples of the 9 cycles after the marker write
+  nothing back and give no tone word, which covers every such read.
+- A cycle without valid is a bubble. The counter holds and nothing is read or written.
+- The first 256 samples that a lane accepts after each ramp restart update with ``g`` = 0.
+  The tone word that a channel holds at the strobe was predicted for the old ramp, so its
+  first error after a restart is up to twice the harmonic amplitude and would corrupt every
+  model. The snapshot captures the pairs of these samples, which therefore equal the
+  converged model.
+- Each lane has its own clock gate. It is open while the lane is enabled or draining, during
+  a clear sweep and during the core reset. The last of these is needed because the lane's
+  registers have a synchronous reset.
+
+Reference pipeline
+------------------
+
+The ramp-phase reference in ``frd_ramp_ref`` restarts its 32-bit accumulator at the
+registered strobe, so the sample on the pins in cycle s + 2 is the first with phase 0. It
+looks up sin and cos of the fundamental and of the second harmonic at the sample's phase (for
+the update) and at the phase of the channel's next sample, 256 cycles on (for the
+prediction). With two harmonics these are eight 16-bit values, which reach the multipliers
+through three register ranks:
+
+====================  ==============================================  ==================  ==========================
+rank                  place                                           update values       prediction values
+====================  ==============================================  ==================  ==========================
+generator register    ``frd_ramp_ref``, where the three regions meet  n + 3               n + 5
+lane entry register   east end of the lane's band                     n + 4               n + 6
+replicated registers  beside each group of multipliers                n + 5, meets ``g``  n + 7, meets the new model
+====================  ==============================================  ==================  ==========================
+
+Each cycle given is the one in which the rank holds the values of the sample that was on the
+pins in cycle n.
+
+Each reference bit feeds the partial products of one multiplier per lane, 16 to 24 loads. The
+replicated registers keep that fan-out local, and the 128 wires per lane across the corridor
+then carry one load each. If the corridor overflows at the first global route, the sine tables
+are duplicated in each lane so that only the phase crosses.
+
+Frames and throughput
+---------------------
+
+At an accepted strobe the ramp restarts and each locked lane writes the pairs of its first 256
+samples after the restart into its snapshot macro. When both captures have ended, the frame
+converts the 512 pairs, one every 18 cycles (16 micro-rotations, load and unload), and the
+reads of the next pair overlap the current conversion. With ``res_ready`` held high and
+no bubble on a captured lane, a frame takes fewer than
+
+    256 + 12 + 512 x 18 + 20 = 9,504 cycles (69.1 us)
+
+where 12 cycles cover the pipeline and the last snapshot write, and 20 the first read, the
+last unload and the output stage. Strobes at 12 kHz come every 137.5 MHz / 12 kHz = 11,458
+cycles (83.3 us), which leaves 1,954 cycles, or 17% of the ramp period. The frame would still
+fit at ramp rates up to 14.4 kHz.
+
+Bubbles on a lane stretch its capture, which is cut 512 cycles after the restart. The worst
+frame is then 512 + 12 + 9,216 + 20 = 9,760 cycles, which still leaves 1,698 cycles (15%).
+Only a receiver that holds ``res_ready`` low can push a frame past the next strobe, and that
+strobe is dropped and counted.
+
+A capture is also cut when its lane stops, is unlocked by a sweep request or has a sync error.
+The channels that it didn't reach give zero pairs and ``STATUS.CAPTURE_CUTn`` is set. This
+bound keeps a lane that stops, or one that is enabled but never locks, from holding up the
+stream of both lanes.
+
+A clear sweep writes zero to every model and snapshot entry over 256 cycles. One follows every
+core reset, because a reset clears flops but not the SRAM, and firmware can request one. At a
+request both lanes stop taking samples at once, and the sweep waits for the pipelines to drain
+and for the frame's last snapshot read, so it never meets a conversion read. Strobes while a
+sweep is pending or running are dropped and counted.
+
+Memories and port use
+---------------------
+
+Every lane owns five macros. The snapshot macro stands in the shared region beside the
+CORDIC, but it belongs to the lane's unit.
+
+============  ============================  =====================================  ==========================
+macro         port A                        port B                                 clock
+============  ============================  =====================================  ==========================
+model 0 to 2  pipeline read at E1           write-back after E6, sweep writes      lane clock (gated) on both
+calibration   pipeline read at E1           APB read and write through the bridge  A gated, B free-running
+snapshot      capture writes, sweep writes  conversion reads                       A gated, B free-running
+============  ============================  =====================================  ==========================
+
+The macros have no conflict handling, so every case where the two ports meet on one entry is
+ruled out or resolved in the logic:
+
+- An APB write to a calibration entry waits one cycle when its address equals the pipeline's
+  read address in that cycle.
+- The calibration port-B read data is registered at the macro pins and crosses the corridor
+  one cycle later, because 5.85 ns of derated clock-to-output and a buffered wire of 1.4 to
+  2.1 mm don't fit in one cycle.
+- Captures and conversion reads never overlap, since the conversion starts after both
+  captures end. A clear sweep waits for the frame's last snapshot read.
+
+The wrapper ``frd_sram_2p`` ties the BIST inputs low, the bit masks high and A_DLY and B_DLY
+to 1. The memory enable, read enable and write enable of every port come from registers with
+a synchronous reset, so no reset edge can change them inside the macro's setup window.
+
+Clocks and modes
+----------------
+
+========  ====================  ==============  =================  =============================
+clock     ``func``              ``shift``       setup uncertainty  notes
+========  ====================  ==============  =================  =============================
+``clk``   7.272 ns (137.5 MHz)  40 ns (25 MHz)  0.22 ns            core, one clock gate per lane
+``pclk``  20 ns (50 MHz)        40 ns (25 MHz)  0.6 ns             APB, asynchronous to ``clk``
+========  ====================  ==============  =================  =============================
+
+Hold uncertainty is 50 ps for both. Setup is signed off at the slow corner (1.08 V, 125 C)
+with 5% OCV, and hold at the slow and the fast corner. Note that the macro's fast Liberty is
+characterized at -55 C while the cells' is at -40 C. Each is used at its own fast corner.
+
+The modes are ``func``, with ``scan_en`` and ``test_mode`` at 0, and ``shift``, with both
+at 1.
+
+The clocks meet only at these crossings:
+
+- the bridge handshake (``br_req``, ``br_ack`` and their held buses),
+- the status handshake (``st_req``, ``st_ack``, ``st_mask``, ``st_word``),
+- the core-reset state on its way to ``pclk``.
+
+Each crossing path is bounded by set_max_delay -ignore_clock_latency of one ``clk`` period
+(7.272 ns), and its hold check is dropped with set_false_path -hold. The asynchronous reset
+inputs get the same bound. We use no clock groups, because they would remove the bound. The
+held buses are sampled two receiving cycles after their request or acknowledge edge, so one
+``clk`` period is safe in both directions.
+
+Every port of the core clock is registered beside its pins. Port budgets count from the mean
+clock arrival at the registers.
+
+===============================  ==================  =========================
+ports                            delay outside (ns)  left inside (ns)
+===============================  ==================  =========================
+``iq0_*``, ``iq1_*`` in          2.6                 7.272 - 2.6 - 0.22 = 4.45
+``ramp_strobe`` in               3.8                 3.25
+``res_ready`` in                 3.6                 3.45
+``res_data``, ``res_valid`` out  3.6                 3.45
+``tone0_*``, ``tone1_*`` out     2.9                 4.15
+``apb_*`` in and out (``pclk``)  8.0                 20 - 8.0 - 0.6 = 11.4
+===============================  ==================  =========================
+
+``res_ready`` drives only the flops of the registered output stage. The block is one flat
+level, so there is no hierarchy to time flat. The kept adders are logical modules only and
+are timed with the rest.
+
+Resets
+------
+
+The core reset ``rst_n`` is synchronized to ``clk`` through two flops, for its assertion as
+well as its release, and the result ``rst`` is a synchronous reset of every core register.
+No register that drives a macro pin or a clock-gate enable can then change on an asynchronous
+edge. The cost is that a reset needs the clocks running and the lane clock gates open, and
+that it takes up to 3 ``clk`` cycles to act.
+
+The core-reset state reaches ``pclk`` through a catch flop and two plain flops. The catch flop
+is set asynchronously while ``rst_n`` is low and, once it is high, loads ``rst`` at each
+``pclk`` edge, so ``core_in_reset`` cannot fall before the core itself is out of reset. The
+two plain flops stand before any APB or handshake logic, because the catch flop changes at
+any time.
+
+The APB reset ``presetn`` asserts asynchronously and is released through two ``pclk`` flops.
+The bridge's command, address and data registers have no reset, and neither have the
+``frd_sync`` flops. In ``test_mode`` both reset synchronizers are bypassed and the pins act
+directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - core domain
+     - APB domain
+   * - ``rst_n``
+     - every register reset, lanes off, a clear sweep follows the release, calibration tables
+       kept
+     - pending transfers end with PSLVERR, core registers answer PSLVERR, ``ID`` and
+       ``STATUS`` reads served
+   * - ``presetn``
+     - lanes, frames, tone words and stream run on, a bridge access in flight completes
+       whole or not at all
+     - every register cleared except the bridge's, ``apb_ready`` low
+
+The interface gives both resets a minimum length of 8 ``pclk`` cycles (160 ns). That must
+cover every synchronizer and handshake that the reset touches, and it does with margin.
+
+For ``rst_n``:
+
+- The APB side has ``core_in_reset`` within 2 ``pclk`` cycles, ends a pending transfer and
+  lowers its request on the next edge. The request is low within 60 ns.
+- The core's request synchronizer has no reset, and it shows the low request within 3 ``clk``
+  cycles (21.8 ns), at 82 ns.
+- The core leaves reset at least one ``clk`` cycle after ``rst_n`` rises, so ``rst_n`` must
+  stay low for at least 82 - 7 = 75 ns. Otherwise the core could take the old request again.
+- 160 ns leaves 85 ns of margin. The core's own two flops need only 3 ``clk`` cycles.
+- On release the core is running within 3 ``clk`` cycles (21.8 ns), while ``core_in_reset``
+  falls 3 to 4 ``pclk`` cycles after ``rst_n``. An access in the first APB cycle after that
+  meets a running core.
+
+For ``presetn``:
+
+- The request falls at once, but the core may already have taken it. It sees a request
+  within 3 ``clk`` cycles and must raise its acknowledge within 10 ``clk`` cycles of seeing it,
+  a calibration access with its one-cycle wait included. With the request already low it
+  drops the acknowledge one cycle later. The core is idle at most 102 ns after ``presetn``
+  falls, and it no longer reads the held bridge registers.
+- The low acknowledge reaches the APB side through its synchronizer within 3 ``pclk`` cycles,
+  at 162 ns.
+- The APB side runs again at least one ``pclk`` cycle after ``presetn`` rises, that is after
+  180 ns for a reset of 160 ns. The first new request then finds both sides idle.
+- The APB side also raises a request only while it sees the acknowledge low. The figure that
+  protects the held registers is then the 102 ns, with 78 ns of margin.
+
+Both clocks must run while either reset is asserted. The resets are independent, and either
+order of release is allowed.
+
+Scan
+----
+
+The design is full scan with 8 chains, 7 on ``clk`` and 1 on ``pclk``. Scan flops are swapped
+in and stitched in the layout, and ``scan_out`` is tied low in the RTL until then. In
+``shift`` both clocks run at 25 MHz with ``scan_en`` and ``test_mode`` at 1.
+
+- Every chain stays in one clock domain, so no shift path crosses between ``clk`` and
+  ``pclk``.
+- No chain ends on a synchronizer's first stage, so that no output port is driven straight
+  from a flop that samples the other clock.
+- ``test_mode`` opens both lane clock gates (the gate's ``SCE`` input) and bypasses the reset
+  synchronizers, so the tester controls every register.
+- The ``clk`` chains are balanced and ordered by placement. Hold in ``shift`` is repaired like
+  any other mode, since the gated and free-running branches of ``clk`` differ in delay.
+
+Floorplan
+---------
+
+The outline follows from the utilization of 46%, the area of the standard cells and macros
+over the L-shaped core. With the estimated 0.50 mm2 of cells it works out as below. The same
+arithmetic is repeated with the cell area of the first synthesis, and the outline is fixed at
+RTL freeze.
+
+=================  =============================  ============
+quantity           arithmetic                     value
+=================  =============================  ============
+macros             10 x 702.83 x 136.97 um2       0.963 mm2
+L-shaped core      (0.50 + 0.963) / 0.46          3.18 mm2
+bounding box       3.18 / (1 - 0.35 x 0.40)       3.70 mm2
+box height         sqrt(3.70 / 1.6)               1,520 um
+box width          1.6 x 1,520                    2,432 um
+notch (northeast)  0.35 x 2,432 by 0.40 x 1,520   851 x 608 um
+west part          2,432 - 851                    1,581 um
+macro row          2 x 702.83 + 40                1,446 um
+corridor           1,581 - 1,446 - 5 (halo)       130 um
+lane band          (1,520 - 4 x 136.97 - 10) / 2  481 um
+=================  =============================  ============
+
+The outline is a six-corner polygon with the box's south-west corner at the origin. The
+tone synthesizer fills the notch, x from 1,581 to 2,432 and y from 912 to 1,520.
+
+The corridor is the first thing to shrink if the cell area comes out smaller. Every 0.01 mm2
+less of cells takes about 5 um from the west part. If the first synthesis would bring the west
+part below 1,581 um, we stretch the aspect ratio instead (1.66:1 for 0.45 mm2 of cells) and
+keep the corridor.
+
+There are three regions:
+
+- Lane 0 takes the northwest, west of the notch.
+- Lane 1 takes the southwest.
+- The shared logic takes the southeast under the notch (851 x 912 um). It holds the ramp
+  reference near the corridor, the two snapshot macros with the CORDIC and frame logic between
+  them, and the APB slave and result stage along the south edge.
+
+Samples enter at the west edge and flow east along their band to the tone pins at the notch.
+The model traffic runs between the band and the macro rows on both sides of it, and the
+reference enters from the corridor at the east end. Each band lies between two rows of two
+macros, 40 um apart. The outer row stands at the die edge and the inner row faces
+the band from the middle, so every pin edge faces its lane's datapath. The macro's pins are on
+its south edge in R0.
+
+============  ====================  ==============  ===========  =========
+row           macros, west to east  y (um)          orientation  pins face
+============  ====================  ==============  ===========  =========
+lane 0 outer  model 0, model 1      1,383 to 1,520  R0           south
+lane 0 inner  model 2, calibration  765 to 902      MX           north
+lane 1 inner  model 2, calibration  618 to 755      R0           south
+lane 1 outer  model 0, model 1      0 to 137        MX           north
+snapshot 0    x 1,729 to 2,432      625 to 762      R0           south
+snapshot 1    x 1,729 to 2,432      150 to 287      MX           north
+============  ====================  ==============  ===========  =========
+
+The rows take x from 0 to 703 and from 743 to 1,446. The calibration macro takes the east end
+of the inner row, next to the corridor, because its port B serves the bridge. The two inner
+rows stand back to back, 10 um apart. The snapshot macros face each other across 338 um and
+keep 150 um clear of the south pin edge and of the notch's south edge.
+
+Every macro has a 5 um halo for standard cells, and 10 um on its pin edge for pin access. The
+macros block Metal1 to Metal4, so a row is crossed only on Metal5, which runs horizontally.
+Vertical traffic uses the corridor east of the rows. It carries the reference broadcast, the
+bridge, the capture writes to the snapshot macros, the status and reset signals, scan and the
+clock trunk. The neck beside the inner rows counts as follows:
+
+- Metal2 and Metal4 carry the vertical tracks at 0.42 um, 130 / 0.42 = 309 on each, 619 in
+  all.
+- About half are usable, because the corridor's own cells need Metal2 for their pins and the
+  supply stacks cut through both layers. That leaves about 300.
+- Lane 0 needs about 280 signals through the neck: 128 of reference, 75 of bridge, 42 of
+  capture writes and about 35 of status, reset and scan.
+
+At 93% this is tight, and we judge it at the first global route. The fallback is the
+duplicated sine tables (see Reference pipeline).
+
+The local density is low, about 25% in the bands and 29% in the shared region, because the
+macros' share of the 46% is large. That room goes to the repeaters and replicated registers of
+the broadcast and to the ECO cells.
+
+======================================================  ============================  =====================================================
+pins                                                    edge                          place
+======================================================  ============================  =====================================================
+``iq0_*`` (34)                                          west                          at the height of lane 0's band
+``iq1_*`` (34)                                          west                          at the height of lane 1's band
+``tone0_*`` (25)                                        notch, west edge (x = 1,581)  beside lane 0's band
+``tone1_*`` (25)                                        notch, south edge (y = 912)   west end, nearest the corridor
+clocks, resets, strobe, result stream, APB, scan (138)  south                         x from 1,446 to 2,432, ``clk`` at the corridor's foot
+======================================================  ============================  =====================================================
+
+Pins on the west and notch-west edges use Metal3, and those on the south and notch-south edges
+Metal2. Each lane's E9 register stands beside its tone pins, so lane 1's word crosses the
+corridor between E8 and E9. The south edge gives about 7 um per pin.
+
+With three harmonics a row of three macros (2,189 um) would not fit the west part. The four
+model macros of each lane then fill its two rows, and the calibration macro stands at the
+west end of the band, turned R90 so that its pins face east. The I/Q inputs cross it on
+Metal5, and the corridor narrows. This variant is reviewed again before its placement.
+
+Clock tree
+----------
+
+``clk`` enters at the foot of the corridor and its trunk runs north in the corridor for about
+760 um to the meeting point of the three regions. There it branches west into each band and
+east into the shared region. Each lane's clock gate (``frd_clock_gate``, an sg13g2_slgcp_1)
+stands where the trunk meets the band, so a closed gate stops the band's whole subtree. The
+gated clock also has a branch to its lane's snapshot macro in the southeast for port A. The
+calibration and snapshot port-B clocks hang on the free-running tree.
+
+Note that sg13g2_slgcp_1 is on the platform's dont-use list. That only keeps the tools from
+inserting it, and the instance in the wrapper stays.
+
+- The Liberty fanout limit of 8 also binds clock nets. The leaves beside the E5 product
+  registers and beside both sides of the status synchronizer are built with at most 6 sinks
+  (see ECO provisions).
+- Clock slew at register pins stays under 150 ps at the typical corner, and the tree is built
+  to meet it at the slow corner.
+- The port registers (E0, E9, the strobe register, the result stage, the APB registers) are
+  balanced with the rest of the tree, because port budgets count from the mean arrival.
+
+``pclk`` enters on the south edge beside the APB pins and has a small tree of its own, with no
+gates, in the south strip of the shared region.
+
+Power grid
+----------
+
+The grid has Metal1 follow-pin rails, Metal5 horizontal straps and TopMetal1 vertical straps.
+The TopMetal1 straps are also the block's supply pins, and the chip connects to them with its
+TopMetal2, which the block does not use.
+
+- TopMetal1 carries a VDD and a VSS strap, 2.2 um wide, every 75.6 um. Via stacks join them to
+  the Metal1 rails at every crossing.
+- Metal5 carries VDD and VSS pairs every 75.6 um over the standard-cell areas.
+- The macro's supply pins are vertical Metal4 stripes, 17.7 um apart. VDD! covers the 47 um
+  next to the pin edge, VDDARRAY! the array beyond 53.4 um, and VSS! the full height. Each
+  macro therefore gets one Metal5 pair over its periphery and one over its array, which cross
+  every stripe, and both VDD! and VDDARRAY! connect to VDD. The platform's supply patterns
+  don't match these names, so the global connections name them.
+- Metal5 over the macros is also the only signal layer across a row, so the macro straps are
+  kept to the two pairs.
+
+The static IR-drop limit of 3% per rail covers the drop from the chip's supply to the cells,
+so it is shared with the top level. We take 1.5% (18 mV at 1.2 V) for the block, measured from
+its TopMetal1 pins, and leave 1.5% to the chip. The macros' typical Liberty gives about 26 pJ
+per read and 33 pJ per write. Each lane makes four reads and three writes per cycle, which is
+56 mW for both lanes at 137.5 MHz. With about 30 mW of cells the block draws about 70 mA. A
+hand estimate gives well under 0.5% in the block's grid. The static analysis with the
+workload's activity replaces it.
+
+ECO provisions
+--------------
+
+Synthesis would delete what the two ECOs need, so the base revision keeps it on purpose, and a
+CI check looks for it in the synthesized netlist.
+
+- The E5 product of ``g`` and each update reference keeps its full 39 bits as a net with a
+  keep attribute. ECO 1 needs the 27 bits that the update discards. The offset's discarded bits
+  are ``g[3:0]``, which the E4 register already holds.
+- Each E6 coefficient adder is a kept instance of ``frd_coef_add``, and its carry-in is driven
+  by a kept tie-low cell of its own. That is ten adders and ten ties with two harmonics.
+- ECO 1 adds per harmonic coefficient a 26-bit OR tree (ten 4-input ORs in three levels),
+  guard and sticky flops in E5 and one gate at E6 that drives the carry-in with
+  guard AND (sticky OR LSB). That is 13 cells, and 4 for the offset, so 2 x (4 x 13 + 4) = 112
+  cells against the limit of 200. With three harmonics it would be 164.
+- ECO 2 adds per lane a sticky saturation flag in the core, its shadow bit and its mask bit on
+  the APB side, and about five gates, which is 16 cells in all. The flags take ``STATUS`` bits
+  5 and 6, which read 0 in the base revision.
+- The routed base keeps at least 0.5 ns of setup slack at E6 and 1.0 ns at the kept low
+  product bits, at the slow corner with OCV. One gate at E6 takes about 0.3 ns, and three
+  levels of 4-input OR about 0.3 ns each. The flow tightens the E6 endpoints by their reserve,
+  and the sign-off constraints do not.
+- Note that a tie cell launches nothing and the low product bits have no load in the base, so
+  no timed path covers either. The carry-in's depth through the lookahead is no greater than
+  an operand's, so the operand paths stand in for it. The low-bit reserve is read from the
+  arrival time at each kept net against the E5 register's required time.
+- New flops must join existing clock leaves. ECO 1 adds 20 flops beside the E5 registers and
+  ECO 2 adds two ``clk`` and four ``pclk`` flops beside the status synchronizer. Leaves of at
+  most 6 sinks give each of those leaves two spare sinks. The routed base records the spare
+  sinks.
+- New flops join the scan chain of their leaf, and the scan shift simulation is run again on
+  each ECO revision.
+
+Both ECOs are scripts on the routed database with the clock tree and macros frozen, each
+within 200 added and 300 moved cells, proved equivalent to the changed RTL and signed off
+again. The CI check of the synthesized netlist counts the ``frd_coef_add`` instances, checks
+that each carry-in is driven by a tie-low cell that drives nothing else, and checks that every
+kept product net is present at full width.
