@@ -57,7 +57,15 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=reset_min",
+      "+test=stream",
+      "+test=lanes",
+      "+test=frames",
+      "+test=status",
+      "+test=saturate"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,0 +1,11 @@
+run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,record
+floorplan-grid-check,early,floorplan,,,,,,616934,floorplan-grid-check.rst
+early-place-chains,early,place,-0.533,-4.77,,,,,place-rebuffer-chains.rst
+early-place-no-chains,early,place,-0.392,-8.64,,,,,place-rebuffer-chains.rst
+first-flow-place,complete,place,-0.025,-0.03,,,,,e6-adder-mapping.rst
+first-flow-groute,complete,groute,-0.590,-41.24,,0,,,e6-adder-mapping.rst
+adders-place,complete,place,0.063,0.00,,,,736510,first-global-route.rst
+adders-groute,complete,groute,-0.463,-17.94,,0,,736510,first-global-route.rst
+abc-delay-target,complete,synth,,,,,,,e6-adder-mapping.rst
+early-signoff-shift,complete,place,0.063,0.00,,,,736510,shift-mode-budgets.rst
+clean-build,complete,groute,-0.463,-17.94,,0,,736510,first-global-route.rst

@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+# usage: ci.sh  (from the repository root; make ci)
+set -uo pipefail
+
+out=build/ci
+rm -rf "$out"
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name="$1"
+    shift
+    echo "=== $name"
+    if "$@" > "$out/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL $name (log: $out/$name.log)"
+        tail -25 "$out/$name.log"
+    fi
+}
+
+run_signoff() {
+    local log="$1"
+    shift
+    # signoff exits 0 on PARTIAL; only a PARTIAL or PASS verdict passes the step
+    signoff run "$@" > "$log" 2>&1
+    local status=$?
+    cat "$log"
+    test "$status" -eq 0 && grep -Eq '^SIGNOFF (PARTIAL|PASS)' "$log"
+}
+
+expect_failure() {
+    ! "$@"
+}
+
+# FUNCTION
+step function run_signoff "$out/function.txt" signoff/frd.toml --only lock,design,bench,mutants --out build/ci/signoff-function
+step xcheck tools/run_xcheck.sh "$out/xcheck"
+
+# FLOW THROUGH PLACEMENT
+step flow make place THREADS=6
+step eco_provisions tclsh tools/check_eco_provisions.tcl build/flow/results/1_synth.v 2
+sed -e 's/round_tie/plain_tie/g' -e 's/update_sin_product\[0\]/dropped_bit/g' build/flow/results/1_synth.v > "$out/eco_damaged.v" 2>/dev/null
+step eco_provisions_damaged expect_failure tclsh tools/check_eco_provisions.tcl "$out/eco_damaged.v" 2
+step floorplan_targets make check-floorplan
+step early run_signoff "$out/early.txt" signoff/frd.toml --early build/flow/place.odb --out build/ci/signoff-early
+
+echo
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0

@@ -1,0 +1,77 @@
+# Nasturtium-FRD
+
+Nasturtium-FRD is the flux-ramp demodulator and tone tracker of a microwave SQUID multiplexer
+readout chip. Two lanes each take one channelizer sample per cycle and serve 256 channels in
+rotation. For every sample a lane rotates I/Q by the channel's calibration constant, updates
+the channel's resonator model against the flux-ramp phase by LMS, and predicts the channel's
+next tone-frequency word. Once per ramp the block converts each channel's fundamental to
+phase and amplitude and streams the 512 results. It is one flat block, `frd`, in IHP SG13G2
+at 137.5 MHz, with ten two-port 256x32 SRAM macros in an L-shaped outline.
+
+<img src="runs/place.png" width="480" alt="placed frd: lane 0 in the northwest, lane 1 in the southwest, snapshots in the southeast, the notch in the northeast">
+
+## Targets and results
+
+Figures are from commit `COMMIT` unless a row says otherwise. Nothing is signed off yet: the
+clock tree, routing, GDS and the whole `signoff` run come next.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| sample to tone word | at most 11 cycles | 10 | bench, workload |
+| strobe to 512th result, ready held | at most 11,458 cycles | 9,487 | bench, workload |
+| placed setup slack, slow corner, 5% OCV | no worse than -0.36 ns | +0.063 ns | runs/first-global-route.rst |
+| setup slack at first global route | none (judged after the tree) | -0.463 ns | runs/first-global-route.rst |
+| global-route overflow | 0 | 0 on every layer | runs/first-global-route.rst |
+| utilization of the L core at the floorplan | 46% | 45.90% | runs/first-global-route.rst |
+| outline box | about 1.6:1 | 2,583.84 x 1,617.84 um (1.597:1) | runs/first-global-route.rst |
+| notch | 35% x 40% of the box | 904.32 x 646.38 um | runs/first-global-route.rst |
+| logic cells | about 33,000 (limit 99,000) | 48,121 | runs/first-global-route.rst |
+| E6 setup reserve (ECO 1) | at least 0.5 ns | 1.786 ns placed | runs/e6-adder-mapping.rst |
+| E5 low-bit reserve (ECO 1) | at least 1.0 ns | 0.401 ns placed (open) | runs/first-global-route.rst |
+| static IR drop | 3% per rail (block budget 1.5%) | not run yet | |
+| bench, coverage, mutants | `signoff` bars | pass | `make ci` |
+
+## Status
+
+Closed:
+- specification (`doc/interface.rst`, `doc/plan.rst`, `doc/units.rst`) and the review table
+  (`doc/design_review.rst`);
+- the RTL at two harmonics, the reference model and the self-checking testbench (nine runs);
+- constraints for `func` and `shift`, synthesis, floorplan, power grid, placement and a first
+  global route on the designed floorplan.
+
+Open:
+- the E5 low-bit reserve for ECO 1 (0.4 ns of the planned 1.0 ns);
+- scan stitching, clock tree, detailed routing, GDS and the whole sign-off run;
+- ECO 1 and ECO 2, hand-off views;
+- two surviving control mutants (`br_ack` reset value, lane clock-gate enable stuck on),
+  which the bars allow but which still want better tests.
+
+## Use
+
+Tools: the `signoff` sign-off command, OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys
+with read_slang, Verilator, Icarus Verilog and KLayout, and the IHP SG13G2 kit in
+`$PDK_ROOT`.
+
+- `make ci` is the test command: `signoff` on lock, design, bench and mutants, a four-state
+  Icarus check of the control outputs after reset, the flow through placement, the check of
+  the ECO provisions in the synthesized netlist (and that it fails on a damaged copy), the
+  floorplan and scan targets, and `signoff run --early` on the placed database.
+- `make synth`, `make floorplan`, `make place`, `make groute` run the flow stage by stage into
+  `build/flow`. A stage reruns only when the content of its inputs changes.
+- `signoff run signoff/frd.toml --only lock,design,bench,coverage,mutants --out build/NAME`
+  runs the function checks alone.
+
+## Layout
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `model/`, `tb/` | reference model and testbench |
+| `tests/` | the four-state check |
+| `constraints/` | SDC for both modes |
+| `flow/` | ORFS synthesis settings and the OpenROAD stages |
+| `tools/` | generators and the project's own checks |
+| `signoff/` | sign-off configuration and locked limits |
+| `doc/` | specification, plan, review |
+| `runs/` | run table, run records, pictures |
