@@ -39,7 +39,7 @@ expect_failure() {
 }
 
 # FUNCTION
-step function run_signoff "$out/function.txt" signoff/frd.toml --only lock,design,bench,mutants --out build/ci/signoff-function
+step function run_signoff "$out/function.txt" signoff/frd.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-function
 step xcheck tools/run_xcheck.sh "$out/xcheck"
 
 # FLOW THROUGH PLACEMENT
