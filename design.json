@@ -10,6 +10,7 @@
     "rtl/frd_coef_add.sv",
     "rtl/frd_lane_csa.sv",
     "rtl/frd_lane_dot.sv",
+    "rtl/frd_lane_replica.sv",
     "rtl/frd_lane.sv",
     "rtl/frd_sine_rom.sv",
     "rtl/frd_ramp_ref.sv",

@@ -40,6 +40,22 @@ module frd_lane #(
 
   logic lane_clk;
 
+  // BOOTH DIGITS
+  // Radix-4 digits {negative, two, one} of a 16-bit multiplier operand. A narrower operand is
+  // extended to 16 bits and its upper digits are dropped.
+  function automatic logic [7:0][2:0] booth_digits(logic [15:0] value);
+    logic [16:0] multiplier;
+    logic [2:0]  window;
+
+    multiplier = {value, 1'b0};
+    for (int i = 0; i < 8; i++) begin
+      window = multiplier[2*i +: 3];
+      booth_digits[i][0] = window[1] ^ window[0];
+      booth_digits[i][1] = (window[2] & ~window[1] & ~window[0]) | (~window[2] & window[1] & window[0]);
+      booth_digits[i][2] = window[2];
+    end
+  endfunction
+
   // LANE STATE AND CHANNEL COUNTER
   logic       locked_q;
   logic       waiting_q;
@@ -201,7 +217,7 @@ module frd_lane #(
   logic        e1_zero_gain;
   logic        e2_valid;
   logic [7:0]  e2_channel;
-  logic [31:0] e2_sample;
+  logic [1:0][7:0][2:0] e2_sample_digits;   // Booth digits of I and Q
   logic        e2_suppressed;
   logic        e2_zero_gain;
 
@@ -225,7 +241,8 @@ module frd_lane #(
     e1_suppressed <= e0_suppressed;
     e1_zero_gain <= zero_gain;
     e2_channel <= e1_channel;
-    e2_sample <= e1_sample;
+    e2_sample_digits[1] <= booth_digits(e1_sample[31:16]);
+    e2_sample_digits[0] <= booth_digits(e1_sample[15:0]);
     e2_suppressed <= e1_suppressed;
     e2_zero_gain <= e1_zero_gain;
   end
@@ -373,19 +390,21 @@ module frd_lane #(
   logic [7:0]  e3_channel;
   logic        e3_suppressed;
   logic [17:0] e3_rotation;
-  logic [7:0]  e3_mu;
+  logic [4:0][2:0] e3_mu_digits;   // Booth digits of the gain mu
   logic [31:0] e3_offset;
 
-  // I * cr + Q * ci, with {I, Q} and {cr, ci} taken as two-term packed arrays
+  // I * cr + Q * ci, with {cr, ci} and the digits of {I, Q} taken as two-term packed arrays.
+  // The sample is the Booth operand, because it is known a cycle early and can be recoded
+  // before E2, while the calibration word comes straight from the macro.
   frd_lane_dot #(
-    .A_WIDTH(16),
-    .B_WIDTH(12),
+    .A_WIDTH(12),
+    .DIGITS(8),
     .TERMS(2),
     .WIDTH(29),
     .LOW(11)
   ) rotation (
-    .a(e2_sample),
-    .b(e2_calibration[31:8]),
+    .a(e2_calibration[31:8]),
+    .digits(e2_sample_digits),
     .sum(rotation_shifted)
   );
 
@@ -403,7 +422,7 @@ module frd_lane #(
     e3_channel <= e2_channel;
     e3_suppressed <= e2_suppressed;
     e3_rotation <= rotation_shifted;
-    e3_mu <= e2_zero_gain ? 8'd0 : e2_calibration[7:0];
+    e3_mu_digits <= 15'(booth_digits(e2_zero_gain ? 16'd0 : {8'd0, e2_calibration[7:0]}));
     e3_offset <= e2_offset;
   end
 
@@ -422,13 +441,12 @@ module frd_lane #(
 
   frd_lane_dot #(
     .A_WIDTH(16),
-    .B_WIDTH(8),
-    .B_UNSIGNED(1'b1),
+    .DIGITS(5),
     .TERMS(1),
     .WIDTH(24)
   ) gain (
     .a(error_value),
-    .b(e3_mu),
+    .digits(e3_mu_digits),
     .sum(gain_value)
   );
 
@@ -528,16 +546,18 @@ module frd_lane #(
     logic [31:0]        e3_pair;
     logic [31:0]        e4_pair;
     logic [31:0]        e5_pair;
-    logic [15:0]        upd_sin_local;
-    logic [15:0]        upd_cos_local;
-    logic [15:0]        prd_sin_local;
-    logic [15:0]        prd_cos_local;
+    logic [7:0][2:0]    upd_sin_digits;
+    logic [7:0][2:0]    upd_cos_digits;
+    logic [7:0][2:0]    prd_sin_digits;
+    logic [7:0][2:0]    prd_cos_digits;
+    logic [23:0]        harmonic_gain;
     logic [11:0]        e5_sin_delta;
     logic [11:0]        e5_cos_delta;
     logic               sin_carry_in;
     logic               cos_carry_in;
     logic [15:0]        new_a;
     logic [15:0]        new_b;
+    logic [31:0]        e6_pair;          // new pair for the prediction
     logic [23:0]        predict_sin_term;
     logic [23:0]        predict_cos_term;
     (* keep *) logic [39:0] update_sin_product;
@@ -571,35 +591,57 @@ module frd_lane #(
     end
 
     // references beside the multipliers
+    // They are recoded on the way from the entry registers, so that the multipliers start
+    // from registered Booth digits.
     always_ff @(posedge lane_clk) begin
-      upd_sin_local <= upd_sin_entry[k];
-      upd_cos_local <= upd_cos_entry[k];
-      prd_sin_local <= prd_sin_entry[k];
-      prd_cos_local <= prd_cos_entry[k];
+      upd_sin_digits <= booth_digits(upd_sin_entry[k]);
+      upd_cos_digits <= booth_digits(upd_cos_entry[k]);
+      prd_sin_digits <= booth_digits(prd_sin_entry[k]);
+      prd_cos_digits <= booth_digits(prd_cos_entry[k]);
     end
 
+    // E4 gain copy beside the update multipliers
+    // Each harmonic loads its own copy of the gain, because e4_gain alone would drive about
+    // 65 selection gates spread over four multipliers. A plain register would be merged back
+    // into e4_gain by synthesis.
+    frd_lane_replica #(
+      .WIDTH(24)
+    ) e4_harmonic_gain (
+      .clk(lane_clk),
+      .d(gain_value),
+      .q(harmonic_gain)
+    );
+
     // E5 update products, full width kept for the rounding change
+    // Bit 0 is the AND of the two lowest operand bits and is formed here. Inside the
+    // multiplier the same gate also starts the carries, and every discarded bit must be a
+    // net of its own with no load until the rounding change taps it.
     frd_lane_dot #(
       .A_WIDTH(24),
-      .B_WIDTH(16),
+      .DIGITS(8),
       .TERMS(1),
-      .WIDTH(40)
+      .WIDTH(40),
+      .LOW(1)
     ) update_sin (
-      .a(e4_gain),
-      .b(upd_sin_local),
-      .sum(update_sin_product)
+      .a(harmonic_gain),
+      .digits(upd_sin_digits),
+      .sum(update_sin_product[39:1])
     );
 
     frd_lane_dot #(
       .A_WIDTH(24),
-      .B_WIDTH(16),
+      .DIGITS(8),
       .TERMS(1),
-      .WIDTH(40)
+      .WIDTH(40),
+      .LOW(1)
     ) update_cos (
-      .a(e4_gain),
-      .b(upd_cos_local),
-      .sum(update_cos_product)
+      .a(harmonic_gain),
+      .digits(upd_cos_digits),
+      .sum(update_cos_product[39:1])
     );
+
+    assign update_sin_product[0] = harmonic_gain[0] & upd_sin_digits[0][0];
+    assign update_cos_product[0] = harmonic_gain[0] & upd_cos_digits[0][0];
 
     always_ff @(posedge lane_clk) begin
       e5_sin_delta <= update_sin_product[38:27];
@@ -635,33 +677,36 @@ module frd_lane #(
       .overflow(cos_overflow)
     );
 
+    // The prediction takes its own copy of the new pair, so that the write-back register
+    // drives only the macro and snapshot pins and each copy bit only its own multiplier.
     always_ff @(posedge lane_clk) begin
       wb_pair_q[k] <= sweep_write_q ? 32'd0 : {new_a, new_b};
+      e6_pair <= {new_a, new_b};
     end
 
     // E7 prediction products
     // The reference never reaches -32768, so every product fits in 31 bits.
     frd_lane_dot #(
       .A_WIDTH(16),
-      .B_WIDTH(16),
+      .DIGITS(8),
       .TERMS(1),
       .WIDTH(31),
       .LOW(7)
     ) predict_sin (
-      .a(wb_pair_q[k][31:16]),
-      .b(prd_sin_local),
+      .a(e6_pair[31:16]),
+      .digits(prd_sin_digits),
       .sum(predict_sin_term)
     );
 
     frd_lane_dot #(
       .A_WIDTH(16),
-      .B_WIDTH(16),
+      .DIGITS(8),
       .TERMS(1),
       .WIDTH(31),
       .LOW(7)
     ) predict_cos (
-      .a(wb_pair_q[k][15:0]),
-      .b(prd_cos_local),
+      .a(e6_pair[15:0]),
+      .digits(prd_cos_digits),
       .sum(predict_cos_term)
     );
 

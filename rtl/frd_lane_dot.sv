@@ -1,30 +1,28 @@
-// Sum of products from radix-4 Booth rows, a carry-save tree and one final adder.
+// Sum of products from radix-4 Booth digits, a carry-save tree and one final adder.
 
 // Kept as its own module so that each multiplier is mapped alone. Mapped flat with the rest
 // of the lane, its depth varied by about 1 ns from one build to the next.
 (* keep_hierarchy *)
 module frd_lane_dot #(
   parameter int A_WIDTH = 16,
-  parameter int B_WIDTH = 16,      // even
-  parameter bit B_UNSIGNED = 1'b0,
+  parameter int DIGITS = 8,        // Booth digits of the other operand
   parameter int TERMS = 1,
   parameter int WIDTH = 32,        // the sum is exact modulo 2^WIDTH
   parameter int LOW = 0            // lowest sum bit brought out
 ) (
-  input  logic [TERMS-1:0][A_WIDTH-1:0] a,
-  input  logic [TERMS-1:0][B_WIDTH-1:0] b,
-  output logic [WIDTH-1:LOW]            sum
+  input  logic [TERMS-1:0][A_WIDTH-1:0]     a,
+  input  logic [TERMS-1:0][DIGITS-1:0][2:0] digits,   // {negative, two, one}
+  output logic [WIDTH-1:LOW]                sum
 );
 
-  localparam int B_DIGITS_WIDTH = B_UNSIGNED ? B_WIDTH + 2 : B_WIDTH;
-  localparam int DIGITS = B_DIGITS_WIDTH / 2;
   localparam int ROWS = TERMS * DIGITS + 1;
-  localparam int SPAN = A_WIDTH + B_DIGITS_WIDTH + 1;
+  localparam int SPAN = A_WIDTH + 2 * DIGITS + 1;
   localparam int COUNT_WIDTH = $clog2(TERMS + 1);
 
   // Each row carries its partial product with the sign bit inverted instead of a sign
-  // extension; this constant adds the missing -2^(A_WIDTH + 2i) of every row. Its lowest
-  // set bit lies above the last-digit count, so the two share the final row.
+  // extension; this constant adds the missing -2^(A_WIDTH + 2i) of every row. The final row
+  // adds to it the +1 of each negated last digit. With a short multiplicand the two overlap,
+  // so they are added rather than merged.
   function automatic logic [WIDTH-1:0] sign_constant();
     logic [WIDTH-1:0] total;
     total = '0;
@@ -47,26 +45,22 @@ module frd_lane_dot #(
 
   // BOOTH ROWS
   for (genvar t = 0; t < TERMS; t++) begin : term
-    logic [B_DIGITS_WIDTH:0] multiplier;
-    logic [A_WIDTH:0]        multiplicand;
-    logic [DIGITS-1:0]       negative;
+    logic [A_WIDTH:0]  multiplicand;
+    logic [DIGITS-1:0] negative;
 
-    assign multiplier = (B_DIGITS_WIDTH+1)'({b[t], 1'b0});
     assign multiplicand = {a[t][A_WIDTH-1], a[t]};
     assign last_negative[t] = negative[DIGITS-1];
 
     for (genvar i = 0; i < DIGITS; i++) begin : digit
-      logic [2:0]       window;
       logic             one;
       logic             two;
       logic [A_WIDTH:0] selected;
       logic [A_WIDTH:0] partial;
       logic [SPAN-1:0]  placed;
 
-      assign window = multiplier[2*i +: 3];
-      assign one = window[1] ^ window[0];
-      assign two = (window[2] & ~window[1] & ~window[0]) | (~window[2] & window[1] & window[0]);
-      assign negative[i] = window[2];
+      assign one = digits[t][i][0];
+      assign two = digits[t][i][1];
+      assign negative[i] = digits[t][i][2];
       assign selected = ({(A_WIDTH+1){one}} & multiplicand) | ({(A_WIDTH+1){two}} & {multiplicand[A_WIDTH-1:0], 1'b0});
       assign partial = selected ^ {(A_WIDTH+1){negative[i]}};
 
@@ -89,7 +83,7 @@ module frd_lane_dot #(
     end
   end
 
-  assign rows[ROWS-1] = SIGN_CONSTANT | (WIDTH'(last_count) << (B_DIGITS_WIDTH - 2));
+  assign rows[ROWS-1] = SIGN_CONSTANT + (WIDTH'(last_count) << (2 * DIGITS - 2));
 
   // REDUCTION AND CARRY-PROPAGATE ADD
   frd_lane_csa #(

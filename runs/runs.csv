@@ -11,3 +11,4 @@ early-signoff-shift,complete,place,0.063,0.00,,,,736510,shift-mode-budgets.rst
 clean-build,complete,groute,-0.463,-17.94,,0,,736510,first-global-route.rst
 first-synthesis-h2,complete,synth,,,,,,637998,first-synthesis.rst
 first-synthesis-h3,harmonics 3,synth,,,,,,848260,first-synthesis.rst
+lane-booth-digits,complete,place,0.114,0.00,,,,775602,lane-multiplier-timing.rst
