@@ -59,14 +59,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=core_reset",
-      "+test=apb_reset",
-      "+test=reset_min",
-      "+test=stream",
-      "+test=lanes",
-      "+test=frames",
-      "+test=status",
-      "+test=saturate"
+      "+test=core_reset +seed=11",
+      "+test=apb_reset +seed=12",
+      "+test=reset_min +seed=13",
+      "+test=stream +seed=14",
+      "+test=lanes +seed=15",
+      "+test=frames +seed=16",
+      "+test=status +seed=17",
+      "+test=saturate +seed=18",
+      "+test=core_reset +seed=21",
+      "+test=lanes +seed=22",
+      "+test=stream +seed=23"
     ]
   },
   "spec": "doc/interface.rst",

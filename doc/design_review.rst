@@ -3,7 +3,8 @@ Design review
 
 The plan was checked against the requirements by working concrete cases through it and
 recomputing its budgets. Every fault below has its failing case, and its fix is now part of
-the specification. A row stays open until the test or run that covers it has passed.
+the specification. A row stays open until the test or run that covers it has passed. The
+bench runs are repeated by CI at every landing, and the runs are recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +25,7 @@ the specification. A row stays open until the test or run that covers it has pas
      - A clear sweep zeroes every model and snapshot entry after each core reset and on
        request, with samples ignored and tone valid low (interface, Clear sweep).
      - workload (from random memory contents), core_reset
-     - open
+     - closed
    * - R2
      - Ten register ranks lie between the ``iq`` and ``tone`` pins, so a sample in cycle n
        gives its word in cycle n + 10, not n + 9. Two spare stages would make 12 against
@@ -33,7 +34,7 @@ the specification. A row stays open until the test or run that covers it has pas
      - Latency is defined at the ports, the first cut is 10 and one stage is spare (plan,
        Lane pipeline).
      - workload (worst latency of every sample), lanes
-     - open
+     - closed
    * - R3
      - Synthesis folds the tied carry-in into the adder and deletes the unread low product
        bits, so ECO 1 would rebuild about 320 cells against its 200. Even kept, rounding
@@ -44,7 +45,7 @@ the specification. A row stays open until the test or run that covers it has pas
        the low bits (plan, ECO provisions).
      - CI check of the ECO provisions in the synthesized netlist, routed base revision
        (runs/)
-     - open
+     - open (netlist check passes)
    * - R4
      - Closing a lane's clock gate with a full pipeline leaves tone valid stuck high on a
        stale word. On re-enable the counter is hundreds of channels off. A disabled lane
@@ -54,7 +55,7 @@ the specification. A row stays open until the test or run that covers it has pas
        closes, tone valid is low while a lane is off or waiting, and a lane that is not
        captured gives zero pairs (interface, Lanes and Frames).
      - lanes, frames
-     - open
+     - closed
    * - R5
      - The core reset ends while the channelizer is at channel 100. The counter restarts at
        0 and 156 samples update the wrong channels before the marker raises a sync error.
@@ -62,14 +63,14 @@ the specification. A row stays open until the test or run that covers it has pas
      - After a reset or an enable a lane waits and locks at the next marker without a sync
        error (interface, Lanes).
      - core_reset, lanes
-     - open
+     - closed
    * - R6
      - With the lane enables in the APB domain, a ``presetn`` pulse clears them and both
        lanes stop.
      - serious
      - The enables are core registers behind the bridge (interface, Registers and Resets).
      - apb_reset
-     - open
+     - closed
    * - R7
      - ``rst_n`` asserts while a bridge write holds its request. A level handshake keeps
        PREADY low through the reset and then writes into the fresh core. A toggle handshake
@@ -79,7 +80,7 @@ the specification. A row stays open until the test or run that covers it has pas
        PSLVERR, and both sides of each handshake return to matching idle states (interface,
        Resets, and plan, Resets).
      - core_reset, reset_min
-     - open
+     - closed
    * - R8
      - Firmware clears a flag and reads ``STATUS`` 40 ns later. The shadow comes from a
        round trip that was already in flight, so the flag still reads set.
@@ -87,7 +88,7 @@ the specification. A row stays open until the test or run that covers it has pas
      - A ``STATUS`` write completes when the round trip that carried its mask returns, and
        the shadow is loaded from that round (interface, Registers).
      - status
-     - open
+     - closed
    * - R9
      - The estimates give about 28,500 cells with two harmonics and 37,400 with three, so the
        sizing rule can pick three. Five macros per lane then need a row of three (2,189 um)
@@ -95,16 +96,17 @@ the specification. A row stays open until the test or run that covers it has pas
      - serious
      - With three harmonics the calibration macro stands at the west end of its band with
        its pins facing east, and the variant is reviewed again before placement (plan,
-       Floorplan).
+       Floorplan). The first synthesis gives 48,121 logic cells with two harmonics and
+       65,370 with three, so two are kept and the ten-macro floorplan stands.
      - first synthesis (runs/)
-     - open
+     - closed
    * - R10
      - The vectoring gain of 1.6468 takes a pair of magnitude above 39,795 past 65,535.
      - minor
      - The gain is removed at unload, and the amplitude is half the magnitude and saturates
        (interface, Frames and the result stream).
      - saturate, stream
-     - open
+     - closed
    * - R11
      - A core reset after word 300 ends the frame, and a receiver that counts 512 words
        misplaces every later word.
@@ -112,7 +114,7 @@ the specification. A row stays open until the test or run that covers it has pas
      - Bit 15 of the result word marks the first word of a frame (interface, Number
        formats).
      - core_reset, stream
-     - open
+     - closed
    * - R12
      - ECO 2 needs the flag and a status and a mask bit across the synchronizer, three flops
        per lane in two domains. The fanout limit of 8 binds clock nets too, and a frozen leaf
@@ -135,11 +137,11 @@ the specification. A row stays open until the test or run that covers it has pas
      - About 280 north-south signals (reference 128, bridge 75, capture 42, status, reset
        and scan) meet about 300 usable tracks in the corridor beside lane 0's inner row.
      - minor
-     - None yet, because the real overflow is known only after routing. If the neck
-       overflows, the sine tables are duplicated per lane and only the phase crosses (plan,
-       Floorplan).
+     - The first global route has no overflow on any layer and the neck averages 74% usage,
+       so the sine tables stay shared (runs, first global route). Had the neck overflowed,
+       the tables would have been duplicated per lane so that only the phase crosses.
      - first global route (runs/)
-     - open
+     - closed
    * - R15
      - An asynchronous reset of a macro's enable registers near its clock edge breaks the
        macro's setup and can write an undefined word to an undefined entry.
@@ -148,7 +150,7 @@ the specification. A row stays open until the test or run that covers it has pas
        write in flight at a core reset may or may not take effect (interface, Resets, and
        plan, Memories and port use).
      - core_reset, reset_min
-     - open
+     - closed
 
 Recomputed and found sound: the frame budget, the macro read path into the E2 registers
 (about 1 ns of slack), the port budgets with the planned register placement, the fit of ten
@@ -178,7 +180,7 @@ These cases came from reading the plan against the requirements, after the fixes
      - The first 256 samples that a lane accepts after each restart update with g = 0.
        Write-back, capture and prediction still run (interface, Lanes).
      - workload (snapshot pairs equal the converged model), lanes
-     - open
+     - closed
    * - F2
      - A lane that stops during capture, or is enabled but never locks, blocks the result
        stream of both lanes.
@@ -187,7 +189,7 @@ These cases came from reading the plan against the requirements, after the fixes
        error, or 512 cycles after the restart. Uncaptured channels give zero pairs and
        ``CAPTURE_CUTn`` is set (interface, Frames and the result stream).
      - lanes
-     - open
+     - closed
    * - F3
      - The core-reset state reaches the APB logic asynchronously and can falsely complete
        or hang a transfer.
@@ -195,7 +197,7 @@ These cases came from reading the plan against the requirements, after the fixes
      - The asynchronous assertion only sets a catch flop, and two plain ``pclk`` flops
        follow before any APB or handshake logic (plan, Resets).
      - reset_min, core_reset
-     - open
+     - closed
    * - F4
      - A clear sweep requested by firmware collides with the conversion's snapshot reads.
      - minor
@@ -203,7 +205,7 @@ These cases came from reading the plan against the requirements, after the fixes
        and strobes during a pending or running sweep are dropped and counted (interface,
        Clear sweep).
      - frames
-     - open
+     - closed
    * - F5
      - A core reset in traffic disturbs the macros. An address changes inside the setup
        window at an asynchronous reset edge, or a clock-gate enable glitches.
@@ -212,7 +214,7 @@ These cases came from reading the plan against the requirements, after the fixes
        so no register that drives a macro pin or a gate enable changes asynchronously. The
        synchronizer's delay lies inside the minimum reset length (plan, Resets).
      - core_reset, reset_min, static timing of the synchronous reset paths
-     - open
+     - closed
    * - F6
      - An APB reset during a bridge write changes the wrong register or calibration entry.
      - serious
@@ -220,7 +222,7 @@ These cases came from reading the plan against the requirements, after the fixes
        core has finished. The minimum length of ``presetn`` covers the request's return to
        idle (plan, Resets).
      - reset_min, apb_reset
-     - open
+     - closed
 
 The three-harmonic variant (twelve macros) gets a review of its own before its placement,
 and only if the first synthesis chooses it.

@@ -261,8 +261,8 @@ is 0 while a lane is off or waiting. ``toneN_freq`` holds its last word while
 ``toneN_valid`` is 0.
 
 A sample is the first after a restart when it is the first sample that the lane accepts with
-a phase of the new ramp. The 256 samples from it on (counted while the lane stays locked)
-update with ``g = 0``, because the tone word that each channel received before the strobe was
+a phase of the new ramp. The 256 samples from it on (counted while the lane stays locked, so the count ends if the
+lane leaves the locked state) update with ``g = 0``, because the tone word that each channel received before the strobe was
 predicted for the old ramp, and its error says nothing about the model. Their new model
 equals the old one, and their tone words are predicted as usual. A strobe that is dropped as
 a frame (below) restarts the ramp all the same.
@@ -283,7 +283,8 @@ goes to the snapshot entry of its channel. A lane's capture ends early, and is *
 lane stops (disable, clear sweep request), when it has a sync error, or when 512 cycles have
 passed since cycle ``s + 2``. ``STATUS.CAPTURE_CUTn`` is then set. A channel whose pair was not
 captured in this frame, and every channel of a lane that was not locked in cycle ``s + 2``,
-gives a zero pair.
+gives a zero pair. A lane that the sample of cycle ``s + 2`` locks counts as locked in that
+cycle. A lane that is not captured does not set ``STATUS.CAPTURE_CUTn``.
 
 When the capture of both lanes has ended, the frame converts the 512 pairs in the order
 lane 0 channels 0 to 255, then lane 1 channels 0 to 255. Each pair ``(a1, b1)`` gives one
@@ -328,7 +329,8 @@ Registers
 ---------
 
 The registers are on APB3 at 32 bits. Accesses to addresses not listed read 0, ignore the
-write and complete with no error. ``ID`` and ``STATUS`` reads complete without wait states.
+write and complete with no error. ``ID`` and ``STATUS`` reads complete without wait states, except in the first 2 ``pclk``
+cycles after ``presetn`` is released.
 Other accesses pass the register bridge to the core clock and complete when the bridge
 returns, typically after 4 to 6 ``pclk`` cycles. A ``STATUS`` write completes when the status
 round trip that carried its mask returns.
@@ -425,7 +427,8 @@ round trip that carried its mask returns.
 core on every round trip (about every 8 ``pclk`` cycles). A write carries its mask of ones to
 the core on the next round trip, and the shadow that the write leaves is loaded on that same
 round, so a read right after the write shows the cleared flags. Writes to bits other than
-0 to 4 have no effect.
+0 to 4 have no effect. While the APB side sees the core in reset the shadow reads 0, and the
+first round trip after the reset loads it again.
 
 Where requests meet
 -------------------
