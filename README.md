@@ -12,22 +12,22 @@ at 137.5 MHz, with ten two-port 256x32 SRAM macros in an L-shaped outline.
 
 ## Targets and results
 
-Figures are from commit `COMMIT` unless a row says otherwise. Nothing is signed off yet: the
+Figures come from the RTL of commit `3849b5a` unless a row says otherwise. Nothing is signed off yet: the
 clock tree, routing, GDS and the whole `signoff` run come next.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | sample to tone word | at most 11 cycles | 10 | bench, workload |
 | strobe to 512th result, ready held | at most 11,458 cycles | 9,487 | bench, workload |
-| placed setup slack, slow corner, 5% OCV | no worse than -0.36 ns | +0.063 ns | runs/first-global-route.rst |
-| setup slack at first global route | none (judged after the tree) | -0.463 ns | runs/first-global-route.rst |
+| placed setup slack, slow corner, 5% OCV | no worse than -0.36 ns | +0.114 ns | runs/lane-multiplier-timing.rst |
+| setup slack at first global route (before the Booth change) | judged after the tree | -0.463 ns | runs/first-global-route.rst |
 | global-route overflow | 0 | 0 on every layer | runs/first-global-route.rst |
-| utilization of the L core at the floorplan | 46% | 45.90% | runs/first-global-route.rst |
-| outline box | about 1.6:1 | 2,583.84 x 1,617.84 um (1.597:1) | runs/first-global-route.rst |
-| notch | 35% x 40% of the box | 904.32 x 646.38 um | runs/first-global-route.rst |
-| logic cells | about 33,000 (limit 99,000) | 48,121 | runs/first-global-route.rst |
-| E6 setup reserve (ECO 1) | at least 0.5 ns | 1.786 ns placed | runs/e6-adder-mapping.rst |
-| E5 low-bit reserve (ECO 1) | at least 1.0 ns | 0.401 ns placed (open) | runs/first-global-route.rst |
+| utilization of the L core at the floorplan | 46% | 45.93% | runs/lane-multiplier-timing.rst |
+| outline box | about 1.6:1 | 2,608.80 x 1,632.96 um (1.598:1) | runs/lane-multiplier-timing.rst |
+| notch | 35% x 40% of the box | 912.96 x 653.94 um | runs/lane-multiplier-timing.rst |
+| logic cells, HARMONICS = 2 (3 gives 65,370) | about 33,000 (limit 99,000) | 48,121 before the Booth change | runs/first-synthesis.rst |
+| E6 setup reserve (ECO 1) | at least 0.5 ns | 1.461 ns placed | runs/lane-multiplier-timing.rst |
+| E5 low-bit reserve (ECO 1) | at least 1.0 ns | 0.973 ns placed, worst product (open) | runs/lane-multiplier-timing.rst |
 | static IR drop | 3% per rail (block budget 1.5%) | not run yet | |
 | bench, coverage, mutants | `signoff` bars | pass | `make ci` |
 
@@ -36,12 +36,13 @@ clock tree, routing, GDS and the whole `signoff` run come next.
 Closed:
 - specification (`doc/interface.rst`, `doc/plan.rst`, `doc/units.rst`) and the review table
   (`doc/design_review.rst`);
-- the RTL at two harmonics, the reference model and the self-checking testbench (nine runs);
+- the RTL at two harmonics, the reference model and the self-checking testbench (twelve runs,
+  `doc/verification.rst`, which also lists what no run reaches);
 - constraints for `func` and `shift`, synthesis, floorplan, power grid, placement and a first
   global route on the designed floorplan.
 
 Open:
-- the E5 low-bit reserve for ECO 1 (0.4 ns of the planned 1.0 ns);
+- the E5 low-bit reserve for ECO 1 (0.973 ns of the planned 1.0 ns on one of eight products);
 - scan stitching, clock tree, detailed routing, GDS and the whole sign-off run;
 - ECO 1 and ECO 2, hand-off views;
 - two surviving control mutants (`br_ack` reset value, lane clock-gate enable stuck on),
