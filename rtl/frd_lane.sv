@@ -46,14 +46,14 @@ module frd_lane #(
   function automatic logic [7:0][2:0] booth_digits(logic [15:0] value);
     logic [16:0] multiplier;
     logic [2:0]  window;
+    logic [23:0] digits;
 
     multiplier = {value, 1'b0};
     for (int i = 0; i < 8; i++) begin
       window = multiplier[2*i +: 3];
-      booth_digits[i][0] = window[1] ^ window[0];
-      booth_digits[i][1] = (window[2] & ~window[1] & ~window[0]) | (~window[2] & window[1] & window[0]);
-      booth_digits[i][2] = window[2];
+      digits[3*i +: 3] = {window[2], (window[2] & ~window[1] & ~window[0]) | (~window[2] & window[1] & window[0]), window[1] ^ window[0]};
     end
+    booth_digits = digits;
   endfunction
 
   // LANE STATE AND CHANNEL COUNTER
