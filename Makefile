@@ -4,7 +4,7 @@ SHELL := /bin/bash
 
 ROOT     := $(abspath .)
 FLOW_DIR ?= build/flow
-THREADS  ?= 6
+THREADS  ?= 8
 FLOW     := $(abspath $(FLOW_DIR))
 
 export FRD_ROOT := $(ROOT)
@@ -24,8 +24,8 @@ ORFS     := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 VERILOG_FILES ?= $(addprefix $(ROOT)/,$(RTL))
 
-.PHONY: all synth floorplan place groute images check-floorplan ci clean-flow FORCE
-all: groute check-floorplan
+.PHONY: all synth floorplan place groute scan cts route gds signoff images images-final check-floorplan ci clean-flow FORCE
+all: groute gds check-floorplan
 
 # CONTENT STAMPS
 # A stage's stamp holds the checksum of its inputs and is rewritten only when that changes,
@@ -87,6 +87,63 @@ $(FLOW)/groute.odb: $(FLOW)/stamps/groute
 
 groute: $(FLOW)/groute.odb
 
+# BACK END
+# Scan stitching, clock tree, global route with antenna repair and fill, detailed route,
+# and the final views. Each stage starts from the database of the one before.
+$(FLOW)/stamps/scan: $(FLOW)/place.odb FORCE
+	$(call stamp,$(STAGE_COMMON) flow/scan.tcl $<,"$(TOOL_VERSIONS)")
+
+$(FLOW)/scan.odb: $(FLOW)/stamps/scan
+	$(call openroad_stage,flow/scan.tcl,scan)
+
+scan: $(FLOW)/scan.odb
+
+$(FLOW)/stamps/cts: $(FLOW)/scan.odb FORCE
+	$(call stamp,$(STAGE_COMMON) flow/cts.tcl flow/report_timing.tcl flow/report_clock.tcl $<,"$(TOOL_VERSIONS)")
+
+$(FLOW)/cts.odb: $(FLOW)/stamps/cts
+	$(call openroad_stage,flow/cts.tcl,cts)
+
+cts: $(FLOW)/cts.odb
+
+$(FLOW)/stamps/route_global: $(FLOW)/cts.odb FORCE
+	$(call stamp,$(STAGE_COMMON) flow/route.tcl flow/layer_capacity.tcl flow/report_timing.tcl flow/report_clock.tcl $<,"$(TOOL_VERSIONS)")
+
+$(FLOW)/route_global.odb: $(FLOW)/stamps/route_global
+	$(call openroad_stage,flow/route.tcl,route_global)
+
+$(FLOW)/stamps/route: $(FLOW)/route_global.odb FORCE
+	$(call stamp,flow/setup.tcl flow/droute.tcl $<,"$(TOOL_VERSIONS)")
+
+$(FLOW)/route.odb: $(FLOW)/stamps/route
+	$(call openroad_stage,flow/droute.tcl,route)
+
+route: $(FLOW)/route.odb
+
+$(FLOW)/stamps/final: $(FLOW)/route.odb FORCE
+	$(call stamp,$(STAGE_COMMON) flow/final.tcl flow/report_timing.tcl flow/report_clock.tcl flow/stream.py $<,"$(TOOL_VERSIONS)")
+
+$(FLOW)/final.gds: $(FLOW)/stamps/final
+	$(call openroad_stage,flow/final.tcl,final)
+	klayout -b -zz -rd in_def=$(FLOW)/final.def -rd out_gds=$(FLOW)/final.new.gds -r flow/stream.py 2>&1 \
+		| grep -v '^Warning: No mapping' | tee $(FLOW)/logs/stream.log
+	mv $(FLOW)/final.new.gds $@
+
+gds: $(FLOW)/final.gds
+
+# SIGN-OFF
+# The whole sign-off run and the project's own checks on the final layout. Every step runs,
+# and the target fails at the end if any of them failed.
+SIGNOFF_OUT ?= $(FLOW)/signoff
+
+signoff: $(FLOW)/final.gds
+	@failed=0; \
+	signoff run signoff/frd.toml -j $(THREADS) --out $(SIGNOFF_OUT) || failed=1; \
+	tools/run_xcheck.sh $(FLOW)/xcheck $(FLOW)/final.v || failed=1; \
+	tools/run_scan_shift.sh $(FLOW)/final.v $(FLOW)/scan_shift || failed=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_CHAINS=1 CHECK_DB=$(FLOW)/final.odb || failed=1; \
+	test $$failed -eq 0
+
 # PICTURES
 # The GUI renders off screen. Pictures are made on request, not in CI.
 GUI := QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -no_init -exit
@@ -95,11 +152,15 @@ images: $(FLOW)/place.odb
 	IMAGE_ODB=$< IMAGE_FILE=$(FLOW)/reports/place.png \
 		CONGESTION_FILE=$(FLOW)/reports/congestion.png $(GUI) flow/images.tcl
 
+images-final: $(FLOW)/final.gds
+	IMAGE_ODB=$(FLOW)/final.odb IMAGE_FILE=$(FLOW)/reports/final.png $(GUI) flow/images.tcl
+
 # FLOORPLAN AND SCAN CHECK
 # CHECK_CHAINS=1 also requires the scan chains, once a later stage stitches them.
 CHECK_CHAINS ?= 0
+CHECK_DB ?= $(FLOW)/place.odb
 
-check-floorplan: $(FLOW)/place.odb
+check-floorplan: $(CHECK_DB)
 	CHECK_ODB=$< CHECK_CHAINS=$(CHECK_CHAINS) openroad -exit -no_init tools/check_floorplan.tcl
 
 # CI

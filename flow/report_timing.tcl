@@ -69,7 +69,9 @@ foreach {group patterns} $groups {
 # E5 LOW-BIT CONES
 # The rounding change registers a sticky OR of the discarded low bits of each update
 # product in E5, that is the kept product bits below the lowest bit that E5 reads. Their
-# cones are held against the required time at the worst E5 register.
+# cones are held against the required time at the worst E5 register. Synthesis can share
+# the lowest product bit with other logic, so loaded bits below the first unread one are
+# skipped.
 set pin $endpoint(E5)
 set e5_required [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall]) + [get_property $pin slack_max]}]
 set buses {}
@@ -82,11 +84,16 @@ set low_arrival 0.0
 set low_bits 0
 dict for {bus bits} $buses {
   set bits [lsort -integer -index 0 $bits]
+  set found 0
   foreach entry $bits {
     lassign $entry bit net
     if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
-      break
+      if {$found} {
+        break
+      }
+      continue
     }
+    incr found
     foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
       set low_arrival [expr {max($low_arrival, [get_property $driver arrival_max_rise], [get_property $driver arrival_max_fall])}]
       incr low_bits

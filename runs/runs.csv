@@ -12,3 +12,7 @@ clean-build,complete,groute,-0.463,-17.94,,0,,736510,first-global-route.rst
 first-synthesis-h2,complete,synth,,,,,,637998,first-synthesis.rst
 first-synthesis-h3,harmonics 3,synth,,,,,,848260,first-synthesis.rst
 lane-booth-digits,complete,place,0.114,0.00,,,,775602,lane-multiplier-timing.rst
+backend-cts,booth-digits,cts,0.054,0.00,0.042,,,,clock-tree-macro-clocks.rst
+backend-groute,booth-digits,groute,-0.648,-35.91,-0.124,0,,,first-signoff.rst
+backend-final,booth-digits,route,0.145,0.00,-0.198,0,0,857638,first-signoff.rst
+first-signoff,booth-digits,signoff,-0.038,-0.08,-0.177,0,0,857638,first-signoff.rst

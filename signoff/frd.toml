@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/results/1_synth.v"
-odb = "build/flow/final/frd.odb"
-gds = "build/flow/final/frd.gds"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
 
 # MODES
 [[mode]]
@@ -28,6 +28,47 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after synthesis, and scan_out is tied low in the RTL"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]"]
+reason = "registers are word-aligned, so the byte address bits select nothing"
+
+# CROSSINGS
+# Shift mode is not searched for crossings, because it only shifts the chains, so the reset
+# entry covers functional mode alone. In shift mode test_mode takes both raw resets past
+# their synchronizers while the tester holds them released.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "rst_n is sampled by u_core_reset.stage1 and sets u_core_reset.caught; presetn clears u_apb_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.br_req", "u_apb.st_req"]
+reason = "bridge and status requests, toggled in pclk and synchronized by u_core_regs.u_br_req_sync and u_st_req_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_regs.br_ack", "u_core_regs.st_ack"]
+reason = "bridge and status acknowledges, synchronized into pclk by u_apb.u_br_ack_sync and u_st_ack_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.stage2"]
+reason = "the core reset state enters pclk through u_core_reset.caught and u_core_reset.u_caught_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.br_write", "u_apb.br_addr", "u_apb.br_wdata", "u_apb.st_mask"]
+reason = "held by pclk registers from before the request toggles until its acknowledge returns, read in clk only after u_br_req_sync or u_st_req_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.br_rdata", "u_core_regs.st_word"]
+reason = "loaded a cycle before the acknowledge toggles and held until the next request, read in pclk only after u_br_ack_sync or u_st_ack_sync"
 
 # SHIFT-MODE PORT BUDGETS
 # The limits give port budgets for functional mode only. In shift mode every port is timed

@@ -346,6 +346,8 @@ set min_layer [$block getMinRoutingLayer]
 set max_layer [$block getMaxRoutingLayer]
 set metal5 [[$tech findLayer Metal5] getRoutingLevel]
 set high_shapes 0
+set decoder [odb::dbWireDecoder]
+set path_opcodes [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
@@ -357,8 +359,9 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $metal5} {
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode in $path_opcodes && [[$decoder getLayer] getRoutingLevel] > $metal5} {
         incr high_shapes
       }
     }
@@ -432,18 +435,34 @@ proc driver_of_cell {inst} {
   return ""
 }
 
-# The next cell of a chain on a net: a flop's scan input, or else a buffer
+# The next stop of a chain on a net: a flop's scan input or a scan_out port, reached
+# directly or through a tree of buffers, which repair can put on a flop output that also
+# drives logic
 proc chain_step {net} {
-  set step ""
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SCD"} {
-      return $iterm
+  set nets [list $net]
+  for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+          return [$bterm getName]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+          return $iterm
+        }
+        if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+          set output [[$iterm getInst] findITerm X]
+          if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
     }
-    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
-      set step $iterm
-    }
+    set nets $next
   }
-  return $step
+  return ""
 }
 
 set stitched 0
@@ -471,24 +490,16 @@ if {!$stitched} {
     set end ""
     set problem ""
     while {$problem eq "" && $end eq ""} {
-      foreach bterm [$net getBTerms] {
-        if {[string match scan_out* [$bterm getName]]} {
-          set end [$bterm getName]
-        }
-      }
-      if {$end ne ""} {
-        break
-      }
       set step [chain_step $net]
       if {$step eq ""} {
         set problem "chain $index stops at net [$net getName]"
         break
       }
-      set inst [$step getInst]
-      if {[[$step getMTerm] getName] ne "SCD"} {
-        set net [[driver_of_cell $inst] getNet]
-        continue
+      if {[string match scan_out* $step]} {
+        set end $step
+        break
       }
+      set inst [$step getInst]
       if {[dict exists $on_chain [$inst getName]]} {
         set problem "chain $index meets [$inst getName] a second time"
         break

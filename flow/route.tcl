@@ -1,0 +1,39 @@
+source $::env(FRD_ROOT)/flow/setup.tcl
+
+read_db $::env(FLOW_DIR)/cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(FRD_ROOT)/constraints/frd.sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set stage_name route_global
+source $::env(FRD_ROOT)/flow/check_constraints.tcl
+
+source $::env(FRD_ROOT)/flow/layer_capacity.tcl
+
+# GLOBAL ROUTE
+# No congestion is allowed from here on: an overflow stops the stage before the
+# detailed router starts.
+global_route -verbose -congestion_report_file $::env(FLOW_DIR)/reports/route_global.congestion.rpt
+estimate_parasitics -global_routing
+
+# HOLD REPAIR ON ROUTED WIRES
+# Hold is repaired again on the global-route parasitics, which move the clock arrivals.
+# Setup is left alone, since these parasitics read about 0.5 ns pessimistic on this kit.
+global_route -start_incremental
+repair_timing -hold -hold_margin 0.05 -repair_tns 100
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+source $::env(FRD_ROOT)/flow/report_timing.tcl
+source $::env(FRD_ROOT)/flow/report_clock.tcl
+
+# ANTENNAS
+repair_antennas -iterations 5 -ratio_margin 10
+check_placement -verbose
+
+# FILLER CELLS
+# Plain fill only: the decap cells break Metal1 spacing (M1.b) beside their neighbours.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+write_db $::env(FLOW_DIR)/route_global.odb
