@@ -5,6 +5,10 @@ This is the first pass of the whole back end, from the placed design to GDS, on 
 revision with the Booth digits registered beside the multipliers, and the first whole run
 of ``signoff run signoff/frd.toml``. The run took 28 minutes on 8 cores, DRC most of it.
 
+The layout was built from a working copy of the lane taken while the Booth-digit change was
+being finished, so it matches no commit exactly. The RTL of that change was then committed
+with the same stages and latency, and the flow is rebuilt from it before the next whole run.
+
 .. image:: route.png
    :width: 480
 

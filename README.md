@@ -12,8 +12,10 @@ at 137.5 MHz, with ten two-port 256x32 SRAM macros in an L-shaped outline.
 
 ## Targets and results
 
-Figures come from the RTL of commit `3849b5a` unless a row says otherwise. Nothing is signed off yet: the
-clock tree, routing, GDS and the whole `signoff` run come next.
+Figures come from the RTL of commit `3849b5a` unless a row says otherwise. The block is
+**not signed off**: the first whole `signoff` run fails on the items in `signoff/pending`
+(runs/first-signoff.rst). The routed figures of that run come from a layout built from a
+working copy of the lane RTL during the Booth-digit change, which matches no commit exactly.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -28,7 +30,12 @@ clock tree, routing, GDS and the whole `signoff` run come next.
 | logic cells, HARMONICS = 2 (3 gives 65,370) | about 33,000 (limit 99,000) | 48,121 before the Booth change | runs/first-synthesis.rst |
 | E6 setup reserve (ECO 1) | at least 0.5 ns | 1.461 ns placed | runs/lane-multiplier-timing.rst |
 | E5 low-bit reserve (ECO 1) | at least 1.0 ns | 0.973 ns placed, worst product (open) | runs/lane-multiplier-timing.rst |
-| static IR drop | 3% per rail (block budget 1.5%) | not run yet | |
+| static IR drop | 3% per rail (block budget 1.5%) | 0.20% VDD, 0.12% VSS | runs/first-signoff.rst |
+| setup, slow corner, routed and extracted | 0 ns | -0.038 ns (4 endpoints) | runs/first-signoff.rst |
+| hold, all corners, routed and extracted | 0 ns | -0.177 ns slow, -0.114 ns fast (scan paths) | runs/first-signoff.rst |
+| DRC, LVS | clean | 0 markers, clean | runs/first-signoff.rst |
+| antenna | none over ratio 200 | 12 nets, worst 347 | runs/first-signoff.rst |
+| power, workload at typical | | 104.4 mW | runs/first-signoff.rst |
 | bench, coverage, mutants | `signoff` bars | pass | `make ci` |
 
 ## Status
@@ -38,13 +45,16 @@ Closed:
   (`doc/design_review.rst`);
 - the RTL at two harmonics, the reference model and the self-checking testbench (twelve runs,
   `doc/verification.rst`, which also lists what no run reaches);
-- constraints for `func` and `shift`, synthesis, floorplan, power grid, placement and a first
-  global route on the designed floorplan.
+- constraints for `func` and `shift`, synthesis, floorplan, power grid, placement, scan
+  stitching, clock tree, routing and GDS, with a first whole `signoff` run (26 checks pass,
+  DRC and LVS clean).
 
-Open:
+Open (each with its figure in `signoff/pending`):
+- hold on scan paths from the gated lane trees into the free-running tree, four E5 setup
+  endpoints, slew at the snapshot write data, capacitance on 44 pins, antennas on 12 nets;
+- the four-state check on the final netlist (`scan_out` unknown after reset);
 - the E5 low-bit reserve for ECO 1 (0.973 ns of the planned 1.0 ns on one of eight products);
-- scan stitching, clock tree, detailed routing, GDS and the whole sign-off run;
-- ECO 1 and ECO 2, hand-off views;
+- RTL freeze, ECO 1 and ECO 2, hand-off views (LEF, Liberty, abstract);
 - two surviving control mutants (`br_ack` reset value, lane clock-gate enable stuck on),
   which the bars allow but which still want better tests.
 
@@ -58,8 +68,11 @@ with read_slang, Verilator, Icarus Verilog and KLayout, and the IHP SG13G2 kit i
   Icarus check of the control outputs after reset, the flow through placement, the check of
   the ECO provisions in the synthesized netlist (and that it fails on a damaged copy), the
   floorplan and scan targets, and `signoff run --early` on the placed database.
-- `make synth`, `make floorplan`, `make place`, `make groute` run the flow stage by stage into
-  `build/flow`. A stage reruns only when the content of its inputs changes.
+- `make synth`, `floorplan`, `place`, `scan`, `cts`, `route`, `gds` run the flow stage by
+  stage into `build/flow`. A stage reruns only when the content of its inputs changes.
+- `make signoff` builds the block to GDS and runs `signoff run signoff/frd.toml`, the
+  four-state check and the scan-shift simulation on the final netlist, and the floorplan and
+  chain check on the final database. It takes about 1.5 hours on 8 cores.
 - `signoff run signoff/frd.toml --only lock,design,bench,coverage,mutants --out build/NAME`
   runs the function checks alone.
 
@@ -69,7 +82,7 @@ with read_slang, Verilator, Icarus Verilog and KLayout, and the IHP SG13G2 kit i
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `model/`, `tb/` | reference model and testbench |
-| `tests/` | the four-state check |
+| `tests/` | the four-state check (the scan-shift bench is in `tools/`) |
 | `constraints/` | SDC for both modes |
 | `flow/` | ORFS synthesis settings and the OpenROAD stages |
 | `tools/` | generators and the project's own checks |
