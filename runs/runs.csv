@@ -16,3 +16,4 @@ backend-cts,booth-digits,cts,0.054,0.00,0.042,,,,clock-tree-macro-clocks.rst
 backend-groute,booth-digits,groute,-0.648,-35.91,-0.124,0,,,first-signoff.rst
 backend-final,booth-digits,route,0.145,0.00,-0.198,0,0,857638,first-signoff.rst
 first-signoff,booth-digits,signoff,-0.038,-0.08,-0.177,0,0,857638,first-signoff.rst
+second-signoff,2eebdea,signoff,-0.745,,-0.162,0,,,second-signoff.rst

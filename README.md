@@ -13,9 +13,10 @@ at 137.5 MHz, with ten two-port 256x32 SRAM macros in an L-shaped outline.
 ## Targets and results
 
 Figures come from the RTL of commit `3849b5a` unless a row says otherwise. The block is
-**not signed off**: the first whole `signoff` run fails on the items in `signoff/pending`
-(runs/first-signoff.rst). The routed figures of that run come from a layout built from a
-working copy of the lane RTL during the Booth-digit change, which matches no commit exactly.
+**not signed off**: the whole `signoff` run on the layout of commit `2eebdea` fails on the
+items in `signoff/pending` (runs/second-signoff.rst). The first whole run, on a layout built
+from a working copy of the lane, is kept in runs/first-signoff.rst; the IR, power and DRC
+rows come from it.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -31,10 +32,10 @@ working copy of the lane RTL during the Booth-digit change, which matches no com
 | E6 setup reserve (ECO 1) | at least 0.5 ns | 1.461 ns placed | runs/lane-multiplier-timing.rst |
 | E5 low-bit reserve (ECO 1) | at least 1.0 ns | 0.973 ns placed, worst product (open) | runs/lane-multiplier-timing.rst |
 | static IR drop | 3% per rail (block budget 1.5%) | 0.20% VDD, 0.12% VSS | runs/first-signoff.rst |
-| setup, slow corner, routed and extracted | 0 ns | -0.038 ns (4 endpoints) | runs/first-signoff.rst |
-| hold, all corners, routed and extracted | 0 ns | -0.177 ns slow, -0.114 ns fast (scan paths) | runs/first-signoff.rst |
-| DRC, LVS | clean | 0 markers, clean | runs/first-signoff.rst |
-| antenna | none over ratio 200 | 12 nets, worst 347 | runs/first-signoff.rst |
+| setup, slow corner, routed and extracted | 0 ns | -0.745 ns (39 endpoints) | runs/second-signoff.rst |
+| hold, all corners, routed and extracted | 0 ns | -0.162 ns slow, -0.084 ns fast | runs/second-signoff.rst |
+| DRC, LVS | clean | DRC 0 markers (first run), LVS clean (both runs) | runs/first-signoff.rst, runs/second-signoff.rst |
+| antenna | none over ratio 200 | 11 nets, worst 347 | runs/second-signoff.rst |
 | power, workload at typical | | 104.4 mW | runs/first-signoff.rst |
 | bench, coverage, mutants | `signoff` bars | pass | `make ci` |
 
@@ -50,8 +51,9 @@ Closed:
   DRC and LVS clean).
 
 Open (each with its figure in `signoff/pending`):
-- hold on scan paths from the gated lane trees into the free-running tree, four E5 setup
-  endpoints, slew at the snapshot write data, capacitance on 44 pins, antennas on 12 nets;
+- setup at lane 0's calibration port-B read (-0.745 ns, macro clocked late and its read
+  register placed far away), hold on scan paths between the gated and free-running trees,
+  clock-pin slew at 2 pins, slew and capacitance on long nets, antennas on 11 nets;
 - the four-state check on the final netlist (`scan_out` unknown after reset);
 - the E5 low-bit reserve for ECO 1 (0.973 ns of the planned 1.0 ns on one of eight products);
 - RTL freeze, ECO 1 and ECO 2, hand-off views (LEF, Liberty, abstract);
