@@ -52,9 +52,16 @@ antennas are of the same kind as in the first run.
    * - antenna
      - 12 nets
      - 11 nets
-   * - LVS
-     - clean
-     - clean
+   * - DRC, LVS
+     - 0 markers, clean
+     - 0 markers, clean
+   * - static IR drop, power
+     - 0.20%, 104.4 mW
+     - 0.19%, 104.9 mW
+
+The run took 35 minutes on 14 cores, DRC 29 of them. Its verdict was FAIL because the
+pending list still held the first run's rows; with the list brought to this run, the
+misses above stand open.
 
 The fixes for the next run follow from the paths: keep each SRAM's read registers beside
 its pins by a placement group or a region, build the SRAM clock branches explicitly rather

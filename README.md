@@ -15,8 +15,7 @@ at 137.5 MHz, with ten two-port 256x32 SRAM macros in an L-shaped outline.
 Figures come from the RTL of commit `3849b5a` unless a row says otherwise. The block is
 **not signed off**: the whole `signoff` run on the layout of commit `2eebdea` fails on the
 items in `signoff/pending` (runs/second-signoff.rst). The first whole run, on a layout built
-from a working copy of the lane, is kept in runs/first-signoff.rst; the IR, power and DRC
-rows come from it.
+from a working copy of the lane, is kept in runs/first-signoff.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -31,12 +30,12 @@ rows come from it.
 | logic cells, HARMONICS = 2 (3 gives 65,370) | about 33,000 (limit 99,000) | 48,121 before the Booth change | runs/first-synthesis.rst |
 | E6 setup reserve (ECO 1) | at least 0.5 ns | 1.461 ns placed | runs/lane-multiplier-timing.rst |
 | E5 low-bit reserve (ECO 1) | at least 1.0 ns | 0.973 ns placed, worst product (open) | runs/lane-multiplier-timing.rst |
-| static IR drop | 3% per rail (block budget 1.5%) | 0.20% VDD, 0.12% VSS | runs/first-signoff.rst |
+| static IR drop | 3% per rail (block budget 1.5%) | 0.19% | runs/second-signoff.rst |
 | setup, slow corner, routed and extracted | 0 ns | -0.745 ns (39 endpoints) | runs/second-signoff.rst |
 | hold, all corners, routed and extracted | 0 ns | -0.162 ns slow, -0.084 ns fast | runs/second-signoff.rst |
-| DRC, LVS | clean | DRC 0 markers (first run), LVS clean (both runs) | runs/first-signoff.rst, runs/second-signoff.rst |
+| DRC, LVS | clean | 0 DRC markers, LVS clean | runs/second-signoff.rst |
 | antenna | none over ratio 200 | 11 nets, worst 347 | runs/second-signoff.rst |
-| power, workload at typical | | 104.4 mW | runs/first-signoff.rst |
+| power, workload at typical | | 104.9 mW | runs/second-signoff.rst |
 | bench, coverage, mutants | `signoff` bars | pass | `make ci` |
 
 ## Status
