@@ -24,7 +24,7 @@ ORFS     := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 VERILOG_FILES ?= $(addprefix $(ROOT)/,$(RTL))
 
-.PHONY: all synth floorplan place groute scan cts route gds signoff images images-final check-floorplan ci clean-flow FORCE
+.PHONY: all synth floorplan place groute scan cts route repair gds signoff images images-final check-floorplan ci clean-flow FORCE
 all: groute gds check-floorplan
 
 # CONTENT STAMPS
@@ -120,7 +120,17 @@ $(FLOW)/route.odb: $(FLOW)/stamps/route
 
 route: $(FLOW)/route.odb
 
-$(FLOW)/stamps/final: $(FLOW)/route.odb FORCE
+# Repair on the extracted routed layout, routed again as an ECO, with antenna diodes and fill.
+$(FLOW)/stamps/repair: $(FLOW)/route.odb FORCE
+	$(call stamp,$(STAGE_COMMON) flow/extract.tcl flow/repair.tcl flow/antennas.tcl flow/report_clock.tcl $<,"$(TOOL_VERSIONS)")
+
+$(FLOW)/repair.odb: $(FLOW)/stamps/repair
+	$(call openroad_stage,flow/extract.tcl,extract)
+	$(call openroad_stage,flow/repair.tcl,repair)
+
+repair: $(FLOW)/repair.odb
+
+$(FLOW)/stamps/final: $(FLOW)/repair.odb FORCE
 	$(call stamp,$(STAGE_COMMON) flow/final.tcl flow/report_timing.tcl flow/report_clock.tcl flow/stream.py $<,"$(TOOL_VERSIONS)")
 
 $(FLOW)/final.gds: $(FLOW)/stamps/final

@@ -454,6 +454,14 @@ inserting it, and the instance in the wrapper stays.
   to meet it at the slow corner.
 - The port registers (E0, E9, the strobe register, the result stage, the APB registers) are
   balanced with the rest of the tree, because port budgets count from the mean arrival.
+- The SRAM reads bind: 5.6 ns from clock to data of the 7.27 ns period at the slow corner.
+  The macro clock pins are therefore taken off before the tree is built, and each then gets a
+  branch of its own, tapped from its clock's tree where it reaches the pin about 0.7 ns before
+  the mean arrival at that clock's registers. Left to the tree builder, the macros were padded
+  with chains of delay buffers and clocked after their read registers. The macro inputs have
+  over 2 ns of setup to spare, and the early clock adds to their hold margin.
+- Each SRAM's read registers stand beside its DOUT pins: they are put there before global
+  placement and held while the rest is placed.
 
 ``pclk`` enters on the south edge beside the APB pins and has a small tree of its own, with no
 gates, in the south strip of the shared region.
@@ -504,10 +512,12 @@ CI check looks for it in the synthesized netlist.
   5 and 6, which read 0 in the base revision.
 - The routed base keeps at least 0.5 ns of setup slack at E6 and 1.0 ns at the kept low
   product bits, at the slow corner with OCV. One gate at E6 takes about 0.3 ns, and three
-  levels of 4-input OR about 0.3 ns each. The flow tightens the E6 endpoints by their reserve,
-  and the sign-off constraints do not.
+  levels of 4-input OR about 0.3 ns each. In the flow's own mode the SDC bounds the
+  drivers of the kept low product bits by their reserve; the sign-off modes carry no such
+  bound. E6 keeps its reserve without a bound.
 - Note that a tie cell launches nothing and the low product bits have no load in the base, so
-  no timed path covers either. The carry-in's depth through the lookahead is no greater than
+  no sign-off path covers either (the flow's bound above makes the low bits endpoints only
+  while the flow repairs). The carry-in's depth through the lookahead is no greater than
   an operand's, so the operand paths stand in for it. The low-bit reserve is read from the
   arrival time at each kept net against the E5 register's required time.
 - New flops must join existing clock leaves. ECO 1 adds 20 flops beside the E5 registers and

@@ -1,12 +1,11 @@
 source $::env(FRD_ROOT)/flow/setup.tcl
 
-read_db $::env(FLOW_DIR)/route.odb
+read_db $::env(FLOW_DIR)/repair.odb
 set ::clock_tree_built 1
 read_sdc $::env(FRD_ROOT)/constraints/frd.sdc
 source $platform_dir/setRC.tcl
 
 # SUPPLIES
-# Fill cells and antenna diodes came after the last global_connect of the grid.
 global_connect
 check_placement -verbose
 check_power_grid -net VDD

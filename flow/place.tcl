@@ -7,10 +7,55 @@ set_dont_use $dont_use_cells
 set stage_name place
 source $::env(FRD_ROOT)/flow/check_constraints.tcl
 
+# SRAM READ REGISTERS
+# Each SRAM's read data goes straight into a register, and the read is the longest path of
+# the block: 5.6 ns from clock to data of the 7.27 ns period at the slow corner. Left to the
+# placer, such a register drifted up to 1 mm away from its pin, towards the logic it feeds.
+# Before global placement, every flop whose D pin a macro's DOUT pin drives is put beside
+# that pin, just outside the macro's halo, and held there while the placer builds the rest
+# around it. It is released for legalization afterwards.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set anchored {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set box [$macro getBBox]
+  set middle_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach iterm [$macro getITerms] {
+    if {![string match *DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    foreach load [[$iterm getNet] getITerms] {
+      set inst [$load getInst]
+      if {![$load isInputSignal] || [[$load getMTerm] getName] ne "D" || [$inst findITerm CLK] eq "NULL"} {
+        continue
+      }
+      # Two rows of registers alternate along the pin edge, since the pins stand closer
+      # together than a register is wide.
+      set step [expr {round((23.0 + 8.0 * ([llength $anchored] % 2)) * $dbu)}]
+      set y [expr {$pin_y < $middle_y ? [$box yMin] - $step : [$box yMax] + $step}]
+      set x [expr {$pin_x - [[$inst getMaster] getWidth] / 2}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      lappend anchored $inst
+    }
+  }
+}
+puts "SRAM read registers placed beside their pins: [llength $anchored]"
+if {[llength $anchored] == 0} {
+  error "no SRAM read register found"
+}
+
 # GLOBAL PLACEMENT
 # The target density of 0.6 is well above the 0.33 of the free core, so each multiplier
 # stays compact and the rest of each band is left to the wires.
 global_placement -density 0.60 -timing_driven -routability_driven
+foreach inst $anchored {
+  $inst setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 
 # TIMING REPAIR

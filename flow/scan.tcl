@@ -119,6 +119,8 @@ proc output_net {inst block} {
 }
 
 set enable [[$block findBTerm scan_en] getNet]
+set test_mode [[$block findBTerm test_mode] getNet]
+set and_master [[ord::get_db] findMaster sg13g2_and2_1]
 for {set index 0} {$index < [llength $chains]} {incr index} {
   set chain [lindex $chains $index]
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
@@ -128,7 +130,10 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
     set net [output_net $inst $block]
   }
 
-  # The RTL ties scan_out low, and the tie cell goes once the port moves to the last Q.
+  # The RTL ties scan_out low, and the tie cell goes once the port moves to the chain. The
+  # last Q reaches the port through an AND gate with test_mode, so that scan_out stays low
+  # in functional mode: the last flop of a chain may hold a register without a reset, and
+  # the port would otherwise be unknown after reset and toggle with the function.
   set port [$block findBTerm "scan_out\[$index\]"]
   set tied [$port getNet]
   $port disconnect
@@ -139,6 +144,14 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
       odb::dbNet_destroy $tied
     }
   }
+  set gate [odb::dbInst_create $block $and_master "scan_out_gate_$index"]
+  lassign [[lindex $chain end] getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  connect_pin [$gate findITerm A] $net
+  connect_pin [$gate findITerm B] $test_mode
+  set net [odb::dbNet_create $block "scan_out_gated_$index"]
+  [$gate findITerm X] connect $net
   $port connect $net
   puts [format "chain %d: %d flops, last %s" $index [llength $chain] [[lindex $chain end] getName]]
 }

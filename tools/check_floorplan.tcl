@@ -437,7 +437,8 @@ proc driver_of_cell {inst} {
 
 # The next stop of a chain on a net: a flop's scan input or a scan_out port, reached
 # directly or through a tree of buffers, which repair can put on a flop output that also
-# drives logic
+# drives logic, or through the data input of the AND gate with test_mode that closes each
+# chain
 proc chain_step {net} {
   set nets [list $net]
   for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
@@ -452,7 +453,9 @@ proc chain_step {net} {
         if {[[$iterm getMTerm] getName] eq "SCD"} {
           return $iterm
         }
-        if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && ([regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+            || ([string match scan_out_gate_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A"))} {
           set output [[$iterm getInst] findITerm X]
           if {$output ne "NULL" && [$output getNet] ne "NULL"} {
             lappend next [$output getNet]

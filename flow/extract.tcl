@@ -1,0 +1,10 @@
+source $::env(FRD_ROOT)/flow/setup.tcl
+
+# EXTRACTION OF THE ROUTED LAYOUT
+# In a session of its own: extraction leaves wires that the detailed router cannot read
+# again (DRT-1010, a diagonal segment at a pin), so the repair that follows reads the
+# database fresh and takes the parasitics from this file.
+read_db $::env(FLOW_DIR)/route.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $::env(FLOW_DIR)/route.spef

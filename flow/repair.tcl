@@ -1,0 +1,83 @@
+source $::env(FRD_ROOT)/flow/setup.tcl
+
+read_db $::env(FLOW_DIR)/route.odb
+set ::clock_tree_built 1
+read_sdc $::env(FRD_ROOT)/constraints/frd.sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set stage_name repair
+source $::env(FRD_ROOT)/flow/check_constraints.tcl
+
+# REPAIR ON THE EXTRACTED LAYOUT
+# Hold, slew and capacitance were repaired before detailed routing on estimated wires, and
+# the routed wires moved the clock arrivals by more than the hold margin (0.2 ns between the
+# gated and the free-running trees). This stage reads the extracted routed layout, repairs on the
+# extracted parasitics at both corners, and routes the change as an ECO: only new and
+# resized cells may move, and only the nets on their pins are routed again.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(FLOW_DIR)/route.spef
+}
+set stage_name route_extracted
+source $::env(FRD_ROOT)/flow/report_clock.tcl
+
+set block [ord::get_db_block]
+remove_fillers
+
+# The placement before the repair, to find what it changed.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -sequence sizeup,swap,buffer
+repair_timing -hold -hold_margin 0.05 -repair_tns 100
+
+# Unchanged cells are locked while the new and resized ones are legalized.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq $master} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# The wires of every net on a changed or moved cell go, and the router draws them again.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+puts "repair changed or added [llength $changed] cells"
+global_route -end_incremental
+check_placement -verbose
+
+set stage_name repair
+set_thread_count $::env(THREADS)
+detailed_route -output_drc $::env(FLOW_DIR)/reports/repair.drc.rpt -verbose 1
+source $::env(FRD_ROOT)/flow/antennas.tcl
+
+# FILLER CELLS
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+write_db $::env(FLOW_DIR)/repair.odb
