@@ -71,3 +71,17 @@ observable at the ports, and are listed so that they are not mistaken for tested
 The four-state check (``tests/xcheck_tb.sv``, ``tools/run_xcheck.sh``) runs the RTL in
 Icarus from unknown state and fails if a control output is unknown once reset has acted. It
 was seen to fail with the reset of the lane's tone-valid register removed.
+
+``make signoff`` runs the same check on the final netlist, where the flops are the kit's
+cell models and, as in the scan-shift run, a run-time copy of the models gives each flop
+output 0.1 ns so that no flop sees its neighbour's new state on the same edge. Two misses
+were found there and mended:
+
+- ``scan_out`` was unknown after reset, since a chain may end on a register without a
+  reset. Each chain now leaves through an AND gate with ``test_mode``.
+- ``toneN_valid`` was unknown after the third ``clk`` edge of reset. The lane's clock gate
+  took its enable from a register that is itself reset on that edge, so a gate closed at
+  power-up passed the reset to the lane's registers one edge late. The RTL clock gate is the
+  same cell, but a behavioural register counts the edge from 0 to unknown as a rising edge,
+  so the RTL run hid it. The reset now opens the gate directly, as the specification's
+  reaction within 3 cycles requires.

@@ -815,7 +815,10 @@ module frd_lane #(
   end
 
   // CLOCK GATE
-  // The enable register resets to 1 so that the gated registers see the synchronous reset.
+  // The enable register resets to 1, and the reset also opens the gate directly: whatever
+  // the enable register holds at power-up, the gated registers see the reset on the same
+  // edge as the rest of the core, so the outputs react within 3 cycles. Both terms are
+  // register outputs of clk, so the enable changes only after clock edges.
   logic gate_enable_q;
   logic pipeline_busy;
 
@@ -831,7 +834,7 @@ module frd_lane #(
 
   frd_clock_gate lane_gate (
     .clk(clk),
-    .enable(gate_enable_q),
+    .enable(gate_enable_q | rst),
     .test_mode(test_mode),
     .gclk(lane_clk)
   );
