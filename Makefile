@@ -122,7 +122,7 @@ route: $(FLOW)/route.odb
 
 # Repair on the extracted routed layout, routed again as an ECO, with antenna diodes and fill.
 $(FLOW)/stamps/repair: $(FLOW)/route.odb FORCE
-	$(call stamp,$(STAGE_COMMON) flow/extract.tcl flow/repair.tcl flow/antennas.tcl flow/report_clock.tcl $<,"$(TOOL_VERSIONS)")
+	$(call stamp,$(STAGE_COMMON) flow/extract.tcl flow/corner_spef.tcl flow/repair.tcl flow/electrical.tcl flow/antennas.tcl flow/report_clock.tcl $<,"$(TOOL_VERSIONS)")
 
 $(FLOW)/repair.odb: $(FLOW)/stamps/repair
 	$(call openroad_stage,flow/extract.tcl,extract)
@@ -131,7 +131,7 @@ $(FLOW)/repair.odb: $(FLOW)/stamps/repair
 repair: $(FLOW)/repair.odb
 
 $(FLOW)/stamps/final: $(FLOW)/repair.odb FORCE
-	$(call stamp,$(STAGE_COMMON) flow/final.tcl flow/report_timing.tcl flow/report_clock.tcl flow/stream.py $<,"$(TOOL_VERSIONS)")
+	$(call stamp,$(STAGE_COMMON) flow/final.tcl flow/corner_spef.tcl flow/report_timing.tcl flow/report_clock.tcl flow/stream.py $<,"$(TOOL_VERSIONS)")
 
 $(FLOW)/final.gds: $(FLOW)/stamps/final
 	$(call openroad_stage,flow/final.tcl,final)

@@ -196,3 +196,42 @@ if {$frd_mode eq "flow"} {
 if {$frd_mode eq "flow"} {
   set_false_path -hold -from [get_ports {scan_en test_mode rst_n}] -to [get_clocks pclk]
 }
+
+# ECO 1 RESERVE, FLOW MODE ONLY
+# ECO 1 adds a sticky OR of each update product's discarded low bits ahead of new E5 flops,
+# so those bits must arrive 1.0 ns before an E5 register's required time (the plan's ECO
+# provisions). They have no load in the base, so no timed path reaches them. In the flow's
+# mode their drivers are bounded as endpoints: the period less the setup uncertainty, a
+# flop's setup time at the slow corner (0.35 ns) and the reserve, counted from the launching
+# clock pin. The discarded bits of a product are the run of unloaded bits that starts at its
+# lowest unloaded bit, as the flow's timing report reads them. Sign-off's modes carry no
+# such bound.
+if {$frd_mode eq "flow"} {
+  set low_bit_buses [dict create]
+  foreach net [get_nets -quiet {u_lane*.update_*_product* u_lane*.*.update_*_product*}] {
+    if {[regexp {^(.*)\[([0-9]+)\]$} [get_full_name $net] -> bus bit]} {
+      dict lappend low_bit_buses $bus [list $bit $net]
+    }
+  }
+  set low_bit_drivers {}
+  dict for {bus bits} $low_bit_buses {
+    set found 0
+    foreach entry [lsort -integer -index 0 $bits] {
+      set net [lindex $entry 1]
+      if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+        if {$found} {
+          break
+        }
+        continue
+      }
+      incr found
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        lappend low_bit_drivers $driver
+      }
+    }
+  }
+  if {![llength $low_bit_drivers]} {
+    error "frd.sdc: no discarded update product bit found"
+  }
+  set_max_delay [expr {$clk_period - 0.22 - 0.35 - 1.0}] -ignore_clock_latency -to $low_bit_drivers
+}

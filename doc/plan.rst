@@ -356,6 +356,20 @@ corridor           1,581 - 1,446 - 5 (halo)       130 um
 lane band          (1,520 - 4 x 136.97 - 10) / 2  481 um
 =================  =============================  ============
 
+At RTL freeze (commit 87698f8) the floorplan stage sizes the outline from the synthesized
+cells. Its log of that RTL gives:
+
+=============================  =====================================================
+quantity                       value
+=============================  =====================================================
+standard cells (synthesized)   676,817 um2, before scan replacement and repair
+macros                         962,666 um2 (ten macros)
+L-shaped core                  3,570,641 um2, utilization 45.92%
+die box                        2,608.32 x 1,632.96 um (1.597:1), 4,259,282 um2
+core box                       (10.08, 11.34) to (2,598.24, 1,621.62), 2,588.16 x 1,610.28 um
+notch (northeast)              912.96 x 653.94 um
+=============================  =====================================================
+
 The outline is a six-corner polygon with the box's south-west corner at the origin. The
 tone synthesizer fills the notch, x from 1,581 to 2,432 and y from 912 to 1,520.
 

@@ -8,7 +8,7 @@ set round 0
 while {[set violations [check_antennas -report_file $antenna_report]] > 0 && $round < 3} {
   incr round
   puts "antenna round $round: $violations nets"
-  repair_antennas -iterations 3 -ratio_margin 20
+  repair_antennas -iterations 1 -ratio_margin 20
   detailed_route -output_drc $::env(FLOW_DIR)/reports/$stage_name.drc.rpt -verbose 1
 }
 puts "antennas: $violations nets over the ratio after $round rounds of diodes"

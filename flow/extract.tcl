@@ -8,3 +8,5 @@ read_db $::env(FLOW_DIR)/route.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $::env(FLOW_DIR)/route.spef
+source $::env(FRD_ROOT)/flow/corner_spef.tcl
+write_corner_spefs $::env(FLOW_DIR)/route.spef

@@ -21,9 +21,9 @@ write_verilog $::env(FLOW_DIR)/final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $::env(FLOW_DIR)/final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(FLOW_DIR)/final.spef
-}
+source $::env(FRD_ROOT)/flow/corner_spef.tcl
+write_corner_spefs $::env(FLOW_DIR)/final.spef
+read_corner_spefs $::env(FLOW_DIR)/final.spef
 
 # REPORTS
 set stage_name final

@@ -14,9 +14,8 @@ source $::env(FRD_ROOT)/flow/check_constraints.tcl
 # gated and the free-running trees). This stage reads the extracted routed layout, repairs on the
 # extracted parasitics at both corners, and routes the change as an ECO: only new and
 # resized cells may move, and only the nets on their pins are routed again.
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(FLOW_DIR)/route.spef
-}
+source $::env(FRD_ROOT)/flow/corner_spef.tcl
+read_corner_spefs $::env(FLOW_DIR)/route.spef
 set stage_name route_extracted
 source $::env(FRD_ROOT)/flow/report_clock.tcl
 
@@ -31,7 +30,10 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -sequence sizeup,swap,buffer
+source $::env(FRD_ROOT)/flow/electrical.tcl
+repair_detoured_nets repair
+repair_clock_leaves repair
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence sizeup,swap,buffer
 repair_timing -hold -hold_margin 0.05 -repair_tns 100
 
 # Unchanged cells are locked while the new and resized ones are legalized.

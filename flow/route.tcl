@@ -16,10 +16,14 @@ source $::env(FRD_ROOT)/flow/layer_capacity.tcl
 global_route -verbose -congestion_report_file $::env(FLOW_DIR)/reports/route_global.congestion.rpt
 estimate_parasitics -global_routing
 
-# HOLD REPAIR ON ROUTED WIRES
-# Hold is repaired again on the global-route parasitics, which move the clock arrivals.
-# Setup is left alone, since these parasitics read about 0.5 ns pessimistic on this kit.
+# REPAIR ON ROUTED WIRES
+# Slew and capacitance are repaired on the global-route parasitics, with 20% margin, so that
+# long nets get their buffers before detailed routing; the repair on the extracted layout
+# then has little left to route again. Hold is repaired again too, since these wires move
+# the clock arrivals. Setup is left alone, since these parasitics read about 0.5 ns
+# pessimistic on this kit.
 global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 0.05 -repair_tns 100
 detailed_placement
 global_route -end_incremental

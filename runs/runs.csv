@@ -17,3 +17,7 @@ backend-groute,booth-digits,groute,-0.648,-35.91,-0.124,0,,,first-signoff.rst
 backend-final,booth-digits,route,0.145,0.00,-0.198,0,0,857638,first-signoff.rst
 first-signoff,booth-digits,signoff,-0.038,-0.08,-0.177,0,0,857638,first-signoff.rst
 second-signoff,2eebdea,signoff,-0.745,,-0.162,0,,,second-signoff.rst
+macro-branches-cts,2eebdea,cts,0.063,0.00,0.041,,,,third-signoff.rst
+macro-branches-route,2eebdea,route,0.198,0.00,-0.093,0,0,,third-signoff.rst
+macro-branches-final,2eebdea,route,0.011,0.00,0.046,0,0,,third-signoff.rst
+third-signoff,2eebdea,signoff,-0.305,,0.030,0,0,847544,third-signoff.rst
