@@ -128,9 +128,20 @@ $(FLOW)/repair.odb: $(FLOW)/stamps/repair
 	$(call openroad_stage,flow/extract.tcl,extract)
 	$(call openroad_stage,flow/repair.tcl,repair)
 
-repair: $(FLOW)/repair.odb
+# A second round from the first one's database, with more setup margin.
+$(FLOW)/stamps/repair2: $(FLOW)/repair.odb FORCE
+	$(call stamp,$(STAGE_COMMON) flow/extract.tcl flow/corner_spef.tcl flow/repair.tcl flow/electrical.tcl flow/antennas.tcl flow/report_clock.tcl $<,"$(TOOL_VERSIONS)" "repair repair2 0.1")
 
-$(FLOW)/stamps/final: $(FLOW)/repair.odb FORCE
+$(FLOW)/repair2.odb: export REPAIR_IN := repair
+$(FLOW)/repair2.odb: export REPAIR_OUT := repair2
+$(FLOW)/repair2.odb: export SETUP_MARGIN := 0.1
+$(FLOW)/repair2.odb: $(FLOW)/stamps/repair2
+	$(call openroad_stage,flow/extract.tcl,extract2)
+	$(call openroad_stage,flow/repair.tcl,repair2)
+
+repair: $(FLOW)/repair2.odb
+
+$(FLOW)/stamps/final: $(FLOW)/repair2.odb FORCE
 	$(call stamp,$(STAGE_COMMON) flow/final.tcl flow/corner_spef.tcl flow/report_timing.tcl flow/report_clock.tcl flow/stream.py $<,"$(TOOL_VERSIONS)")
 
 $(FLOW)/final.gds: $(FLOW)/stamps/final

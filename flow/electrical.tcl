@@ -5,7 +5,8 @@
 # data pins at 0.9 ns against their 0.6 ns limit. On the extracted layout, every net that
 # still misses gets an sg13g2_buf_8 beside its driver, which then drives only that buffer.
 # A register clock leaf whose slew at the slow corner is over 150 ps (sign-off's limit at the
-# typical corner) gets an sg13g2_buf_16 at the middle of its sinks instead.
+# typical corner) gets an sg13g2_buf_16 at the middle of its sinks instead, in the first
+# round only.
 #
 # The violators come from report_check_types. Every line of its report is read, and a line
 # that is neither a heading, a rule, a blank nor a violation stops the stage.
@@ -64,6 +65,14 @@ proc repair_detoured_nets {tag} {
 }
 
 proc repair_clock_leaves {tag} {
+  # Only the first round adds clock buffers. The hold repair that follows still sees a new
+  # leaf net without wires, and in a second round no later round would time it routed: one
+  # such buffer there clocked a leaf 0.39 ns after its neighbour, and a scan path between
+  # them missed hold by 0.117 ns at the fast corner.
+  if {$tag ne "repair"} {
+    puts "$tag: clock leaves are repaired in the first round only"
+    return 0
+  }
   set leaves {}
   foreach pin [get_pins -hierarchical */CLK] {
     if {![string match sg13g2_sdf* [get_property [get_cells -of_objects $pin] ref_name]]} {

@@ -1,11 +1,19 @@
 source $::env(FRD_ROOT)/flow/setup.tcl
 
-read_db $::env(FLOW_DIR)/route.odb
+# ROUNDS
+# Each round reads a routed database (REPAIR_IN, route by default) and writes the repaired
+# one (REPAIR_OUT, repair by default). The first round keeps 0.05 ns of setup margin. Its
+# ECO routing and diodes cost up to 0.09 ns on the worst path, so a second round, the last
+# before sign-off, repairs again from its extraction with SETUP_MARGIN of 0.1 ns.
+set repair_in [expr {[info exists ::env(REPAIR_IN)] ? $::env(REPAIR_IN) : "route"}]
+set repair_out [expr {[info exists ::env(REPAIR_OUT)] ? $::env(REPAIR_OUT) : "repair"}]
+set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 0.05}]
+read_db $::env(FLOW_DIR)/$repair_in.odb
 set ::clock_tree_built 1
 read_sdc $::env(FRD_ROOT)/constraints/frd.sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
-set stage_name repair
+set stage_name $repair_out
 source $::env(FRD_ROOT)/flow/check_constraints.tcl
 
 # REPAIR ON THE EXTRACTED LAYOUT
@@ -15,8 +23,8 @@ source $::env(FRD_ROOT)/flow/check_constraints.tcl
 # extracted parasitics at both corners, and routes the change as an ECO: only new and
 # resized cells may move, and only the nets on their pins are routed again.
 source $::env(FRD_ROOT)/flow/corner_spef.tcl
-read_corner_spefs $::env(FLOW_DIR)/route.spef
-set stage_name route_extracted
+read_corner_spefs $::env(FLOW_DIR)/$repair_in.spef
+set stage_name ${repair_in}_extracted
 source $::env(FRD_ROOT)/flow/report_clock.tcl
 
 set block [ord::get_db_block]
@@ -31,9 +39,9 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 source $::env(FRD_ROOT)/flow/electrical.tcl
-repair_detoured_nets repair
-repair_clock_leaves repair
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence sizeup,swap,buffer
+repair_detoured_nets $repair_out
+repair_clock_leaves $repair_out
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence sizeup,swap,buffer
 repair_timing -hold -hold_margin 0.05 -repair_tns 100
 
 # Unchanged cells are locked while the new and resized ones are legalized.
@@ -73,13 +81,13 @@ puts "repair changed or added [llength $changed] cells"
 global_route -end_incremental
 check_placement -verbose
 
-set stage_name repair
+set stage_name $repair_out
 set_thread_count $::env(THREADS)
-detailed_route -output_drc $::env(FLOW_DIR)/reports/repair.drc.rpt -verbose 1
+detailed_route -output_drc $::env(FLOW_DIR)/reports/$repair_out.drc.rpt -verbose 1
 source $::env(FRD_ROOT)/flow/antennas.tcl
 
 # FILLER CELLS
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
-write_db $::env(FLOW_DIR)/repair.odb
+write_db $::env(FLOW_DIR)/$repair_out.odb
