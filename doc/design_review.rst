@@ -45,7 +45,8 @@ bench runs are repeated by CI at every landing, and the runs are recorded in ``r
        the low bits (plan, ECO provisions).
      - CI check of the ECO provisions in the synthesized netlist, routed base revision
        (runs/)
-     - open (netlist check passes)
+     - open: the netlist check passes and E6 keeps 1.341 ns on the routed base, but the low
+       bits keep 0.879 ns of the 1.0 ns (runs, fourth whole sign-off run)
    * - R4
      - Closing a lane's clock gate with a full pipeline leaves tone valid stuck high on a
        stale word. On re-enable the counter is hundreds of channels off. A disabled lane
@@ -122,17 +123,19 @@ bench runs are repeated by CI at every landing, and the runs are recorded in ``r
      - minor
      - Three flops and five gates per lane are counted, and the leaves beside the E5
        registers and the status synchronizer have at most 6 sinks (plan, ECO provisions).
-     - routed base revision (runs/)
-     - open
+     - routed base revision: every clock leaf has at most 6 sinks (runs, fourth whole
+       sign-off run)
+     - closed
    * - R13
      - The calibration port-B read data, with the macro's derated clock-to-output and a
        buffered wire of 1.4 to 2.1 mm to the bridge, misses the 7.05 ns budget by about
        0.3 ns.
      - minor
      - The read data is registered at the macro pins and crosses one cycle later (plan,
-       Memories and port use).
-     - routed base revision (runs/)
-     - open
+       Memories and port use). The read registers are placed beside the DOUT pins, and the
+       macro clock reaches the pins ahead of the registers (plan, Clock tree).
+     - routed base revision: setup passes at every corner (runs, fourth whole sign-off run)
+     - closed
    * - R14
      - About 280 north-south signals (reference 128, bridge 75, capture 42, status, reset
        and scan) meet about 300 usable tracks in the corridor beside lane 0's inner row.

@@ -50,7 +50,9 @@ The sign-off bars for coverage and mutants are met, but these points are not rea
 observable at the ports, and are listed so that they are not mistaken for tested:
 
 - The lane clock-gate enable stuck at 1, and the clock gates' test pins, change power only.
-  A mutant of the enable survives.
+  A mutant of the enable survived every run up to the RTL of commit 2eebdea. On the RTL of
+  commit 87698f8, where the reset opens the gate, it is caught, and only the ``br_ack``
+  mutant below survives (control mutants 95% in each run on that RTL).
 - The reset value of ``br_ack`` inverted heals itself after the core reset, because the APB
   side waits for the acknowledge to fall before it launches. A mutant of it survives.
 - The one-cycle hold of a calibration write that meets the pipeline's read cannot be seen

@@ -21,3 +21,6 @@ macro-branches-cts,2eebdea,cts,0.063,0.00,0.041,,,,third-signoff.rst
 macro-branches-route,2eebdea,route,0.198,0.00,-0.093,0,0,,third-signoff.rst
 macro-branches-final,2eebdea,route,0.011,0.00,0.046,0,0,,third-signoff.rst
 third-signoff,2eebdea,signoff,-0.305,,0.030,0,0,847544,third-signoff.rst
+fourth-signoff,87698f8,signoff,-0.031,,0.029,0,0,848773,fourth-signoff.rst
+second-round-final,87698f8,route,0.027,0.00,0.049,0,0,,fourth-signoff.rst
+fifth-signoff,87698f8,signoff,0.057,,0.029,0,0,848931,fourth-signoff.rst

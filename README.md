@@ -8,34 +8,34 @@ next tone-frequency word. Once per ramp the block converts each channel's fundam
 phase and amplitude and streams the 512 results. It is one flat block, `frd`, in IHP SG13G2
 at 137.5 MHz, with ten two-port 256x32 SRAM macros in an L-shaped outline.
 
-<img src="runs/place.png" width="480" alt="placed frd: lane 0 in the northwest, lane 1 in the southwest, snapshots in the southeast, the notch in the northeast">
+<img src="runs/route.png" width="480" alt="routed frd: lane 0 in the northwest, lane 1 in the southwest, snapshots in the southeast, the notch in the northeast">
 
 ## Targets and results
 
-Figures come from the RTL of commit `3849b5a` unless a row says otherwise. The block is
-**not signed off**: the whole `signoff` run on the layout of commit `2eebdea` fails on the
-items in `signoff/pending` (runs/second-signoff.rst). The first whole run, on a layout built
-from a working copy of the lane, is kept in runs/first-signoff.rst.
+**RTL freeze: commit `87698f8`.** Layout figures come from the block built from that RTL by
+the flow of commit `fd16621` (`make gds THREADS=6`), signed off in the fifth whole run
+(runs/fourth-signoff.rst, section "Second repair round: fifth whole run"), which passes;
+outline figures from the same build's floorplan log. Figures of earlier builds name their
+run.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | sample to tone word | at most 11 cycles | 10 | bench, workload |
 | strobe to 512th result, ready held | at most 11,458 cycles | 9,487 | bench, workload |
-| placed setup slack, slow corner, 5% OCV | no worse than -0.36 ns | +0.114 ns | runs/lane-multiplier-timing.rst |
-| setup slack at first global route (before the Booth change) | judged after the tree | -0.463 ns | runs/first-global-route.rst |
-| global-route overflow | 0 | 0 on every layer | runs/first-global-route.rst |
-| utilization of the L core at the floorplan | 46% | 45.93% | runs/lane-multiplier-timing.rst |
-| outline box | about 1.6:1 | 2,608.80 x 1,632.96 um (1.598:1) | runs/lane-multiplier-timing.rst |
-| notch | 35% x 40% of the box | 912.96 x 653.94 um | runs/lane-multiplier-timing.rst |
-| logic cells, HARMONICS = 2 (3 gives 65,370) | about 33,000 (limit 99,000) | 48,121 before the Booth change | runs/first-synthesis.rst |
-| E6 setup reserve (ECO 1) | at least 0.5 ns | 1.461 ns placed | runs/lane-multiplier-timing.rst |
-| E5 low-bit reserve (ECO 1) | at least 1.0 ns | 0.973 ns placed, worst product (open) | runs/lane-multiplier-timing.rst |
-| static IR drop | 3% per rail (block budget 1.5%) | 0.19% | runs/second-signoff.rst |
-| setup, slow corner, routed and extracted | 0 ns | -0.745 ns (39 endpoints) | runs/second-signoff.rst |
-| hold, all corners, routed and extracted | 0 ns | -0.162 ns slow, -0.084 ns fast | runs/second-signoff.rst |
-| DRC, LVS | clean | 0 DRC markers, LVS clean | runs/second-signoff.rst |
-| antenna | none over ratio 200 | 11 nets, worst 347 | runs/second-signoff.rst |
-| power, workload at typical | | 104.9 mW | runs/second-signoff.rst |
+| setup, slow corner, routed and extracted, 5% OCV | 0 ns | +0.057 ns | runs/fourth-signoff.rst |
+| hold, all corners and modes | 0 ns | +0.029 ns (fast) | runs/fourth-signoff.rst |
+| clock-pin slew at typical | at most 150 ps | 145.7 ps | runs/fourth-signoff.rst |
+| slew, capacitance, fanout | Liberty and SDC | pass at every corner and mode | runs/fourth-signoff.rst |
+| DRC, LVS | clean | 0 DRC markers, LVS clean | runs/fourth-signoff.rst |
+| antenna | none over ratio 200 | 0 nets | runs/fourth-signoff.rst |
+| static IR drop | 3% per rail (block budget 1.5%) | 0.14% | runs/fourth-signoff.rst |
+| power, workload at typical | | 103.6 mW | runs/fourth-signoff.rst |
+| utilization of the L core at the floorplan | 46% | 45.92% | doc/plan.rst, Floorplan |
+| outline box | about 1.6:1 | 2,608.32 x 1,632.96 um (1.597:1) | doc/plan.rst, Floorplan |
+| notch | 35% x 40% of the box | 912.96 x 653.94 um | doc/plan.rst, Floorplan |
+| logic cells, HARMONICS = 2 (3 gives 65,370) | about 33,000 (limit 99,000) | 50,125 logic cells (64,039 placed) | runs/fourth-signoff.rst |
+| E6 setup reserve (ECO 1) | at least 0.5 ns | 1.341 ns routed | flow report, final stage |
+| E5 low-bit reserve (ECO 1) | at least 1.0 ns | 0.879 ns routed (open) | flow report, final stage |
 | bench, coverage, mutants | `signoff` bars | pass | `make ci` |
 
 ## Status
@@ -43,21 +43,26 @@ from a working copy of the lane, is kept in runs/first-signoff.rst.
 Closed:
 - specification (`doc/interface.rst`, `doc/plan.rst`, `doc/units.rst`) and the review table
   (`doc/design_review.rst`);
-- the RTL at two harmonics, the reference model and the self-checking testbench (twelve runs,
-  `doc/verification.rst`, which also lists what no run reaches);
+- the RTL at two harmonics, frozen at commit `87698f8`, the reference model and the
+  self-checking testbench (twelve runs, `doc/verification.rst`, which also lists what no run
+  reaches);
 - constraints for `func` and `shift`, synthesis, floorplan, power grid, placement, scan
-  stitching, clock tree, routing and GDS, with a first whole `signoff` run (26 checks pass,
-  DRC and LVS clean).
+  stitching, clock tree with explicit SRAM clock branches, routing, two repair rounds on the
+  extracted layout, antenna diodes after routing, GDS;
+- the whole `signoff` run on the routed block: **SIGNOFF PASS**, 29 checks passed, figures
+  recorded in `runs/signoff.csv`;
+- the project's own checks on the final layout: four-state check of the netlist, scan-shift
+  simulation through the 8 chains, floorplan, pin and chain check.
 
-Open (each with its figure in `signoff/pending`):
-- setup at lane 0's calibration port-B read (-0.745 ns, macro clocked late and its read
-  register placed far away), hold on scan paths between the gated and free-running trees,
-  clock-pin slew at 2 pins, slew and capacitance on long nets, antennas on 11 nets;
-- the four-state check on the final netlist (`scan_out` unknown after reset);
-- the E5 low-bit reserve for ECO 1 (0.973 ns of the planned 1.0 ns on one of eight products);
-- RTL freeze, ECO 1 and ECO 2, hand-off views (LEF, Liberty, abstract);
-- two surviving control mutants (`br_ack` reset value, lane clock-gate enable stuck on),
-  which the bars allow but which still want better tests.
+Open:
+- the E5 low-bit reserve for ECO 1 (0.879 ns of the planned 1.0 ns on the routed layout).
+  The flow bounds the low-bit drivers in its own SDC mode, but the bound counts from the
+  launching clock pin and leaves out clock latency and OCV (about 0.12 to 0.2 ns); the
+  report's count of 432 bits holds each of the 216 discarded bits twice;
+- ECO 1 and ECO 2, hand-off views (LEF, Liberty per corner, abstract);
+- one surviving control mutant, the `br_ack` reset value, which the bars allow but which
+  still wants a better test (doc/verification.rst; the lane clock-gate enable mutant is
+  caught since the frozen RTL).
 
 ## Use
 
@@ -69,11 +74,14 @@ with read_slang, Verilator, Icarus Verilog and KLayout, and the IHP SG13G2 kit i
   Icarus check of the control outputs after reset, the flow through placement, the check of
   the ECO provisions in the synthesized netlist (and that it fails on a damaged copy), the
   floorplan and scan targets, and `signoff run --early` on the placed database.
-- `make synth`, `floorplan`, `place`, `scan`, `cts`, `route`, `gds` run the flow stage by
-  stage into `build/flow`. A stage reruns only when the content of its inputs changes.
+- `make synth`, `floorplan`, `place`, `scan`, `cts`, `route`, `repair`, `gds` run the flow
+  stage by stage into `build/flow`. A stage reruns only when the content of its inputs
+  changes. `repair` runs both repair rounds on the extracted layout. Results repeat exactly
+  only at a fixed thread count: the recorded layout was built with `THREADS=6`.
 - `make signoff` builds the block to GDS and runs `signoff run signoff/frd.toml`, the
   four-state check and the scan-shift simulation on the final netlist, and the floorplan and
-  chain check on the final database. It takes about 1.5 hours on 8 cores.
+  chain check on the final database. It takes about 2.5 hours on 8 cores, 35 minutes of
+  them in DRC.
 - `signoff run signoff/frd.toml --only lock,design,bench,coverage,mutants --out build/NAME`
   runs the function checks alone.
 
