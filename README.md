@@ -80,7 +80,7 @@ with read_slang, Verilator, Icarus Verilog and KLayout, and the IHP SG13G2 kit i
   only at a fixed thread count: the recorded layout was built with `THREADS=6`.
 - `make signoff` builds the block to GDS and runs `signoff run signoff/frd.toml`, the
   four-state check and the scan-shift simulation on the final netlist, and the floorplan and
-  chain check on the final database. It takes about 2.5 hours on 8 cores, 35 minutes of
+  chain check on the final database. It takes about 2 hours on 6 to 8 cores, 30 minutes of
   them in DRC.
 - `signoff run signoff/frd.toml --only lock,design,bench,coverage,mutants --out build/NAME`
   runs the function checks alone.
