@@ -155,11 +155,14 @@ gds: $(FLOW)/final.gds
 # SIGN-OFF
 # The whole sign-off run and the project's own checks on the final layout. Every step runs,
 # and the target fails at the end if any of them failed.
+# RELEASE=1 adds the release bars, under which nothing may be open.
 SIGNOFF_OUT ?= $(FLOW)/signoff
+RELEASE ?= 0
+SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release,)
 
 signoff: $(FLOW)/final.gds
 	@failed=0; \
-	signoff run signoff/frd.toml -j $(THREADS) --out $(SIGNOFF_OUT) || failed=1; \
+	signoff run signoff/frd.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || failed=1; \
 	tools/run_xcheck.sh $(FLOW)/xcheck $(FLOW)/final.v || failed=1; \
 	tools/run_scan_shift.sh $(FLOW)/final.v $(FLOW)/scan_shift || failed=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_CHAINS=1 CHECK_DB=$(FLOW)/final.odb || failed=1; \

@@ -59,9 +59,13 @@ repair_tie_fanout -separation 0 $stdcell_library/sg13g2_tiehi/L_HI
 remove_buffers
 
 # OUTLINE
-# The core is an L whose area holds the standard cells and macros at 46% utilization. The
-# bounding box is 1.6:1 and the notch in the northeast takes 35% of its width and 40% of
-# its height. Margins are whole tracks in x and whole rows in y.
+# The chip reserves a fixed outline for the block: a box of 2,608.32 x 1,632.96 um with a
+# notch of 912.96 x 653.94 um in the northeast, given here in sites and rows. Margins are
+# whole tracks in x and whole rows in y. The figures were derived once, at RTL freeze, from
+# the synthesized area at 46% utilization of the L core, a 1.6:1 box and a notch of 35% of
+# its width and 40% of its height (doc/plan.rst, Floorplan). That derivation is still
+# computed and printed here, beside the utilization that the fixed outline gives, but it no
+# longer sizes anything.
 set utilization 0.46
 set aspect 1.6
 set notch_width_share 0.35
@@ -70,6 +74,10 @@ set site_width 0.48
 set row_height 3.78
 set margin_x 10.08
 set margin_y 11.34
+set fixed_core_sites 5392
+set fixed_core_rows 426
+set fixed_notch_sites 1902
+set fixed_notch_rows 173
 
 set cell_area 0.0
 set macro_area 0.0
@@ -84,18 +92,23 @@ foreach inst [$block getInsts] {
 }
 set target_area [expr {($cell_area + $macro_area) / $utilization}]
 
-# Core L area as a function of box height H with W = aspect * H:
-# (W - 2 mx)(H - 2 my) - notch_w * notch_h * W * H
+# The derivation, for the log only. Core L area as a function of box height H with
+# W = aspect * H: (W - 2 mx)(H - 2 my) - notch_w * notch_h * W * H
 set a [expr {$aspect - $notch_width_share * $notch_height_share * $aspect}]
 set b [expr {-2.0 * ($margin_y * $aspect + $margin_x)}]
 set c [expr {4.0 * $margin_x * $margin_y - $target_area}]
 set box_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 set box_width [expr {$aspect * $box_height}]
+set derived_height [expr {2 * $margin_y + ceil(($box_height - 2 * $margin_y) / $row_height) * $row_height}]
+set derived_width [expr {2 * $margin_x + ceil(($box_width - 2 * $margin_x) / $site_width) * $site_width}]
+puts [format "derived at %.0f%% utilization: box %.2f x %.2f um (not used)" \
+  [expr {100 * $utilization}] $derived_width $derived_height]
 
-set die_height [expr {2 * $margin_y + ceil(($box_height - 2 * $margin_y) / $row_height) * $row_height}]
-set die_width [expr {2 * $margin_x + ceil(($box_width - 2 * $margin_x) / $site_width) * $site_width}]
-set notch_height [expr {round($notch_height_share * $die_height / $row_height) * $row_height}]
-set notch_width [expr {round($notch_width_share * $die_width / $site_width) * $site_width}]
+# The fixed outline.
+set die_height [expr {2 * $margin_y + $fixed_core_rows * $row_height}]
+set die_width [expr {2 * $margin_x + $fixed_core_sites * $site_width}]
+set notch_height [expr {$fixed_notch_rows * $row_height}]
+set notch_width [expr {$fixed_notch_sites * $site_width}]
 set notch_x [expr {$die_width - $notch_width}]
 set notch_y [expr {$die_height - $notch_height}]
 

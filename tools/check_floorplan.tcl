@@ -45,6 +45,13 @@ set die_height [expr {$die_y2 - $die_y1}]
 set aspect [expr {double($die_width) / $die_height}]
 check outline [expr {$aspect >= 1.55 && $aspect <= 1.65}] \
   [format "box %.1f x %.1f um, %.3f:1 (1.55 to 1.65)" [microns $die_width] [microns $die_height] $aspect]
+# The chip reserves a fixed outline: the die box from the origin and the core box inside it.
+set fixed_die [list 0 0 [expr {round(2608.32 * $dbu)}] [expr {round(1632.96 * $dbu)}]]
+set fixed_core [list [expr {round(10.08 * $dbu)}] [expr {round(11.34 * $dbu)}] \
+  [expr {round(2598.24 * $dbu)}] [expr {round(1621.62 * $dbu)}]]
+check outline_fixed [expr {$die eq $fixed_die && $core eq $fixed_core}] \
+  [format "die (%s) um, core (%s) um; fixed die 2608.32 x 1632.96, core (10.08 11.34 2598.24 1621.62)" \
+    [join [lmap v $die {microns $v}] " "] [join [lmap v $core {microns $v}] " "]]
 
 # NOTCH
 set property [odb::dbStringProperty_find $block frd_notch]
@@ -57,6 +64,9 @@ foreach value [$property getValue] {
   lappend notch [expr {round($value * $dbu)}]
 }
 lassign $notch notch_x1 notch_y1 notch_x2 notch_y2
+check notch_fixed [expr {$notch_x2 - $notch_x1 == round(912.96 * $dbu) && $notch_y2 - $notch_y1 == round(653.94 * $dbu) && $notch_x2 == $die_x2 && $notch_y2 == $die_y2}] \
+  [format "notch %.2f x %.2f um in the northeast corner (fixed 912.96 x 653.94)" \
+    [microns [expr {$notch_x2 - $notch_x1}]] [microns [expr {$notch_y2 - $notch_y1}]]]
 set width_share [expr {double($notch_x2 - $notch_x1) / $die_width}]
 set height_share [expr {double($notch_y2 - $notch_y1) / $die_height}]
 check notch_shape [expr {$notch_x2 == $die_x2 && $notch_y2 == $die_y2 && abs($width_share - 0.35) <= 0.005 && abs($height_share - 0.40) <= 0.005}] \

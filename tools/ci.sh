@@ -48,6 +48,8 @@ step eco_provisions tclsh tools/check_eco_provisions.tcl build/flow/results/1_sy
 sed -e 's/round_tie/plain_tie/g' -e 's/update_sin_product\[0\]/dropped_bit/g' build/flow/results/1_synth.v > "$out/eco_damaged.v" 2>/dev/null
 step eco_provisions_damaged expect_failure tclsh tools/check_eco_provisions.tcl "$out/eco_damaged.v" 2
 step floorplan_targets make check-floorplan
+DAMAGE_IN=build/flow/floorplan.odb DAMAGE_OUT="$out/outline_damaged.odb" openroad -exit -no_init tests/cases/damage_outline.tcl > "$out/outline_damage.log" 2>&1
+step floorplan_damaged expect_failure make check-floorplan CHECK_DB="$out/outline_damaged.odb"
 step early run_signoff "$out/early.txt" signoff/frd.toml --early build/flow/place.odb --out build/ci/signoff-early
 
 echo
