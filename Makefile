@@ -56,7 +56,7 @@ synth: $(FLOW)/results/1_synth.v
 # nothing, since OpenSTA only warns about it.
 define openroad_stage
 	@mkdir -p $(FLOW)/logs $(FLOW)/reports
-	$(OPENROAD) $(1) 2>&1 | tee $(FLOW)/logs/$(2).log
+	$(3) $(OPENROAD) $(1) 2>&1 | tee $(FLOW)/logs/$(2).log
 	@! grep -E 'STA-[0-9]+.* (not found|no valid objects)|^\[ERROR' $(FLOW)/logs/$(2).log
 endef
 
@@ -132,12 +132,13 @@ $(FLOW)/repair.odb: $(FLOW)/stamps/repair
 $(FLOW)/stamps/repair2: $(FLOW)/repair.odb FORCE
 	$(call stamp,$(STAGE_COMMON) flow/extract.tcl flow/corner_spef.tcl flow/repair.tcl flow/electrical.tcl flow/antennas.tcl flow/report_clock.tcl $<,"$(TOOL_VERSIONS)" "repair repair2 0.1")
 
-$(FLOW)/repair2.odb: export REPAIR_IN := repair
-$(FLOW)/repair2.odb: export REPAIR_OUT := repair2
-$(FLOW)/repair2.odb: export SETUP_MARGIN := 0.1
+# The round's settings go on the command lines. Target-specific exports would also reach
+# the first round whenever make builds it as a prerequisite of this one.
+ROUND2 := REPAIR_IN=repair REPAIR_OUT=repair2 SETUP_MARGIN=0.1
+
 $(FLOW)/repair2.odb: $(FLOW)/stamps/repair2
-	$(call openroad_stage,flow/extract.tcl,extract2)
-	$(call openroad_stage,flow/repair.tcl,repair2)
+	$(call openroad_stage,flow/extract.tcl,extract2,$(ROUND2))
+	$(call openroad_stage,flow/repair.tcl,repair2,$(ROUND2))
 
 repair: $(FLOW)/repair2.odb
 
