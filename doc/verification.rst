@@ -22,7 +22,9 @@ Runs
      - core reset alone in traffic, during a frame and a bridge access, release at a random
        channel, an access in the first ``pclk`` cycle after it
    * - ``apb_reset``
-     - APB reset alone in traffic, with the lanes and the stream unchanged
+     - APB reset alone in traffic, with the lanes and the stream unchanged, and 40 times a
+       calibration write that a run of markers holds in the core across an APB reset, with a
+       read of the other lane's table waiting behind it
    * - ``reset_min``
      - both resets at 8 ``pclk`` cycles, alone and together, from random states and in every
        cycle of a bridge transfer and a status round trip
@@ -38,10 +40,38 @@ Runs
      - W1C and an immediate read, a flag set again after the clear, calibration write
        against the pipeline's read, read-back, unlisted addresses
    * - ``saturate``
-     - coefficients driven to saturation, full-scale pairs at the CORDIC
+     - coefficients driven to saturation, full-scale pairs at the CORDIC, then the offsets of
+       channels 10 to 15 of both lanes driven to both 32-bit rails and held there, so that the
+       tone words pass both 24-bit rails; prints the counts of offset and tone-word
+       saturations and fails unless both rails of each were reached
 
-The twelve runs take about 4 s together in Verilator. With ``res_ready`` held the worst frame
-takes 9,487 cycles and every tone word leaves 10 cycles after its sample.
+Every run prints how many offset and tone-word saturations it saw. The bench recounts each
+update near a rail without the clamps, and it fails if the recount disagrees with the model.
+
+The twelve runs take about 7 s together in Verilator (``rtl_simulation_s`` 6.95 in the
+``design,bench`` run of the sign-off command). With ``res_ready`` held the worst frame takes
+9,487 cycles and every tone word leaves 10 cycles after its sample.
+
+In rotation an offset moves by at most 522,240 per update (``e`` = -32,768 and ``mu`` = 255),
+so from zero it needs about 4,100 updates, or 1.05 million cycles, to reach 2^31. The
+``saturate`` run gets there faster with a marker every 16 samples. Each marker is a sync
+error that restarts the rotation at channel 0, channels 1 to 9 are suppressed, and channels
+10 to 15 update every 16 cycles. A sample accepted in cycle a writes back at the end of
+a + 7, and the channel's next read comes at the end of a + 17, so the update sees its own
+last result. Starting from offsets near plus or minus 2^28, the last of the twelve channels
+reached its rail 74,807 cycles after the phase began. In the run with seed 18 (261,857 cycles, 1.4 s) the bench
+counted 7,000 offset saturations (3,499 high, 3,501 low) and 4,612 tone-word saturations
+(2,403 high, 2,209 low), and every tone word and result word matched the model.
+
+The coverage run on this bench reaches 624 of 624 lines and 277 of 281 branches. The four
+branches left are the CORDIC amplitude clamp and the three ``test_mode`` selects.
+
+Two copies were run to see the checks fail:
+
+- With the markers left out of a scratch copy of the bench, the ``saturate`` run failed with
+  "the offsets of channels 10 to 15 did not reach their rails" and zero counts.
+- With the 24-bit clamp of the tone word removed from a scratch copy of the RTL, only the
+  ``saturate`` run failed (``tone0_freq 8026b0, expected 7fffff``).
 
 Known gaps
 ----------
@@ -51,18 +81,34 @@ observable at the ports, and are listed so that they are not mistaken for tested
 
 - The lane clock-gate enable stuck at 1, and the clock gates' test pins, change power only.
   A mutant of the enable survived every run up to the RTL of commit 2eebdea. On the RTL of
-  commit 87698f8, where the reset opens the gate, it is caught, and only the ``br_ack``
-  mutant below survives (control mutants 95% in each run on that RTL).
-- The reset value of ``br_ack`` inverted heals itself after the core reset, because the APB
-  side waits for the acknowledge to fall before it launches. A mutant of it survives.
+  commit 87698f8, where the reset opens the gate, it is caught.
+- The mutant that the draw lists as "the value after 'br_ack <= 1'b0;' inverted" in
+  ``frd_core_regs.sv`` (number 96) is not the reset value. It inverts the held acknowledge in
+  ``BR_DONE``, so a request that an APB reset withdrew is acknowledged there, and the next
+  access completes before its read data has settled. The held calibration write of the
+  ``apb_reset`` run catches it. On a scratch copy of the RTL with that change, 6 of its 40
+  reads returned ``00000000`` (for example ``CAL1[0] read 00000000, expected c2f25834``),
+  and no other run failed. In the sign-off command's mutant run on the current bench it is
+  caught by the same run, and the draw gives 30 of 30 and 20 of 20 control mutants caught,
+  with the clock-gate enable above set aside.
+- The reset value of ``br_ack`` inverted is equivalent at the ports. While the core is in
+  reset the APB side sees ``core_in_reset`` and neither launches nor completes a bridge
+  transfer. The bridge request is low during the whole reset, because its minimum length
+  leaves time for the abort, so the acknowledge falls at the first ``clk`` edge after the
+  reset ends. ``core_in_reset`` falls at the third ``pclk`` edge after the core reset ends,
+  and the acknowledge, one ``clk`` period later but still before the second of those edges,
+  has passed its two synchronizer stages by the same edge. A difference could show only
+  with ``test_mode`` at 1, with a core reset shorter than its minimum, or with ``clk``
+  slower than ``pclk``. A scratch copy of the RTL with the reset value inverted passed all
+  twelve runs.
 - The one-cycle hold of a calibration write that meets the pipeline's read cannot be seen
   with the kit's ideal SRAM model, which returns the old word on a read and write of one
   entry in one cycle.
 - The reset of ``apb_slverr`` and one stage of the APB reset synchronizer, ``FRAME_COUNT``
   bits 6 and 7, and some carry terms of ``frd_cla_block`` are not caught by any run.
-- ``c0`` saturation at plus or minus 2^31 needs about a million cycles, so the tone word's
-  24-bit saturation is not reached. The CORDIC amplitude clamp can never act, because the
-  largest amplitude of a 16-bit pair is about 23,170.
+- ``c0`` and the tone word reach their rails only in the ``saturate`` run, and only under
+  periodic sync errors, not in plain rotation. The CORDIC amplitude clamp can never act,
+  because the largest amplitude of a 16-bit pair is about 23,170.
 - The bench avoids the cycles where the specification leaves the outcome free: the exact
   cycle of the 512-cycle capture limit, markers that change a lane's state within a few
   cycles of a strobe, and enable writes in a marker's cycle.
