@@ -153,20 +153,95 @@ $(FLOW)/final.gds: $(FLOW)/stamps/final
 
 gds: $(FLOW)/final.gds
 
+# ECO REVISIONS
+# Revision A is the base above. Revision B is A with ECO 1 and revision C is B with ECO 2.
+# An ECO's RTL, model and bench change is a patch in eco/, applied to a copy of the previous
+# revision's sources in build/NAME/src, and its script edits the previous revision's
+# routed database in build/NAME/flow. eco/NAME.targets lists the existing nets that the
+# change drives anew.
+ECO_SCRIPTS := $(STAGE_COMMON) flow/eco.tcl flow/eco_route.tcl flow/antennas.tcl flow/corner_spef.tcl \
+	tools/eco_patch.py
+
+# $(1) ECO name, $(2) previous sources (. for the base), $(3) their stamp, $(4) previous flow folder
+define eco_revision
+$(1)_DIR := $(ROOT)/build/$(1)
+$(1)_FLOW := $(ROOT)/build/$(1)/flow
+
+$$($(1)_DIR)/stamps/src: $(3) FORCE
+	$$(call stamp,eco/$(1).patch tools/eco_src.sh $(3),"$(2)")
+
+$$($(1)_DIR)/src/design.json: $$($(1)_DIR)/stamps/src
+	tools/eco_src.sh $(2) eco/$(1).patch build/$(1)/src
+
+$(1)-src: $$($(1)_DIR)/src/design.json
+
+$(1)-synth: $$($(1)_DIR)/src/design.json
+	$$(MAKE) --no-print-directory synth FLOW_DIR=build/$(1)/flow THREADS=$$(THREADS) ECO_INNER=1 \
+		VERILOG_FILES="$$(addprefix $$($(1)_DIR)/src/,$$(RTL))"
+
+$$($(1)_FLOW)/stamps/eco: $(1)-synth $(4)/final.gds FORCE
+	$$(call stamp,$$(ECO_SCRIPTS) eco/$(1).targets $$($(1)_FLOW)/results/1_synth.v $(4)/results/1_synth.v \
+		$(4)/final.odb $(4)/final.spef,"$$(TOOL_VERSIONS)")
+
+$$($(1)_FLOW)/$(1).odb: $$($(1)_FLOW)/stamps/eco
+	@mkdir -p $$($(1)_FLOW)/logs $$($(1)_FLOW)/reports
+	ECO_NAME=$(1) ECO_IN=$(4)/final.odb ECO_SPEF=$(4)/final.spef ECO_TARGETS=eco/$(1).targets \
+		ECO_SYNTH=$$($(1)_FLOW)/results/1_synth.v ECO_BASE_SYNTH=$(4)/results/1_synth.v \
+		FLOW_DIR=$$($(1)_FLOW) $$(OPENROAD) flow/eco.tcl 2>&1 | tee $$($(1)_FLOW)/logs/$(1).log
+	@! grep -E '^\[ERROR|^Error' $$($(1)_FLOW)/logs/$(1).log
+
+$$($(1)_FLOW)/stamps/eco_repair: $$($(1)_FLOW)/$(1).odb FORCE
+	$$(call stamp,$$(STAGE_COMMON) flow/extract.tcl flow/corner_spef.tcl flow/eco_repair.tcl flow/eco_route.tcl \
+		flow/antennas.tcl $$<,"$$(TOOL_VERSIONS)")
+
+$$($(1)_FLOW)/$(1)_repair.odb: $$($(1)_FLOW)/stamps/eco_repair
+	REPAIR_IN=$(1) FLOW_DIR=$$($(1)_FLOW) $$(OPENROAD) flow/extract.tcl 2>&1 | tee $$($(1)_FLOW)/logs/$(1)_extract.log
+	ECO_NAME=$(1) FLOW_DIR=$$($(1)_FLOW) $$(OPENROAD) flow/eco_repair.tcl 2>&1 | tee $$($(1)_FLOW)/logs/$(1)_repair.log
+	@! grep -E '^\[ERROR|^Error' $$($(1)_FLOW)/logs/$(1)_extract.log $$($(1)_FLOW)/logs/$(1)_repair.log
+
+$$($(1)_FLOW)/stamps/final: $$($(1)_FLOW)/$(1)_repair.odb FORCE
+	$$(call stamp,$$(STAGE_COMMON) flow/eco_final.tcl flow/corner_spef.tcl flow/report_timing.tcl \
+		flow/report_clock.tcl flow/stream.py $$<,"$$(TOOL_VERSIONS)")
+
+$$($(1)_FLOW)/final.gds: $$($(1)_FLOW)/stamps/final
+	ECO_NAME=$(1) ECO_LAST=$(1)_repair FLOW_DIR=$$($(1)_FLOW) $$(OPENROAD) flow/eco_final.tcl 2>&1 \
+		| tee $$($(1)_FLOW)/logs/final.log
+	@! grep -E '^\[ERROR|^Error' $$($(1)_FLOW)/logs/final.log
+	klayout -b -zz -rd in_def=$$($(1)_FLOW)/final.def -rd out_gds=$$($(1)_FLOW)/final.new.gds -r flow/stream.py 2>&1 \
+		| grep -v '^Warning: No mapping' | tee $$($(1)_FLOW)/logs/stream.log
+	mv $$($(1)_FLOW)/final.new.gds $$@
+
+$(1): $$($(1)_FLOW)/final.gds
+endef
+
+ifeq ($(ECO_INNER),)
+BASE_SOURCES := $(wildcard $(ROOT)/rtl/*.sv $(ROOT)/model/*.sv $(ROOT)/tb/*.sv* $(ROOT)/doc/*.rst) $(ROOT)/design.json
+
+$(eval $(call eco_revision,eco1,.,$(BASE_SOURCES),$(FLOW)))
+$(eval $(call eco_revision,eco2,build/eco1/src,$(eco1_DIR)/stamps/src,$(eco1_FLOW)))
+
+.PHONY: eco1 eco2 eco1-src eco2-src eco1-synth eco2-synth
+endif
+
 # SIGN-OFF
-# The whole sign-off run and the project's own checks on the final layout. Every step runs,
-# and the target fails at the end if any of them failed.
+# The whole sign-off run and the project's own checks on the final layout of each
+# revision. Every step runs, and the target fails at the end if any of them failed.
 # RELEASE=1 adds the release bars, under which nothing may be open.
-SIGNOFF_OUT ?= $(FLOW)/signoff
 RELEASE ?= 0
 SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release,)
 
+# $(1) configuration, $(2) flow folder
+define signoff_revision
+	signoff run $(1) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(2)/signoff || failed=1; \
+	tools/run_xcheck.sh $(2)/xcheck $(2)/final.v || failed=1; \
+	tools/run_scan_shift.sh $(2)/final.v $(2)/scan_shift || failed=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_CHAINS=1 CHECK_DB=$(2)/final.odb || failed=1;
+endef
+
+# The ECO revisions join this target once their configurations exist.
 signoff: $(FLOW)/final.gds
 	@failed=0; \
-	signoff run signoff/frd.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || failed=1; \
-	tools/run_xcheck.sh $(FLOW)/xcheck $(FLOW)/final.v || failed=1; \
-	tools/run_scan_shift.sh $(FLOW)/final.v $(FLOW)/scan_shift || failed=1; \
-	$(MAKE) --no-print-directory check-floorplan CHECK_CHAINS=1 CHECK_DB=$(FLOW)/final.odb || failed=1; \
+	$(call signoff_revision,signoff/frd.toml,$(FLOW)) \
 	test $$failed -eq 0
 
 # PICTURES
@@ -198,3 +273,6 @@ clean-flow:
 	rm -rf $(FLOW)
 
 FORCE:
+
+# HAND-OFF VIEWS
+include flow/views.mk

@@ -1,0 +1,52 @@
+# LEGALIZATION
+# Cells that the change left as they were are locked, so only new and resized ones move.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+global_connect
+
+# ROUTING
+# The wires of every net on a new, moved or reconnected pin go, and the router draws them
+# again.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend eco_touched $net
+    }
+  }
+}
+set destroyed 0
+foreach net [lsort -unique $eco_touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "$eco_out: wires of $destroyed nets routed again"
+global_route -end_incremental
+check_placement -verbose
+
+set stage_name $eco_out
+set_thread_count $::env(THREADS)
+detailed_route -output_drc $::env(FLOW_DIR)/reports/$eco_out.drc.rpt -verbose 1
+source $::env(FRD_ROOT)/flow/antennas.tcl
+
+# FILLER CELLS
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+write_db $::env(FLOW_DIR)/$eco_out.odb
