@@ -54,15 +54,25 @@ Closed:
 - the project's own checks on the final layout: four-state check of the netlist, scan-shift
   simulation through the 8 chains, floorplan, pin and chain check.
 
+A clean-checkout `make signoff THREADS=6 RELEASE=1` of commit `c0d7cb9` gave SIGNOFF PASS
+with the release bars, and every database equals the recorded build
+(runs/clean-signoff-eco1-trial.rst). The outline is now fixed by the locked limits and
+checked by the floorplan check.
+
 Open:
+- ECO 1 and ECO 2: the ECO stages and the first cut of ECO 1 exist (164 cells added, setup
+  +0.023 ns in the flow's report, runs/clean-signoff-eco1-trial.rst), but neither ECO has a
+  sign-off configuration or a sign-off run yet;
+- the hand-off views exist for revision A only (`make views`, `make accept`), and are not
+  yet listed for the rebuilt check;
+- the planned size in doc/plan.rst and the excerpts of the worst paths;
 - the E5 low-bit reserve for ECO 1 (0.879 ns of the planned 1.0 ns on the routed layout).
   The flow bounds the low-bit drivers in its own SDC mode, but the bound counts from the
   launching clock pin and leaves out clock latency and OCV (about 0.12 to 0.2 ns); the
   report's count of 432 bits holds each of the 216 discarded bits twice;
 - ECO 1 and ECO 2, hand-off views (LEF, Liberty per corner, abstract);
-- one surviving control mutant, the `br_ack` reset value, which the bars allow but which
-  still wants a better test (doc/verification.rst; the lane clock-gate enable mutant is
-  caught since the frozen RTL).
+- the `br_ack` reset-value mutant is documented as equivalent at the ports, and the held
+  acknowledge mutant is caught by the `apb_reset` run (doc/verification.rst).
 
 ## Use
 
