@@ -496,3 +496,98 @@ synchronizer in the ``pclk`` domain. Both clocks must run while either reset is 
   PSLVERR, and neither side replays it.
 - After the core reset the clear sweep keeps the lanes waiting for about 260 cycles.
 - ``res_ready``, ``iqN_*`` and ``ramp_strobe`` are ignored while the core is in reset.
+
+Revision B: convergent rounding
+-------------------------------
+
+Revision B rounds every coefficient update of both lanes to the coefficient's last bit, with
+ties to even, where the base revision truncates. The registers, ports and timing are those of
+the base revision.
+
+We write ``round(x, k)`` for ``x / 2^k`` rounded this way. With ``r = x mod 2^k``, the
+dropped bits as an unsigned ``k``-bit value, it is ``asr(x, k) + c``, where
+
+- the guard bit is bit ``k - 1`` of ``x``,
+- the sticky bit is 1 when ``r mod 2^(k-1)`` is not 0,
+- the last bit is bit 0 of ``asr(x, k)``,
+- the carry ``c`` is the guard bit AND (the sticky bit OR the last bit).
+
+The updates of the lane computation become ``d0 = round(g, 4)``, ``da1 = round(g * s1(f), 27)``,
+``db1 = round(g * c1(f), 27)``, ``da2 = round(g * s2(f), 27)`` and
+``db2 = round(g * c2(f), 27)``. The carry enters the same saturating add as the update, for
+example ``c0' = sat_32(c0 + asr(g, 4) + c)``, so a rounded update that crosses full scale
+saturates as before and counts as a saturation. The prediction, the tone word and the result
+words follow from the new model unchanged.
+
+.. list-table:: Offset updates at and near a half
+   :header-rows: 1
+
+   * - ``g``
+     - ``asr(g, 4)``
+     - guard, sticky, last bit
+     - ``d0``
+   * - 8
+     - 0
+     - 1, 0, 0
+     - 0
+   * - 24
+     - 1
+     - 1, 0, 1
+     - 2
+   * - -8
+     - -1
+     - 1, 0, 1
+     - 0
+   * - -24
+     - -2
+     - 1, 0, 0
+     - -2
+   * - 9
+     - 0
+     - 1, 1, 0
+     - 1
+   * - -9
+     - -1
+     - 0, 1, 1
+     - -1
+
+Revision C: coefficient saturation flags
+----------------------------------------
+
+Revision C is revision B with two sticky flags in ``STATUS``, one for each lane, set when an
+update of that lane saturates. The rest of the register map is unchanged.
+
+.. list-table:: STATUS bits of revision C
+   :header-rows: 1
+
+   * - bits
+     - name
+     - kind
+     - meaning
+   * - 5, 6
+     - ``COEF_SAT0``, ``COEF_SAT1``
+     - sticky, W1C
+     - an applied update of the lane saturated a coefficient
+   * - 7
+     -
+     -
+     - read 0
+   * - 15:12
+     -
+     -
+     - read 0
+
+``COEF_SATn`` is set by a sample of lane ``n`` whose new model is written back and for which
+any of the five adds (``c0``, ``a1``, ``b1``, ``a2``, ``b2``) saturates, with the rounding of
+revision B. A sample that a sync error suppresses sets nothing, and a sample of the restart
+window cannot saturate, since its gain is 0. For a saturating sample in cycle ``n`` the flag
+is set from cycle ``n + 9`` at the latest, two ``clk`` edges after the edge that loads the
+new model, and it reaches ``STATUS`` through the status round trip like the other flags.
+
+The flags are cleared as the other sticky flags are. Writing 1 to bit 5 or 6 of ``STATUS``
+clears the flag on the next status round trip, which now carries mask bits 6 to 0. A flag
+set in the same core cycle that its mask clears it stays set, and a read right after the
+write shows the state after the clear. Writes to bits other than 0 to 6 have no effect.
+
+``rst_n`` clears both flags. ``presetn`` alone does not. The shadow reads 0 while the APB
+side is in reset, and the first round trip after it shows the flags again.
