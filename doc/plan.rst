@@ -10,8 +10,8 @@ resonator frequency against flux-ramp phase by LMS, and predicts the channel's n
 tone-frequency word. Once per ramp the fundamental pair of every channel is captured, and one
 iterative CORDIC turns the 512 pairs into phase and amplitude on a valid/ready result stream.
 
-The block is one flat level in IHP SG13G2 with about 33,000 cells and ten two-port 256x32
-SRAM macros (RM_IHPSG13_2P_256x32_c2_bm_bist) in an L-shaped outline beside the tone
+The block is one flat level in IHP SG13G2 with about 50,000 logic cells and ten two-port
+256x32 SRAM macros (RM_IHPSG13_2P_256x32_c2_bm_bist) in an L-shaped outline beside the tone
 synthesizer. What is seen at the ports and registers, with every number needed to verify it,
 is specified in `Nasturtium-FRD interface <interface.rst>`_. The units, their cycle alignment
 and exact port lists are in `Units and their interfaces <units.rst>`_.
@@ -45,8 +45,8 @@ A few choices behind those tables:
 Size and the number of harmonics
 --------------------------------
 
-The customer accepts two or three tracked harmonics (three or four model macros per lane). We
-plan two. The estimate below is rough, and the first synthesis replaces it.
+The customer accepts two or three tracked harmonics (three or four model macros per lane), and
+we plan two. Before synthesis the logic was estimated as follows.
 
 ==========================================================  ==============  ======
 unit                                                        cells per copy  copies
@@ -59,11 +59,48 @@ macro wrappers, clock gates, reset synchronizers            1,500           1
 total                                                       about 28,500
 ==========================================================  ==============  ======
 
-With three harmonics the estimate is about 37,400 cells. Both are about 4,500 cells from the
-33,000 that the customer expects, so the estimate can't decide. At the first synthesis we
-count logic cells (buffers and ties aside) for both values of ``HARMONICS`` and keep the one
-nearer 33,000. The three-harmonic variant has twelve macros and a different floorplan, and it
-is reviewed again before its placement.
+With three harmonics the estimate was about 37,400 cells. Both lay about 4,500 cells from the
+33,000 that the customer expects, so the estimate could not decide. The rule was to count
+logic cells (all cells except buffers and tie cells) at the first synthesis for both values of
+``HARMONICS`` and keep the one nearer 33,000. Two harmonics give 50,125 logic cells and three
+give 65,370, so ``HARMONICS`` stays at 2. That is also the lowest value that the specification
+allows.
+
+The synthesized netlist of the frozen RTL (commit 87698f8) keeps every multiplier, coefficient
+adder and replicated gain register as a module of its own, so its logic cells can be counted by
+unit group:
+
+==================================  ================  ======  ==============  ======
+unit group                          module            copies  cells per copy  cells
+==================================  ================  ======  ==============  ======
+update products                     frd_lane_dot      8       about 1,900     15,196
+prediction products                 frd_lane_dot      8       about 1,300     10,408
+I/Q rotation                        frd_lane_dot      2       about 2,400     4,803
+gain (``e`` times ``mu``)           frd_lane_dot      2       780             1,560
+coefficient adders                  frd_coef_add      10      about 190       1,882
+replicated harmonic gain registers  frd_lane_replica  4       24              96
+all other logic, mapped flat                                                  16,180
+total                                                                         50,125
+==================================  ================  ======  ==============  ======
+
+The other logic is the lane control and registers, the ramp-phase reference with its sine
+tables, the CORDIC and result stream, the APB slave, register bridge and status synchronizer,
+and the macro wrappers, clock gates and reset synchronizers.
+
+The difference from the estimate lies in the multipliers. Each lane has four update products
+(``g`` times each update reference, the ``update_sin`` and ``update_cos`` instances of both
+harmonics) and four prediction products (each new coefficient times its prediction reference).
+An update product multiplies the 24-bit ``g`` by a 16-bit reference and keeps the whole product
+for ECO 1, and a prediction product is 16 by 16 bits. The eight multipliers of a lane take
+12,802 cells, more than the 9,500 that the estimate gave the lane's whole datapath and control.
+With the rotation, the gain, the coefficient adders and the replicated registers, the kept
+datapath modules come to about 16,970 cells per lane.
+
+The specification's figure of 33,000 cells is an estimate too, and the function that it asks
+for at its lowest harmonic count needs these eight multipliers per lane. No logic was added to
+reach a size and no function was dropped. The plan's size is therefore corrected to the
+synthesized 50,125 logic cells with two harmonics. The three-harmonic variant, with twelve
+macros and a different floorplan, is not used.
 
 Lane pipeline
 -------------
@@ -336,28 +373,42 @@ in and stitched in the layout, and ``scan_out`` is tied low in the RTL until the
 Floorplan
 ---------
 
-The outline follows from the utilization of 46%, the area of the standard cells and macros
-over the L-shaped core. With the estimated 0.50 mm2 of cells it works out as below. The same
-arithmetic is repeated with the cell area of the first synthesis, and the outline is fixed at
-RTL freeze.
+The outline follows from the area of the standard cells and the macros at 46% utilization of
+the L-shaped core, with a bounding box of 1.6:1 and a notch of 35% of the box's width and 40%
+of its height. The core keeps a margin of 10.08 um (21 tracks) in x and 11.34 um (three rows)
+in y from the box and from the notch. For a box of height H the core area is then
 
-=================  =============================  ============
-quantity           arithmetic                     value
-=================  =============================  ============
-macros             10 x 702.83 x 136.97 um2       0.963 mm2
-L-shaped core      (0.50 + 0.963) / 0.46          3.18 mm2
-bounding box       3.18 / (1 - 0.35 x 0.40)       3.70 mm2
-box height         sqrt(3.70 / 1.6)               1,520 um
-box width          1.6 x 1,520                    2,432 um
-notch (northeast)  0.35 x 2,432 by 0.40 x 1,520   851 x 608 um
-west part          2,432 - 851                    1,581 um
-macro row          2 x 702.83 + 40                1,446 um
-corridor           1,581 - 1,446 - 5 (halo)       130 um
-lane band          (1,520 - 4 x 136.97 - 10) / 2  481 um
-=================  =============================  ============
+    (1.6 H - 20.16)(H - 22.68) - 0.35 x 0.40 x 1.6 H^2
 
-At RTL freeze (commit 87698f8) the floorplan stage sizes the outline from the synthesized
-cells. Its log of that RTL gives:
+and we take the H at which this equals the area needed at 46%. The box is rounded up to whole
+rows (3.78 um) and sites (0.48 um). The notch is taken from the rounded box and rounded up the
+same way.
+
+The planning estimate of 0.50 mm2 of cells gave a box of about 2,432 x 1,520 um. At RTL freeze
+(commit 87698f8) synthesis gives 0.677 mm2 of cells, and the same arithmetic gives the outline
+below.
+
+==============  =====================================================  =======================
+quantity        arithmetic                                             value
+==============  =====================================================  =======================
+macros          10 x 702.83 x 136.97 um2                               962,666 um2
+L-shaped core   (676,817 + 962,666) / 0.46                             3,564,093 um2
+box height      root of the core equation                              1,629.94 um
+box width       1.6 x 1,629.94                                         2,607.91 um
+core rows       (1,629.94 - 22.68) / 3.78 = 425.2, rounded up          426
+core sites      (2,607.91 - 20.16) / 0.48 = 5,391.1, rounded up        5,392
+box             20.16 + 5,392 x 0.48 wide, 22.68 + 426 x 3.78 high     2,608.32 x 1,632.96 um
+notch width     0.35 x 2,608.32 = 912.91, rounded up to 1,902 sites    912.96 um
+notch height    0.40 x 1,632.96 = 653.18, rounded up to 173 rows       653.94 um
+L core          core box 2,588.16 x 1,610.28, less 912.96 x 653.94     3,570,641 um2 (45.92%)
+west part       2,608.32 - 912.96                                      1,695.36 um
+macro row       10.08 + 2 x 702.83 + 40.32                             ends at x = 1,456.06 um
+corridor        1,695.36 - 1,456.06 - 20 (keep-out)                    219.30 um
+lane band       (1,610.28 - 4 x 136.97 - 7.56) / 2                     527.42 um
+==============  =====================================================  =======================
+
+Rounding up leaves the core slightly larger than needed, so the utilization at sizing is
+45.92% rather than 46%. The floorplan log of the frozen RTL gives the same figures:
 
 =============================  =====================================================
 quantity                       value
@@ -370,83 +421,98 @@ core box                       (10.08, 11.34) to (2,598.24, 1,621.62), 2,588.16 
 notch (northeast)              912.96 x 653.94 um
 =============================  =====================================================
 
-The outline is a six-corner polygon with the box's south-west corner at the origin. The
-tone synthesizer fills the notch, x from 1,581 to 2,432 and y from 912 to 1,520.
+The outline was fixed at RTL freeze, and the ECO revisions must sign off in it too. The
+floorplan stage sets the box and the notch as fixed numbers of sites and rows. It still
+computes the derivation above for its log, but sizes nothing by it, and the floorplan check
+fails on any other outline.
 
-The corridor is the first thing to shrink if the cell area comes out smaller. Every 0.01 mm2
-less of cells takes about 5 um from the west part. If the first synthesis would bring the west
-part below 1,581 um, we stretch the aspect ratio instead (1.66:1 for 0.45 mm2 of cells) and
-keep the corridor.
+The outline is a six-corner polygon with the box's south-west corner at the origin. The tone
+synthesizer fills the notch, x from 1,695.36 to 2,608.32 and y from 979.02 to 1,632.96. The
+core keeps its margins from the notch too, so the core's inner corner is at
+(1,685.28, 967.68). Since the cells came out about 35% larger than the estimate, the corridor
+is 219 um wide rather than the planned 130 um, and each band 527 um high rather than 481 um.
 
 There are three regions:
 
 - Lane 0 takes the northwest, west of the notch.
 - Lane 1 takes the southwest.
-- The shared logic takes the southeast under the notch (851 x 912 um). It holds the ramp
-  reference near the corridor, the two snapshot macros with the CORDIC and frame logic between
-  them, and the APB slave and result stage along the south edge.
+- The shared logic takes the southeast, east of lane 1's rows and under the notch up to its
+  core edge at y = 967.68 um. It holds the ramp reference near the corridor, the two snapshot
+  macros with the CORDIC and frame logic between them, and the APB slave and result stage
+  along the south edge.
 
 Samples enter at the west edge and flow east along their band to the tone pins at the notch.
 The model traffic runs between the band and the macro rows on both sides of it, and the
 reference enters from the corridor at the east end. Each band lies between two rows of two
-macros, 40 um apart. The outer row stands at the die edge and the inner row faces
-the band from the middle, so every pin edge faces its lane's datapath. The macro's pins are on
-its south edge in R0.
+macros, which stand 40.32 um apart in the row. The outer rows stand at the north and south
+core edges. The inner rows stand back to back, 7.56 um apart, about the core's middle at
+y = 816.48 um. Every pin edge therefore faces its lane's datapath. The macro's pins are on its
+south edge in R0. The floorplan log places the macros as follows.
 
-============  ====================  ==============  ===========  =========
-row           macros, west to east  y (um)          orientation  pins face
-============  ====================  ==============  ===========  =========
-lane 0 outer  model 0, model 1      1,383 to 1,520  R0           south
-lane 0 inner  model 2, calibration  765 to 902      MX           north
-lane 1 inner  model 2, calibration  618 to 755      R0           south
-lane 1 outer  model 0, model 1      0 to 137        MX           north
-snapshot 0    x 1,729 to 2,432      625 to 762      R0           south
-snapshot 1    x 1,729 to 2,432      150 to 287      MX           north
-============  ====================  ==============  ===========  =========
+============  ======================  ====================  ===========  =========
+row           macros, west to east    y (um)                orientation  pins face
+============  ======================  ====================  ===========  =========
+lane 0 outer  calibration, model 0    1,484.65 to 1,621.62  R0           south
+lane 0 inner  model 1, model 2        820.26 to 957.23      MX           north
+lane 1 inner  model 1, model 2        675.73 to 812.70      R0           south
+lane 1 outer  calibration, model 0    11.34 to 148.31       MX           north
+snapshot 0    x 1,795.20 to 2,498.03  604.80 to 741.77      R0           south
+snapshot 1    x 1,795.20 to 2,498.03  238.14 to 375.11      MX           north
+============  ======================  ====================  ===========  =========
 
-The rows take x from 0 to 703 and from 743 to 1,446. The calibration macro takes the east end
-of the inner row, next to the corridor, because its port B serves the bridge. The two inner
-rows stand back to back, 10 um apart. The snapshot macros face each other across 338 um and
-keep 150 um clear of the south pin edge and of the notch's south edge.
+The rows take x from 10.08 to 712.91 and from 753.23 to 1,456.06. Model 0 holds the offset,
+and models 1 and 2 hold the pairs of the fundamental and of the second harmonic. The
+calibration macro stands at the west end of the outer row, and its port-B read data is
+registered at the macro pins and crosses to the bridge a cycle later (see Memories and port
+use).
 
-Every macro has a 5 um halo for standard cells, and 10 um on its pin edge for pin access. The
+The snapshot macros stand under the notch, about 100 um from its west edge and from the core's
+east edge. The free height of the southeast, 967.68 - 11.34 - 2 x 136.97 = 682.40 um, is split
+in three: the south pins, the CORDIC between the macros, and the notch edge. Rounded to whole
+rows, the macros face each other across 229.69 um and keep 226.80 um clear of the core's south
+edge and 225.91 um of its notch edge.
+
+Every macro has a keep-out of 20 um on every side for standard cells, clipped to the core. The
 macros block Metal1 to Metal4, so a row is crossed only on Metal5, which runs horizontally.
 Vertical traffic uses the corridor east of the rows. It carries the reference broadcast, the
 bridge, the capture writes to the snapshot macros, the status and reset signals, scan and the
-clock trunk. The neck beside the inner rows counts as follows:
+clock trunk. The neck lies between the east end of lane 0's inner row and the notch's
+south-west corner, and counts as follows:
 
-- Metal2 and Metal4 carry the vertical tracks at 0.42 um, 130 / 0.42 = 309 on each, 619 in
+- Metal2 and Metal4 carry the vertical tracks at 0.48 um, 219.30 / 0.48 = 456 on each, 912 in
   all.
 - About half are usable, because the corridor's own cells need Metal2 for their pins and the
-  supply stacks cut through both layers. That leaves about 300.
+  supply stacks cut through both layers. That leaves about 450.
 - Lane 0 needs about 280 signals through the neck: 128 of reference, 75 of bridge, 42 of
   capture writes and about 35 of status, reset and scan.
 
-At 93% this is tight, and we judge it at the first global route. The fallback is the
-duplicated sine tables (see Reference pipeline).
+This is about 60% of the usable tracks. With the planning estimate the neck was only 130 um
+wide, so the first global route was to judge it. That route had no overflow with a neck of
+213 um (run record First global route, section Congestion), and the sine tables stay shared
+(see Reference pipeline).
 
-The local density is low, about 25% in the bands and 29% in the shared region, because the
-macros' share of the 46% is large. That room goes to the repeaters and replicated registers of
-the broadcast and to the ECO cells.
+Outside the macros the core has 3,570,641 - 962,666 = 2,607,975 um2, of which the synthesized
+cells take about 26%. The local density is low because the macros' share of the 46% is large.
+That room goes to the repeaters and replicated registers of the broadcast and to the ECO
+cells.
 
-======================================================  ============================  =====================================================
-pins                                                    edge                          place
-======================================================  ============================  =====================================================
-``iq0_*`` (34)                                          west                          at the height of lane 0's band
-``iq1_*`` (34)                                          west                          at the height of lane 1's band
-``tone0_*`` (25)                                        notch, west edge (x = 1,581)  beside lane 0's band
-``tone1_*`` (25)                                        notch, south edge (y = 912)   west end, nearest the corridor
-clocks, resets, strobe, result stream, APB, scan (138)  south                         x from 1,446 to 2,432, ``clk`` at the corridor's foot
-======================================================  ============================  =====================================================
+======================================================  =================================  ===================================================
+pins                                                    edge                               place
+======================================================  =================================  ===================================================
+``iq0_*`` (34)                                          west                               at the height of lane 0's band
+``iq1_*`` (34)                                          west                               at the height of lane 1's band
+``tone0_*`` (25)                                        notch, west edge (x = 1,695.36)    beside lane 0's band
+``tone1_*`` (25)                                        notch, south edge (y = 979.02)     west end, nearest the corridor
+clocks, resets, strobe, result stream, APB, scan (138)  south                              x from 1,496 to 2,548, ``clk`` at the corridor's foot
+======================================================  =================================  ===================================================
 
 Pins on the west and notch-west edges use Metal3, and those on the south and notch-south edges
 Metal2. Each lane's E9 register stands beside its tone pins, so lane 1's word crosses the
-corridor between E8 and E9. The south edge gives about 7 um per pin.
+corridor between E8 and E9. The south pins start two keep-outs east of lane 1's rows and stand
+7.68 um (16 sites) apart.
 
-With three harmonics a row of three macros (2,189 um) would not fit the west part. The four
-model macros of each lane then fill its two rows, and the calibration macro stands at the
-west end of the band, turned R90 so that its pins face east. The I/Q inputs cross it on
-Metal5, and the corridor narrows. This variant is reviewed again before its placement.
+With three harmonics a row of three macros (2,189 um) would not fit the west part of 1,695 um
+either. Since two harmonics are kept, that twelve-macro variant was not placed.
 
 Clock tree
 ----------
