@@ -159,7 +159,7 @@ gds: $(FLOW)/final.gds
 # revision's sources in build/NAME/src, and its script edits the previous revision's
 # routed database in build/NAME/flow. eco/NAME.targets lists the existing nets that the
 # change drives anew.
-ECO_SCRIPTS := $(STAGE_COMMON) flow/eco.tcl flow/eco_route.tcl flow/antennas.tcl flow/corner_spef.tcl \
+ECO_SCRIPTS := $(STAGE_COMMON) flow/eco.tcl flow/eco_state.tcl flow/eco_route.tcl flow/antennas.tcl flow/corner_spef.tcl \
 	tools/eco_patch.py
 
 # $(1) ECO name, $(2) previous sources (. for the base), $(3) their stamp, $(4) previous flow folder
@@ -191,7 +191,7 @@ $$($(1)_FLOW)/$(1).odb: $$($(1)_FLOW)/stamps/eco
 	@! grep -E '^\[ERROR|^Error' $$($(1)_FLOW)/logs/$(1).log
 
 $$($(1)_FLOW)/stamps/eco_repair: $$($(1)_FLOW)/$(1).odb FORCE
-	$$(call stamp,$$(STAGE_COMMON) flow/extract.tcl flow/corner_spef.tcl flow/eco_repair.tcl flow/eco_route.tcl \
+	$$(call stamp,$$(STAGE_COMMON) flow/extract.tcl flow/corner_spef.tcl flow/eco_repair.tcl flow/eco_state.tcl flow/eco_route.tcl \
 		flow/antennas.tcl $$<,"$$(TOOL_VERSIONS)")
 
 $$($(1)_FLOW)/$(1)_repair.odb: $$($(1)_FLOW)/stamps/eco_repair
@@ -230,19 +230,28 @@ endif
 RELEASE ?= 0
 SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release,)
 
-# $(1) configuration, $(2) flow folder
+# $(1) revision, $(2) configuration, $(3) flow folder, $(4) what builds the layout. The views
+# come first, since the rebuilt check compares the committed ones with them. Each revision
+# runs every step and leaves its result in build/signoff-REV.rc, so that `make -j3 signoff`
+# judges A while the ECO layouts are built, and the target fails at the end if anything did.
 define signoff_revision
-	signoff run $(1) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(2)/signoff || failed=1; \
-	tools/run_xcheck.sh $(2)/xcheck $(2)/final.v || failed=1; \
-	tools/run_scan_shift.sh $(2)/final.v $(2)/scan_shift || failed=1; \
-	$(MAKE) --no-print-directory check-floorplan CHECK_CHAINS=1 CHECK_DB=$(2)/final.odb || failed=1;
+signoff-$(1): $(4)
+	@failed=0; \
+	$$(MAKE) --no-print-directory views accept VIEWS_REV=$(1) VIEWS_FLOW_DIR=$(3) || failed=1; \
+	signoff run $(2) -j $$(THREADS) $$(SIGNOFF_FLAGS) --out $(3)/signoff || failed=1; \
+	tools/run_xcheck.sh $(3)/xcheck $(3)/final.v || failed=1; \
+	tools/run_scan_shift.sh $(3)/final.v $(3)/scan_shift || failed=1; \
+	$$(MAKE) --no-print-directory check-floorplan CHECK_CHAINS=1 CHECK_DB=$(3)/final.odb || failed=1; \
+	echo $$$$failed > build/signoff-$(1).rc
 endef
 
-# The ECO revisions join this target once their configurations exist.
-signoff: $(FLOW)/final.gds
-	@failed=0; \
-	$(call signoff_revision,signoff/frd.toml,$(FLOW)) \
-	test $$failed -eq 0
+$(eval $(call signoff_revision,A,signoff/frd.toml,build/flow,$(FLOW)/final.gds))
+$(eval $(call signoff_revision,B,signoff/frd_eco1.toml,build/eco1/flow,eco1))
+$(eval $(call signoff_revision,C,signoff/frd_eco2.toml,build/eco2/flow,eco2))
+
+signoff: signoff-A signoff-B signoff-C
+	@for rev in A B C; do echo "revision $$rev: $$(test "$$(cat build/signoff-$$rev.rc)" = 0 && echo pass || echo FAILED)"; done
+	@test "$$(cat build/signoff-A.rc build/signoff-B.rc build/signoff-C.rc)" = "$$(printf '0\n0\n0')"
 
 # PICTURES
 # The GUI renders off screen. Pictures are made on request, not in CI.

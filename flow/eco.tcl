@@ -24,10 +24,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 remove_fillers
 
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+source $::env(FRD_ROOT)/flow/eco_state.tcl
+eco_snapshot $block
 global_route -start_incremental
 
 # PATCH PRIMITIVES
@@ -62,7 +60,21 @@ proc eco_net {name} {
 proc eco_base_net {name} {
   set net [$::block findNet [eco_escape $name]]
   if {$net eq "NULL"} {
+    set net [$::block findNet $name]
+  }
+  if {$net eq "NULL"} {
     error "eco: net $name is not in the database"
+  }
+
+  # A port's loads sit behind its input buffer, so new loads join the buffer's output.
+  if {[llength [$net getBTerms]]} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm X] getNet]
+        break
+      }
+    }
   }
   $net setDoNotTouch 0
   lappend ::eco_touched $net

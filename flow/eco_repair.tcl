@@ -19,10 +19,8 @@ report_worst_slack -min
 
 set block [ord::get_db_block]
 remove_fillers
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+source $::env(FRD_ROOT)/flow/eco_state.tcl
+eco_snapshot $block
 set eco_touched {}
 global_route -start_incremental
 

@@ -17,9 +17,22 @@ global_connect
 # ROUTING
 # The wires of every net on a new, moved or reconnected pin go, and the router draws them
 # again.
+# A cell in its old place keeps its wires, except on a pin whose net changed, as after a pin
+# swap.
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    foreach {pin old_name} [dict get $before_pins $name] {pin new_name} [eco_pin_nets $inst] {
+      if {$old_name eq $new_name} {
+        continue
+      }
+      foreach net_name [list $old_name $new_name] {
+        set net [$block findNet $net_name]
+        if {$net_name ne "" && $net ne "NULL" && ![$net isSpecial]} {
+          lappend eco_touched $net
+        }
+      }
+    }
     continue
   }
   foreach iterm [$inst getITerms] {

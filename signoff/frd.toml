@@ -94,3 +94,21 @@ load_ff = 10
 [[goal]]
 figure = "ir_drop_pct"
 max = 1.5
+
+# VIEWS
+# The committed abstract and timing models of revision A equal a fresh make views.
+[[rebuilt]]
+committed = "views/A/frd.lef"
+built = "build/views-A/frd.lef"
+
+[[rebuilt]]
+committed = "views/A/frd_slow.lib"
+built = "build/views-A/frd_slow.lib"
+
+[[rebuilt]]
+committed = "views/A/frd_typ.lib"
+built = "build/views-A/frd_typ.lib"
+
+[[rebuilt]]
+committed = "views/A/frd_fast.lib"
+built = "build/views-A/frd_fast.lib"

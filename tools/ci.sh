@@ -42,6 +42,12 @@ expect_failure() {
 step function run_signoff "$out/function.txt" signoff/frd.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-function
 step xcheck tools/run_xcheck.sh "$out/xcheck"
 
+# ECO REVISIONS
+# The patched sources of revisions B and C, with their bench against their own model.
+step eco_sources make eco1-src eco2-src
+step function_eco1 run_signoff "$out/function_eco1.txt" signoff/frd_eco1.toml --only lock,design,bench --out build/ci/signoff-eco1
+step function_eco2 run_signoff "$out/function_eco2.txt" signoff/frd_eco2.toml --only lock,design,bench --out build/ci/signoff-eco2
+
 # FLOW THROUGH PLACEMENT
 step flow make place THREADS=6
 step eco_provisions tclsh tools/check_eco_provisions.tcl build/flow/results/1_synth.v 2
