@@ -159,6 +159,8 @@ gds: $(FLOW)/final.gds
 # revision's sources in build/NAME/src, and its script edits the previous revision's
 # routed database in build/NAME/flow. eco/NAME.targets lists the existing nets that the
 # change drives anew.
+# The generated net names of every revision's database are those of the base synthesis, so
+# the patch matches new logic against the base's netlist, never against a resynthesized one.
 ECO_SCRIPTS := $(STAGE_COMMON) flow/eco.tcl flow/eco_state.tcl flow/eco_route.tcl flow/antennas.tcl flow/corner_spef.tcl \
 	tools/eco_patch.py
 
@@ -180,13 +182,13 @@ $(1)-synth: $$($(1)_DIR)/src/design.json
 		VERILOG_FILES="$$(addprefix $$($(1)_DIR)/src/,$$(RTL))"
 
 $$($(1)_FLOW)/stamps/eco: $(1)-synth $(4)/final.gds FORCE
-	$$(call stamp,$$(ECO_SCRIPTS) eco/$(1).targets $$($(1)_FLOW)/results/1_synth.v $(4)/results/1_synth.v \
+	$$(call stamp,$$(ECO_SCRIPTS) eco/$(1).targets $$($(1)_FLOW)/results/1_synth.v $(FLOW)/results/1_synth.v \
 		$(4)/final.odb $(4)/final.spef,"$$(TOOL_VERSIONS)")
 
 $$($(1)_FLOW)/$(1).odb: $$($(1)_FLOW)/stamps/eco
 	@mkdir -p $$($(1)_FLOW)/logs $$($(1)_FLOW)/reports
 	ECO_NAME=$(1) ECO_IN=$(4)/final.odb ECO_SPEF=$(4)/final.spef ECO_TARGETS=eco/$(1).targets \
-		ECO_SYNTH=$$($(1)_FLOW)/results/1_synth.v ECO_BASE_SYNTH=$(4)/results/1_synth.v \
+		ECO_SYNTH=$$($(1)_FLOW)/results/1_synth.v ECO_BASE_SYNTH=$(FLOW)/results/1_synth.v \
 		FLOW_DIR=$$($(1)_FLOW) $$(OPENROAD) flow/eco.tcl 2>&1 | tee $$($(1)_FLOW)/logs/$(1).log
 	@! grep -E '^\[ERROR|^Error' $$($(1)_FLOW)/logs/$(1).log
 

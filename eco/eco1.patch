@@ -12,7 +12,7 @@ index 96d494c..e6dc421 100644
    },
    "spec": "doc/interface.rst",
 diff --git a/doc/verification.rst b/doc/verification.rst
-index 10e8264..eae8ad9 100644
+index 10e8264..d5319be 100644
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
 @@ -28,7 +28,7 @@ Runs
@@ -24,7 +24,7 @@ index 10e8264..eae8ad9 100644
       - random and long back-pressure, valid gaps
     * - ``lanes`` (two seeds)
       - markers out of rotation, disable and enable in traffic and across a strobe, a lane
-@@ -44,6 +44,9 @@ Runs
+@@ -44,12 +44,15 @@ Runs
         channels 10 to 15 of both lanes driven to both 32-bit rails and held there, so that the
         tone words pass both 24-bit rails; prints the counts of offset and tone-word
         saturations and fails unless both rails of each were reached
@@ -34,6 +34,14 @@ index 10e8264..eae8ad9 100644
  
  Every run prints how many offset and tone-word saturations it saw. The bench recounts each
  update near a rail without the clamps, and it fails if the recount disagrees with the model.
+ 
+-The twelve runs take about 7 s together in Verilator (``rtl_simulation_s`` 6.95 in the
+-``design,bench`` run of the sign-off command). With ``res_ready`` held the worst frame takes
++The twelve runs take about 8 s together in Verilator (``rtl_simulation_s`` 8.00 in the
++first whole sign-off run of revision B). With ``res_ready`` held the worst frame takes
+ 9,487 cycles and every tone word leaves 10 cycles after its sample.
+ 
+ In rotation an offset moves by at most 522,240 per update (``e`` = -32,768 and ``mu`` = 255),
 @@ -73,6 +76,39 @@ Two copies were run to see the checks fail:
  - With the 24-bit clamp of the tone word removed from a scratch copy of the RTL, only the
    ``saturate`` run failed (``tone0_freq 8026b0, expected 7fffff``).

@@ -1,5 +1,5 @@
 diff --git a/doc/verification.rst b/doc/verification.rst
-index eae8ad9..88089d8 100644
+index d5319be..39541ab 100644
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
 @@ -43,7 +43,8 @@ Runs
@@ -296,7 +296,7 @@ index 270f10d..769f7c4 100644
  
  endmodule
 diff --git a/rtl/frd_lane.sv b/rtl/frd_lane.sv
-index 6b0b24d..f3e96b4 100644
+index 6b0b24d..88061da 100644
 --- a/rtl/frd_lane.sv
 +++ b/rtl/frd_lane.sv
 @@ -35,7 +35,8 @@ module frd_lane #(
@@ -313,39 +313,48 @@ index 6b0b24d..f3e96b4 100644
    // E7 PREDICTION TERMS
    logic [HARMONICS-1:0][23:0] e7_sin_term;
    logic [HARMONICS-1:0][23:0] e7_cos_term;
-+  logic [HARMONICS-1:0]       harmonic_overflow;
++  logic [HARMONICS-1:0][1:0]  e6_harmonic_overflow;
  
    // HARMONIC DATAPATH
    for (genvar k = 0; k < HARMONICS; k++) begin : harmonic
-@@ -689,6 +691,8 @@ module frd_lane #(
+@@ -689,6 +691,11 @@ module frd_lane #(
        .overflow(cos_overflow)
      );
  
-+    assign harmonic_overflow[k] = sin_overflow | cos_overflow;
++    // Registered beside its adders, since the adders of a lane lie far apart.
++    always_ff @(posedge lane_clk) begin
++      e6_harmonic_overflow[k] <= {sin_overflow, cos_overflow};
++    end
 +
      // The prediction takes its own copy of the new pair, so that the write-back register
      // drives only the macro and snapshot pins and each copy bit only its own multiplier.
      always_ff @(posedge lane_clk) begin
-@@ -844,6 +848,18 @@ module frd_lane #(
+@@ -844,6 +851,24 @@ module frd_lane #(
      end
    end
  
 +  // SATURATION EVENT
-+  // Taken on the free clock at the write-back edge, like the other status events.
++  // Each adder's overflow is registered beside it at the write-back edge, and the event is
++  // taken on the free clock one cycle later, like the other status events.
++  logic e6_offset_overflow;
 +  logic coef_sat_q;
++
++  always_ff @(posedge lane_clk) begin
++    e6_offset_overflow <= offset_overflow;
++  end
 +
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
 +      coef_sat_q <= 1'b0;
 +    end else begin
-+      coef_sat_q <= e5_valid & ~e5_suppressed & (offset_overflow | (|harmonic_overflow));
++      coef_sat_q <= e6_valid & (e6_offset_overflow | (|e6_harmonic_overflow));
 +    end
 +  end
 +
    frd_clock_gate lane_gate (
      .clk(clk),
      .enable(gate_enable_q | rst),
-@@ -865,5 +881,6 @@ module frd_lane #(
+@@ -865,5 +890,6 @@ module frd_lane #(
    assign cal_rdata = cal_rdata_q;
    assign locked = locked_q;
    assign sync_err = sync_err_q;

@@ -317,6 +317,35 @@ foreach inst [$block getInsts] {
   dict set leaves [$leaf getName] [list $leaf [[leaf_root $leaf] getName] {*}[$driver getLocation]]
 }
 
+# A chain runs from a flop's Q to the next scan input, or to a scan_out gate at its end.
+proc chain_successors {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && ([$iterm getMTerm] ne "NULL") && [[$iterm getMTerm] getName] eq "SCD"} {
+      lappend found $iterm
+    } elseif {[$iterm isInputSignal] && [string match scan_out_gate_* [$inst getName]]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# A leaf can take a new register only if one of its scan flops drives the next scan input
+# directly, since the new register is spliced in there.
+proc splice_point {leaf} {
+  foreach iterm [$leaf getITerms] {
+    set other [$iterm getInst]
+    if {[$other findITerm SCD] eq "NULL" || [lsearch -exact $::eco_new $other] >= 0} {
+      continue
+    }
+    if {[llength [chain_successors [[$other findITerm Q] getNet]]] == 1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set leaf_report {}
 foreach entry $eco_flops {
   lassign $entry name root
@@ -326,7 +355,7 @@ foreach entry $eco_flops {
   set best_distance 0
   dict for {leaf_name leaf_entry} $leaves {
     lassign $leaf_entry leaf leaf_root_name leaf_x leaf_y
-    if {$leaf_root_name ne [eco_escape $root] || [sink_count $leaf] >= 8} {
+    if {$leaf_root_name ne [eco_escape $root] || [sink_count $leaf] >= 8 || ![splice_point $leaf]} {
       continue
     }
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
@@ -347,19 +376,6 @@ puts [join $leaf_report "\n"]
 # SCAN CHAINS
 # Each new register goes into the chain right after a scan flop of its own leaf, so that
 # the shift path between them has no skew to speak of.
-proc chain_successors {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && ([$iterm getMTerm] ne "NULL") && [[$iterm getMTerm] getName] eq "SCD"} {
-      lappend found $iterm
-    } elseif {[$iterm isInputSignal] && [string match scan_out_gate_* [$inst getName]]} {
-      lappend found $iterm
-    }
-  }
-  return $found
-}
-
 foreach entry $eco_flops {
   lassign $entry name root
   set inst [$block findInst [eco_escape $name]]

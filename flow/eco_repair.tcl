@@ -18,6 +18,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 remove_fillers
 source $::env(FRD_ROOT)/flow/eco_state.tcl
 eco_snapshot $block
@@ -32,9 +33,73 @@ if {$eco_cells eq "NULL"} {
   error "eco: $eco_name.odb does not list its new cells"
 }
 set eco_cells [$eco_cells getValue]
+
+# LONG NEW NETS
+# A new gate that joins registers far apart drives a long wire, which the change's first
+# timing could not see, since its new nets had no parasitics before routing. Each new net
+# whose pins lie more than 200 um apart gets a strong buffer beside its driver.
+set drive_count 0
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $eco_cells [$inst getName]] < 0} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach pin [$net getITerms] {
+      lassign [$pin getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set span [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
+    if {$span > 200} {
+      lassign [$iterm getAvgXY] found x y
+      incr drive_count
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name ${eco_name}_drive_$drive_count -net_name ${eco_name}_drive_net_$drive_count
+      puts [format "%s: buffer on %s, pins %.0f um apart" $eco_name [$net getName] $span]
+    }
+  }
+}
+
+# A cell of the previous revision that drives a new load may be sized up too, since the load
+# is the change's. Registers and clock cells stay as they are.
+set loaded_drivers {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $eco_cells [$inst getName]] < 0} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "CLK"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set driver [$other getInst]
+      if {[$other isOutputSignal] && [$driver findITerm CLK] eq "NULL" && ![[$driver getMaster] isBlock]
+          && [lsearch -exact $eco_cells [$driver getName]] < 0} {
+        lappend loaded_drivers [$driver getName]
+      }
+    }
+  }
+}
+set loaded_drivers [lsort -unique $loaded_drivers]
+puts "$eco_name: [llength $loaded_drivers] cells of the previous revision drive new loads"
+
 set held {}
 foreach inst [$block getInsts] {
-  if {![$inst isDoNotTouch] && [lsearch -exact $eco_cells [$inst getName]] < 0} {
+  set name [$inst getName]
+  if {![$inst isDoNotTouch] && [lsearch -exact $eco_cells $name] < 0 && [lsearch -exact $loaded_drivers $name] < 0
+      && ![string match ${eco_name}_drive_* $name]} {
     $inst setDoNotTouch 1
     lappend held $inst
   }

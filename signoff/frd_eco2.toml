@@ -107,6 +107,8 @@ start = "build/eco1/flow/final.odb"
 keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
 except = [
   "*coef_sat*",
+  "*e6_harmonic_overflow*",
+  "*e6_offset_overflow*",
   "*flags*5*",
   "*flags*6*",
   "*mask*5*",
@@ -115,8 +117,10 @@ except = [
   "*st_word*6*",
   "*shadow*5*",
   "*shadow*6*",
+  "_13097_",
+  "_13099_",
 ]
-reason = "ECO 2 adds the flags' set flops in each lane, their bits of the status flags, W1C mask and status word in clk, and of the mask and status shadow in pclk, on existing clock leaves (scan flops, spliced into the chains)"
+reason = "ECO 2 adds in each lane the overflow flop beside each coefficient adder and the event flop, their bits of the status flags, W1C mask and status word in clk, and of the mask and status shadow in pclk, on existing clock leaves (scan flops, spliced into the chains); it removes _13097_ and _13099_, the read-data gates of bits 6 and 5 that selected only the bridge data, which the new read-data gates replace"
 
 [[goal]]
 figure = "cells_added"
@@ -125,3 +129,21 @@ max = 200
 [[goal]]
 figure = "cells_moved"
 max = 300
+
+# VIEWS
+# The committed abstract and timing models of revision C equal a fresh make views.
+[[rebuilt]]
+committed = "views/C/frd.lef"
+built = "build/views-C/frd.lef"
+
+[[rebuilt]]
+committed = "views/C/frd_slow.lib"
+built = "build/views-C/frd_slow.lib"
+
+[[rebuilt]]
+committed = "views/C/frd_typ.lib"
+built = "build/views-C/frd_typ.lib"
+
+[[rebuilt]]
+committed = "views/C/frd_fast.lib"
+built = "build/views-C/frd_fast.lib"
