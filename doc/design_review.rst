@@ -45,8 +45,13 @@ bench runs are repeated by CI at every landing, and the runs are recorded in ``r
        the low bits (plan, ECO provisions).
      - CI check of the ECO provisions in the synthesized netlist, routed base revision
        (runs/)
-     - open: the netlist check passes and E6 keeps 1.341 ns on the routed base, but the low
-       bits keep 0.879 ns of the 1.0 ns (runs, fourth whole sign-off run)
+     - closed: the reserve that ECO 1 uses was measured by applying ECO 1 to a copy of the
+       routed base and timing it on its extracted layout at slow with OCV. A single sticky
+       flop failed by up to 0.79 ns, since the bits next to the guard bit keep only about
+       0.9 ns before the E5 leaves. With the sticky bit registered in three parts by
+       arrival, revision B meets setup without timing repair: 171 cells added (seven of them
+       buffers on long new nets), 0 moved, E6 keeps 0.925 ns, and sign-off gives +0.024 ns
+       on a base E5 path (runs, ECO revisions B and C)
    * - R4
      - Closing a lane's clock gate with a full pipeline leaves tone valid stuck high on a
        stale word. On re-enable the counter is hundreds of channels off. A disabled lane
@@ -97,8 +102,8 @@ bench runs are repeated by CI at every landing, and the runs are recorded in ``r
      - serious
      - With three harmonics the calibration macro stands at the west end of its band with
        its pins facing east, and the variant is reviewed again before placement (plan,
-       Floorplan). The first synthesis gives 48,121 logic cells with two harmonics and
-       65,370 with three, so two are kept and the ten-macro floorplan stands.
+       Floorplan). The first synthesis gives 48,121 logic cells with two harmonics (50,125
+       at RTL freeze) and 65,370 with three, so two are kept and the ten-macro floorplan stands.
      - first synthesis (runs/)
      - closed
    * - R10

@@ -34,6 +34,57 @@ if {$eco_cells eq "NULL"} {
 }
 set eco_cells [$eco_cells getValue]
 
+# FANOUT
+# A net of the previous revision that the change takes past the fanout limit of 8 keeps its
+# old loads, and the new ones move behind a buffer placed among them.
+set fanout_count 0
+set fanout_master [[ord::get_db] findMaster sg13g2_buf_2]
+set fanout_nets {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $eco_cells [$inst getName]] < 0} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend fanout_nets $net
+    }
+  }
+}
+foreach net [lsort -unique $fanout_nets] {
+  set loads {}
+  set new_loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+      if {[lsearch -exact $eco_cells [[$iterm getInst] getName]] >= 0} {
+        lappend new_loads $iterm
+      }
+    }
+  }
+  if {[llength $loads] <= 8 || [llength $new_loads] < 2 || [llength $loads] - [llength $new_loads] > 7} {
+    continue
+  }
+  incr fanout_count
+  set buffer [odb::dbInst_create $block $fanout_master ${eco_name}_fanout_$fanout_count]
+  set buffered [odb::dbNet_create $block ${eco_name}_fanout_net_$fanout_count]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $new_loads {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  $buffer setLocation [expr {$sum_x / [llength $new_loads]}] [expr {$sum_y / [llength $new_loads]}]
+  $buffer setPlacementStatus PLACED
+  lappend eco_cells [$buffer getName]
+  puts "$eco_name: [llength $new_loads] new loads of [$net getName] behind [$buffer getName]"
+}
+
 # LONG NEW NETS
 # A new gate that joins registers far apart drives a long wire, which the change's first
 # timing could not see, since its new nets had no parasitics before routing. Each new net
