@@ -143,6 +143,178 @@ corner, on the clock-to-output of the result stream and tone words. Twenty-two p
 unused byte address bits, ``scan_en`` and ``scan_out``) have no path in functional mode,
 in the flat block and in the view alike.
 
+Resets
+------
+
+The block has one reset for each clock, both active low: ``rst_n`` for the core on ``clk``
+and ``presetn`` for the APB side on ``pclk``. Either may be asserted at any time, and they
+may be released in either order. Both clocks must run while either reset is asserted.
+
+===========  =====  ==================================================  ==========================
+reset        clock  assertion and release                               minimum length
+===========  =====  ==================================================  ==========================
+``rst_n``    clk    both edges pass two ``clk`` flops                   8 ``pclk`` cycles (160 ns)
+``presetn``  pclk   asserted asynchronously, released through two       8 ``pclk`` cycles (160 ns)
+                    ``pclk`` flops
+===========  =====  ==================================================  ==========================
+
+The minimum lengths are those of the interface specification, section Resets. ``rst_n`` is
+a synchronous reset of the core, so that no register that drives a macro pin or a clock-gate
+enable changes between clock edges, and it acts within 3 ``clk`` cycles. Its state reaches
+the APB side through a catch flop that ``rst_n`` sets asynchronously and two ``pclk`` flops.
+The APB side therefore sees the core in reset from at most 3 ``pclk`` cycles after ``rst_n``
+falls until 3 to 4 ``pclk`` cycles after it rises.
+
+Both reset pins are bounded in the SDC by set_max_delay of one core period
+(7.272 ns) to their first flops, and their hold checks are dropped.
+
+===========  ============================================  ============================================
+reset alone  core                                          APB side
+===========  ============================================  ============================================
+``rst_n``    every register is reset: lanes off, ``CTRL``  accesses to core registers complete with
+             and ``PHASE_INC`` 0, ``STATUS`` flags and     PSLVERR and no effect, transfers in flight
+             counters 0, frame and result stream empty,    end with PSLVERR, ``ID`` and ``STATUS``
+             ramp phase 0. The calibration tables are      reads are served and the ``STATUS`` shadow
+             kept.                                         reads 0
+``presetn``  lanes, frames, tone words and the result      every register is reset except the
+             stream run on                                 bridge's command, address and data,
+                                                           ``apb_ready`` is 0 while ``presetn`` is
+                                                           asserted, and the ``STATUS`` shadow reads 0
+                                                           until the next round trip
+===========  ============================================  ============================================
+
+- ``toneN_valid`` and ``res_valid`` fall within 3 ``clk`` cycles of ``rst_n`` and stay 0
+  until the core is out of reset. Result words not yet taken are lost, and the first-word
+  flag (bit 15 of ``res_data``) marks the start of the next frame.
+- The core ignores ``iqN_*``, ``ramp_strobe`` and ``res_ready`` while it is in reset.
+- A clear sweep follows the release of ``rst_n`` and keeps the lanes waiting for about 260
+  cycles. Firmware then sets ``CTRL.LANEn_EN`` again.
+- A calibration write in flight at ``rst_n`` may or may not take effect. A bridge write in
+  flight at ``presetn`` takes effect whole or not at all.
+- ``ID`` and ``STATUS`` reads take wait states in the first 2 ``pclk`` cycles after
+  ``presetn`` is released.
+- In revision C the flags ``COEF_SAT0`` and ``COEF_SAT1`` are core registers. ``rst_n``
+  clears them and ``presetn`` alone does not, so after an APB reset the first status round
+  trip shows them again.
+
+With ``test_mode`` at 1 both reset synchronizers are bypassed and the pins act on the
+registers directly, so the tester controls every reset. The tester holds both resets
+released while the chains shift.
+
+Scan chains and shift mode
+--------------------------
+
+The block is full scan with 8 chains. Chains 0 to 6 hold the ``clk`` flops, those behind the
+lane clock gates included, and chain 7 holds the ``pclk`` flops, so no shift path crosses
+between the clocks. The scan flops are swapped in at placement and stitched on the placed
+database. The RTL ties ``scan_out`` low, so only the layout netlist (``frd.v``) has the chains.
+
+=============  ===  =====  ==============================================================
+port           dir  width  use
+=============  ===  =====  ==============================================================
+``scan_in``    in   8      chain inputs, bits 0 to 6 on ``clk`` and bit 7 on ``pclk``
+``scan_out``   out  8      chain outputs, in the same order
+``scan_en``    in   1      1 selects the shift input of every scan flop
+``test_mode``  in   1      1 opens both lane clock gates, bypasses both reset synchronizers
+                           and passes the chain ends to ``scan_out``
+=============  ===  =====  ==============================================================
+
+In functional mode ``scan_en`` and ``test_mode`` are held at 0. Each chain leaves the block
+through an AND gate with ``test_mode``, so ``scan_out`` is 0 in functional mode.
+
+Shift mode (``shift`` in the sign-off configuration) has these conditions:
+
+- ``clk`` and ``pclk`` both run at 25 MHz (40 ns), with the clock uncertainties of
+  functional mode.
+- ``scan_en`` and ``test_mode`` are 1, and ``rst_n`` and ``presetn`` are held at 1.
+- The tester drives and samples every port with a budget of 0 to 10 ns, a quarter of the
+  shift period, against the clock of the registers behind it. That is ``pclk`` for the APB
+  ports and chain 7, and ``clk`` for every other port.
+
+``frd_shift.sdc`` in the views holds these constraints. Revision A meets setup in shift mode
+with 5.512 ns to spare at the slow corner (run record Fourth whole sign-off run, section
+Second repair round: fifth whole run).
+
+The ``clk`` chains are cut from the placed flops in strips of 40 um, west to east and back,
+into seven chains of equal length. No chain ends on the first stage of a synchronizer. In
+revision A the final netlist has 4,189 scan flops, with 581 on each ``clk`` chain and 122 on
+chain 7 (run record Scan stitching and the shift simulation, and the scan stage's log
+``build/flow/logs/scan.log``). ``make signoff`` runs the shift
+simulation on the final netlist (``tools/run_scan_shift.sh``). It shifts a random pattern of
+2,000 bits through every chain at the 40 ns period and fails unless each chain returns it at
+one delay and the delays add up to the number of scan flops.
+
+The ECOs add their flops as scan flops. Each new flop is connected to an existing clock leaf
+with a free sink and is placed in the chain directly after a scan flop of that leaf. ECO 1
+adds ``clk`` flops beside the E5 registers of both lanes. ECO 2 adds, in each lane, an overflow
+flop beside each coefficient adder and the event flop, and flops at the status flags, mask
+and status word on ``clk``, and at the mask and status shadow
+on ``pclk``, so chain 7 grows as well. The chains of revisions B and C are therefore longer
+than those of A, each by the flops that joined it. Their lengths are given in the run records
+of those revisions, from the shift simulation on their own final netlists, and a test
+program must take the lengths of the revision that it tests.
+
+Revisions
+---------
+
+Each ECO revision is made by a script on the routed database of the revision before it.
+The patch in ``eco/`` changes a copy of the previous revision's RTL, model and testbench, the
+copy is synthesized again, and ``flow/eco.tcl`` edits the routed database to match it.
+
+========  ==========================================  ==================  ===============  ==============================
+revision  content                                     patch               make target      starts from
+========  ==========================================  ==================  ===============  ==============================
+A         base, RTL frozen at commit 87698f8                              ``make gds``     synthesis of ``rtl/``
+B         A with ECO 1, convergent rounding of the    ``eco/eco1.patch``  ``make eco1``    routed database of A
+          ten coefficient updates                                                          (``build/flow/final.odb``)
+C         B with ECO 2, sticky coefficient            ``eco/eco2.patch``  ``make eco2``    routed database of B
+          saturation flags ``COEF_SAT0`` and                                               (``build/eco1/flow/final.odb``)
+          ``COEF_SAT1``
+========  ==========================================  ==================  ===============  ==============================
+
+``make eco2`` builds revision B first when it is missing. The sign-off configurations are
+``signoff/frd.toml``, ``signoff/frd_eco1.toml`` and ``signoff/frd_eco2.toml``, with the same
+limits, modes and port budgets. Each ECO configuration has a frozen table that names its
+starting database and keeps its clock tree, the placement of every starting cell (macros
+included), the pins, their order and the outline, within at most 200 cells added and 300
+moved. The macro name (``frd``), the ports and the outline are therefore the same in every
+revision, and the top takes the views of one revision in place of another.
+
+ECO 2's script is run only on revision B. Its target nets (``u_apb.read_value[5]`` and
+``[6]``) are ones that ECO 1 does not touch, but whether the script would apply to revision A
+alone rests on that reasoning and was not run.
+
+The register map differs only in ``STATUS``:
+
+========  ===================================================  ==========================
+revision  ``STATUS`` bits 6:5                                  write mask to the core
+========  ===================================================  ==========================
+A, B      read 0, writes have no effect                        bits 4:0
+C         ``COEF_SAT1``, ``COEF_SAT0``, sticky, W1C, cleared   bits 6:0
+          by ``rst_n`` only
+========  ===================================================  ==========================
+
+The rounding of revision B has no register or enable. It changes the new model, and through
+it the tone words and the result words, while ports, registers and cycle timing stay as in A.
+The rules are in the interface specification, sections Revision B: convergent rounding and
+Revision C: coefficient saturation flags. ``ID`` reads 0x46524431 in every revision, and no
+register gives the revision.
+
+Each revision has a folder of committed views:
+
+========  ===========  ========================================================
+revision  folder       command
+========  ===========  ========================================================
+A         ``views/A``  ``make views`` (``VIEWS_REV=A`` and ``VIEWS_FLOW_DIR=build/flow``
+                       are the defaults)
+B         ``views/B``  ``make views VIEWS_REV=B VIEWS_FLOW_DIR=build/eco1/flow``
+C         ``views/C``  ``make views VIEWS_REV=C VIEWS_FLOW_DIR=build/eco2/flow``
+========  ===========  ========================================================
+
+The routed folder must exist before ``make views`` is run, since the views build does not
+start the flow. ``make views-update`` and ``make accept`` take the same two settings. The
+LEF and each Liberty file name their revision in their first line.
+
 What is not covered
 -------------------
 
@@ -153,3 +325,11 @@ What is not covered
 - No top-level floorplan, power grid or route has read the LEF yet.
 - The views describe functional mode. Shift mode is given by ``frd_shift.sdc`` and the
   netlist with its SPEF.
+- The views of each revision were accepted by ``make accept`` on their own layouts. The
+  clean-checkout release run of all three revisions has not been made yet.
+- Sign-off times the functional and shift modes only, and checks clock-domain crossings in
+  functional mode only. The capture cycle of a scan test (``scan_en`` at 0, ``test_mode`` at
+  1) has no mode of its own.
+- The testbench holds ``test_mode`` at 0. The reset bypass of test mode is therefore
+  not simulated with a reset asserted, since the shift simulation holds both resets
+  released.

@@ -20,16 +20,16 @@ frd_eco1,bench_frame_cycles,9487
 frd_eco1,bench_tone_latency_cycles,10
 frd_eco1,bench_traffic_from_ns,106572
 frd_eco1,bench_traffic_to_ns,342206
-frd_eco1,cell_area_um2,852481
+frd_eco1,cell_area_um2,852490
 frd_eco1,core_area_um2,4.16766e+06
 frd_eco1,die_area_um2,4.25928e+06
 frd_eco1,excepted_endpoints,446
 frd_eco1,exceptions,27
-frd_eco1,hold_slack_ns,0.028225
+frd_eco1,hold_slack_ns,0.028235
 frd_eco1,max_delays_ns,7.272
 frd_eco1,period_ns,7.272
-frd_eco1,power_mw,104.504
-frd_eco1,setup_slack_ns,0.023745
+frd_eco1,power_mw,104.505
+frd_eco1,setup_slack_ns,0.023945
 frd_eco1,synth_cells,52972
 frd_eco1,timed_endpoints,18213
-frd_eco1,wire_length_um,2.93102e+06
+frd_eco1,wire_length_um,2.93105e+06
