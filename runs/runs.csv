@@ -24,3 +24,5 @@ third-signoff,2eebdea,signoff,-0.305,,0.030,0,0,847544,third-signoff.rst
 fourth-signoff,87698f8,signoff,-0.031,,0.029,0,0,848773,fourth-signoff.rst
 second-round-final,87698f8,route,0.027,0.00,0.049,0,0,,fourth-signoff.rst
 fifth-signoff,87698f8,signoff,0.057,,0.029,0,0,848931,fourth-signoff.rst
+eco1-revision-b,87698f8+eco1,signoff,0.024,,0.028,0,0,852481,eco-revisions.rst
+eco2-revision-c,87698f8+eco1+eco2,signoff,0.025,,0.029,0,0,855140,eco-revisions.rst

@@ -33,3 +33,20 @@ frd_eco1,setup_slack_ns,0.023945
 frd_eco1,synth_cells,52972
 frd_eco1,timed_endpoints,18213
 frd_eco1,wire_length_um,2.93105e+06
+frd_eco2,bench_frame_cycles,9487
+frd_eco2,bench_tone_latency_cycles,10
+frd_eco2,bench_traffic_from_ns,106572
+frd_eco2,bench_traffic_to_ns,342206
+frd_eco2,cell_area_um2,855136
+frd_eco2,core_area_um2,4.16766e+06
+frd_eco2,die_area_um2,4.25928e+06
+frd_eco2,excepted_endpoints,462
+frd_eco2,exceptions,27
+frd_eco2,hold_slack_ns,0.029448
+frd_eco2,max_delays_ns,7.272
+frd_eco2,period_ns,7.272
+frd_eco2,power_mw,104.674
+frd_eco2,setup_slack_ns,0.024857
+frd_eco2,synth_cells,53063
+frd_eco2,timed_endpoints,18303
+frd_eco2,wire_length_um,2.95261e+06

@@ -119,8 +119,9 @@ except = [
   "*shadow*6*",
   "_13097_",
   "_13099_",
+  "_12996_",
 ]
-reason = "ECO 2 adds in each lane the overflow flop beside each coefficient adder and the event flop, their bits of the status flags, W1C mask and status word in clk, and of the mask and status shadow in pclk, on existing clock leaves (scan flops, spliced into the chains); it removes _13097_ and _13099_, the read-data gates of bits 6 and 5 that selected only the bridge data, which the new read-data gates replace"
+reason = "ECO 2 adds in each lane the overflow flop beside each coefficient adder and the event flop, their bits of the status flags, W1C mask and status word in clk, and of the mask and status shadow in pclk, on existing clock leaves (scan flops, spliced into the chains); it removes _13097_ and _13099_, the read-data gates of bits 6 and 5 that selected only the bridge data, which the new read-data gates replace; and the repair sizes up _12996_, the inverter that drives presetn_sync, for its new loads, which legalization shifts by one site"
 
 [[goal]]
 figure = "cells_added"

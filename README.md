@@ -10,69 +10,70 @@ at 137.5 MHz, with ten two-port 256x32 SRAM macros in an L-shaped outline.
 
 <img src="runs/route.png" width="480" alt="routed frd: lane 0 in the northwest, lane 1 in the southwest, snapshots in the southeast, the notch in the northeast">
 
+## Revisions
+
+| revision | content | built by | sign-off configuration |
+|---|---|---|---|
+| A | base, RTL frozen at commit `87698f8` | `make gds` | `signoff/frd.toml` |
+| B | A with ECO 1, convergent rounding of the ten coefficient updates | `make eco1`, on A's routed database | `signoff/frd_eco1.toml` |
+| C | B with ECO 2, sticky flags `COEF_SAT0` and `COEF_SAT1` in `STATUS` | `make eco2`, on B's routed database | `signoff/frd_eco2.toml` |
+
+Each ECO's RTL, model and testbench change is a patch in `eco/`, applied to a copy under
+`build/eco1/src` and `build/eco2/src`. The specification of each revision is in
+`doc/interface.rst`, and the hand-off views (LEF and Liberty at three corners) are committed
+under `views/A`, `views/B` and `views/C` (`doc/integration.rst`).
+
 ## Targets and results
 
-**RTL freeze: commit `87698f8`.** Layout figures come from the block built from that RTL by
-the flow of commit `fd16621` (`make gds THREADS=6`), signed off in the fifth whole run
-(runs/fourth-signoff.rst, section "Second repair round: fifth whole run"), which passes;
-outline figures from the same build's floorplan log. Figures of earlier builds name their
-run.
+Figures of A come from the fifth whole sign-off run (runs/fourth-signoff.rst), whose
+databases a clean checkout of commit `c0d7cb9` rebuilt byte for byte
+(runs/clean-signoff-eco1-trial.rst). Figures of B and C come from their whole sign-off runs
+on the layouts built by the scripts of commit `05da4ac` (runs/eco-revisions.rst).
 
-| target | limit | measured | run |
-|---|---|---|---|
-| sample to tone word | at most 11 cycles | 10 | bench, workload |
-| strobe to 512th result, ready held | at most 11,458 cycles | 9,487 | bench, workload |
-| setup, slow corner, routed and extracted, 5% OCV | 0 ns | +0.057 ns | runs/fourth-signoff.rst |
-| hold, all corners and modes | 0 ns | +0.029 ns (fast) | runs/fourth-signoff.rst |
-| clock-pin slew at typical | at most 150 ps | 145.7 ps | runs/fourth-signoff.rst |
-| slew, capacitance, fanout | Liberty and SDC | pass at every corner and mode | runs/fourth-signoff.rst |
-| DRC, LVS | clean | 0 DRC markers, LVS clean | runs/fourth-signoff.rst |
-| antenna | none over ratio 200 | 0 nets | runs/fourth-signoff.rst |
-| static IR drop | 3% per rail (block budget 1.5%) | 0.14% | runs/fourth-signoff.rst |
-| power, workload at typical | | 103.6 mW | runs/fourth-signoff.rst |
-| utilization of the L core at the floorplan | 46% | 45.92% | doc/plan.rst, Floorplan |
-| outline box | about 1.6:1 | 2,608.32 x 1,632.96 um (1.597:1) | doc/plan.rst, Floorplan |
-| notch | 35% x 40% of the box | 912.96 x 653.94 um | doc/plan.rst, Floorplan |
-| logic cells, HARMONICS = 2 (3 gives 65,370) | about 33,000 (limit 99,000) | 50,125 logic cells (64,039 placed) | runs/fourth-signoff.rst |
-| E6 setup reserve (ECO 1) | at least 0.5 ns | 1.341 ns routed | flow report, final stage |
-| E5 low-bit reserve (ECO 1) | at least 1.0 ns | 0.879 ns routed (open) | flow report, final stage |
-| bench, coverage, mutants | `signoff` bars | pass | `make ci` |
+| target | limit | A | B | C |
+|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | pass | pass | pass |
+| sample to tone word | at most 11 cycles | 10 | 10 | 10 |
+| strobe to 512th result, ready held | at most 11,458 cycles | 9,487 | 9,487 | 9,487 |
+| setup, slow, routed and extracted, 5% OCV | 0 ns | +0.057 ns | +0.024 ns | +0.025 ns |
+| hold, all corners and modes | 0 ns | +0.029 ns | +0.028 ns | +0.029 ns |
+| clock-pin slew at typical | at most 150 ps | 145.7 ps | 145.7 ps | 145.8 ps |
+| slew, capacitance, fanout | Liberty and SDC | pass | pass | pass |
+| DRC, LVS, antennas | clean | clean | clean | clean |
+| static IR drop | 3% per rail (block budget 1.5%) | 0.14% | 0.14% | 0.14% |
+| power, workload at typical | | 103.6 mW | 104.5 mW | 104.7 mW |
+| cells added, moved (ECO) | at most 200, 300 | | 172, 0 | 120, 1 |
+| clock tree, macros, pins, outline | frozen | | kept | kept |
+| outline box, notch | fixed | 2,608.32 x 1,632.96 um, notch 912.96 x 653.94 um | same | same |
+| logic cells | specification's estimate about 33,000; plan corrected to the synthesized figure | 50,125 | 50,276 | 50,389 |
+| bench, coverage, mutants | `signoff` bars | pass (100% lines, 30/30, 20/20) | pass | pass |
+| views accepted (`make accept`) | 20 ps | 0.4 ps | 0.4 ps | 0.4 ps |
+
+The cell row: the specification estimates about 33,000 cells, and `HARMONICS` is already at
+its lowest value. The eight multipliers of each lane take 12,802 cells, so the plan now
+gives the synthesized 50,125 logic cells (doc/plan.rst, Size and the number of harmonics).
+Nothing was added to reach a size and no function was cut.
 
 ## Status
 
-Closed:
-- specification (`doc/interface.rst`, `doc/plan.rst`, `doc/units.rst`) and the review table
-  (`doc/design_review.rst`);
-- the RTL at two harmonics, frozen at commit `87698f8`, the reference model and the
-  self-checking testbench (twelve runs, `doc/verification.rst`, which also lists what no run
-  reaches);
-- constraints for `func` and `shift`, synthesis, floorplan, power grid, placement, scan
-  stitching, clock tree with explicit SRAM clock branches, routing, two repair rounds on the
-  extracted layout, antenna diodes after routing, GDS;
-- the whole `signoff` run on the routed block: **SIGNOFF PASS**, 29 checks passed, figures
-  recorded in `runs/signoff.csv`;
-- the project's own checks on the final layout: four-state check of the netlist, scan-shift
-  simulation through the 8 chains, floorplan, pin and chain check.
+This is not yet release 1.0: the release run, a clean-checkout `make signoff` of all three
+revisions with the release bars, has not been run on these scripts.
 
-A clean-checkout `make signoff THREADS=6 RELEASE=1` of commit `c0d7cb9` gave SIGNOFF PASS
-with the release bars, and every database equals the recorded build
-(runs/clean-signoff-eco1-trial.rst). The outline is now fixed by the locked limits and
-checked by the floorplan check.
+Closed:
+- specification, plan (sizes corrected to the synthesized netlist) and the review table,
+  every row closed (`doc/design_review.rst`);
+- RTL frozen at `87698f8`, reference model and self-checking testbench with twelve runs
+  (`doc/verification.rst`);
+- the base flow, its whole sign-off from a clean checkout, the locked outline and the
+  excerpts of the worst setup and hold paths (runs/worst-paths.rst);
+- ECO 1 and ECO 2 as scripted stages on the routed database, each within 200 added and 300
+  moved cells with the clock tree, macros, pins and outline frozen, and a whole sign-off run
+  of each;
+- hand-off views of every revision, their acceptance, and the integration notes.
 
 Open:
-- ECO 1 and ECO 2: the ECO stages and the first cut of ECO 1 exist (164 cells added, setup
-  +0.023 ns in the flow's report, runs/clean-signoff-eco1-trial.rst), but neither ECO has a
-  sign-off configuration or a sign-off run yet;
-- the hand-off views exist for revision A only (`make views`, `make accept`), and are not
-  yet listed for the rebuilt check;
-- the planned size in doc/plan.rst and the excerpts of the worst paths;
-- the E5 low-bit reserve for ECO 1 (0.879 ns of the planned 1.0 ns on the routed layout).
-  The flow bounds the low-bit drivers in its own SDC mode, but the bound counts from the
-  launching clock pin and leaves out clock latency and OCV (about 0.12 to 0.2 ns); the
-  report's count of 432 bits holds each of the 216 discarded bits twice;
-- ECO 1 and ECO 2, hand-off views (LEF, Liberty per corner, abstract);
-- the `br_ack` reset-value mutant is documented as equivalent at the ports, and the held
-  acknowledge mutant is caught by the `apb_reset` run (doc/verification.rst).
+- the release run (`make -j3 signoff THREADS=5 RELEASE=1` from a clean checkout);
+- ECO 2's script was run on revision B only, not on A alone.
 
 ## Use
 
@@ -80,18 +81,25 @@ Tools: the `signoff` sign-off command, OpenROAD-flow-scripts (`$FLOW_HOME`), Ope
 with read_slang, Verilator, Icarus Verilog and KLayout, and the IHP SG13G2 kit in
 `$PDK_ROOT`.
 
-- `make ci` is the test command: `signoff` on lock, design, bench and mutants, a four-state
+- `make ci` is the test command: `signoff` on lock, design, bench, coverage and mutants for
+  revision A and on lock, design and bench for the patched copies of B and C, a four-state
   Icarus check of the control outputs after reset, the flow through placement, the check of
   the ECO provisions in the synthesized netlist (and that it fails on a damaged copy), the
-  floorplan and scan targets, and `signoff run --early` on the placed database.
+  floorplan and scan targets (and that they fail on a damaged outline), and
+  `signoff run --early` on the placed database.
 - `make synth`, `floorplan`, `place`, `scan`, `cts`, `route`, `repair`, `gds` run the flow
   stage by stage into `build/flow`. A stage reruns only when the content of its inputs
-  changes. `repair` runs both repair rounds on the extracted layout. Results repeat exactly
-  only at a fixed thread count: the recorded layout was built with `THREADS=6`.
-- `make signoff` builds the block to GDS and runs `signoff run signoff/frd.toml`, the
-  four-state check and the scan-shift simulation on the final netlist, and the floorplan and
-  chain check on the final database. It takes about 2 hours on 6 to 8 cores, 30 minutes of
-  them in DRC.
+  changes. Results repeat exactly only at a fixed thread count: the recorded layouts were
+  built with `THREADS=6`.
+- `make eco1` and `make eco2` build revisions B and C into `build/eco1/flow` and
+  `build/eco2/flow`. `make eco1-src eco2-src` only patch the copies.
+- `make views VIEWS_REV=B VIEWS_FLOW_DIR=build/eco1/flow` builds a revision's views, and
+  `make accept` with the same settings checks them as the top level would.
+- `make signoff` builds every revision to GDS and runs, for each, its views and acceptance,
+  `signoff run` on its configuration, the four-state check and the scan-shift simulation on
+  its final netlist, and the floorplan and chain check on its final database. `make -j3
+  signoff THREADS=5` judges A while the ECOs are built. A sign-off run takes about 40
+  minutes at 6 threads, and the base flow about 40 more.
 - `signoff run signoff/frd.toml --only lock,design,bench,coverage,mutants --out build/NAME`
   runs the function checks alone.
 
@@ -105,6 +113,8 @@ with read_slang, Verilator, Icarus Verilog and KLayout, and the IHP SG13G2 kit i
 | `constraints/` | SDC for both modes |
 | `flow/` | ORFS synthesis settings and the OpenROAD stages |
 | `tools/` | generators and the project's own checks |
-| `signoff/` | sign-off configuration and locked limits |
+| `signoff/` | sign-off configurations of A, B and C and the locked limits |
+| `eco/` | each ECO's RTL, model and testbench patch and the nets it drives anew |
+| `views/` | committed LEF and Liberty of each revision |
 | `doc/` | specification, plan, review |
 | `runs/` | run table, run records, pictures |
