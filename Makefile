@@ -221,6 +221,8 @@ BASE_SOURCES := $(wildcard $(ROOT)/rtl/*.sv $(ROOT)/model/*.sv $(ROOT)/tb/*.sv* 
 
 $(eval $(call eco_revision,eco1,.,$(BASE_SOURCES),$(FLOW)))
 $(eval $(call eco_revision,eco2,build/eco1/src,$(eco1_DIR)/stamps/src,$(eco1_FLOW)))
+# ECO 2's copy is made from ECO 1's, so under make -j it waits until that copy exists.
+$(eco2_DIR)/src/design.json: $(eco1_DIR)/src/design.json
 
 .PHONY: eco1 eco2 eco1-src eco2-src eco1-synth eco2-synth
 endif
