@@ -4,7 +4,10 @@ SHELL := /bin/bash
 
 ROOT     := $(abspath .)
 FLOW_DIR ?= build/flow
-THREADS  ?= 8
+# Layouts repeat exactly only at a fixed thread count, and the recorded ones were built at 6.
+# SIGNOFF_THREADS sets signoff run's jobs alone, which do not change its results.
+THREADS  ?= 6
+SIGNOFF_THREADS ?= $(THREADS)
 FLOW     := $(abspath $(FLOW_DIR))
 
 export FRD_ROOT := $(ROOT)
@@ -164,16 +167,19 @@ gds: $(FLOW)/final.gds
 ECO_SCRIPTS := $(STAGE_COMMON) flow/eco.tcl flow/eco_state.tcl flow/eco_route.tcl flow/antennas.tcl flow/corner_spef.tcl \
 	tools/eco_patch.py
 
-# $(1) ECO name, $(2) previous sources (. for the base), $(3) their stamp, $(4) previous flow folder
+# $(1) ECO name, $(2) previous sources (. for the base), $(3) their stamp, $(4) previous flow
+# folder; $(5) the patch and $(6) the target list, eco/NAME.patch and eco/NAME.targets if empty
 define eco_revision
 $(1)_DIR := $(ROOT)/build/$(1)
 $(1)_FLOW := $(ROOT)/build/$(1)/flow
+$(1)_PATCH := $(or $(5),eco/$(1).patch)
+$(1)_TARGETS := $(or $(6),eco/$(1).targets)
 
-$$($(1)_DIR)/stamps/src: $(3) FORCE
-	$$(call stamp,eco/$(1).patch tools/eco_src.sh $(3),"$(2)")
+$$($(1)_DIR)/stamps/src: $(3) $$($(1)_PATCH) FORCE
+	$$(call stamp,$$($(1)_PATCH) tools/eco_src.sh $(3),"$(2)")
 
 $$($(1)_DIR)/src/design.json: $$($(1)_DIR)/stamps/src
-	tools/eco_src.sh $(2) eco/$(1).patch build/$(1)/src
+	tools/eco_src.sh $(2) $$($(1)_PATCH) build/$(1)/src
 
 $(1)-src: $$($(1)_DIR)/src/design.json
 
@@ -182,12 +188,12 @@ $(1)-synth: $$($(1)_DIR)/src/design.json
 		VERILOG_FILES="$$(addprefix $$($(1)_DIR)/src/,$$(RTL))"
 
 $$($(1)_FLOW)/stamps/eco: $(1)-synth $(4)/final.gds FORCE
-	$$(call stamp,$$(ECO_SCRIPTS) eco/$(1).targets $$($(1)_FLOW)/results/1_synth.v $(FLOW)/results/1_synth.v \
+	$$(call stamp,$$(ECO_SCRIPTS) $$($(1)_TARGETS) $$($(1)_FLOW)/results/1_synth.v $(FLOW)/results/1_synth.v \
 		$(4)/final.odb $(4)/final.spef,"$$(TOOL_VERSIONS)")
 
 $$($(1)_FLOW)/$(1).odb: $$($(1)_FLOW)/stamps/eco
 	@mkdir -p $$($(1)_FLOW)/logs $$($(1)_FLOW)/reports
-	ECO_NAME=$(1) ECO_IN=$(4)/final.odb ECO_SPEF=$(4)/final.spef ECO_TARGETS=eco/$(1).targets \
+	ECO_NAME=$(1) ECO_IN=$(4)/final.odb ECO_SPEF=$(4)/final.spef ECO_TARGETS=$$($(1)_TARGETS) \
 		ECO_SYNTH=$$($(1)_FLOW)/results/1_synth.v ECO_BASE_SYNTH=$(FLOW)/results/1_synth.v \
 		FLOW_DIR=$$($(1)_FLOW) $$(OPENROAD) flow/eco.tcl 2>&1 | tee $$($(1)_FLOW)/logs/$(1).log
 	@! grep -E '^\[ERROR|^Error' $$($(1)_FLOW)/logs/$(1).log
@@ -224,7 +230,28 @@ $(eval $(call eco_revision,eco2,build/eco1/src,$(eco1_DIR)/stamps/src,$(eco1_FLO
 # ECO 2's copy is made from ECO 1's, so under make -j it waits until that copy exists.
 $(eco2_DIR)/src/design.json: $(eco1_DIR)/src/design.json
 
-.PHONY: eco1 eco2 eco1-src eco2-src eco1-synth eco2-synth
+# ECO 2 ON REVISION A, A TRIAL
+# Whether ECO 2's script applies to revision A alone. The copy takes the RTL and model parts
+# of ECO 2's patch; its bench part extends ECO 1's rounding cases and does not apply to A, so
+# the copy keeps A's bench. The layout starts from A's routed database with ECO 2's target
+# nets. make eco2a-signoff runs the whole sign-off on a configuration written from
+# ECO 2's. The trial is not a revision, is not part of make signoff and has no views.
+eco2a_PATCH := build/eco2a/eco2a.patch
+
+$(eco2a_PATCH): eco/eco2.patch tools/patch_subset.py
+	@mkdir -p $(@D)
+	python3 tools/patch_subset.py $< rtl/ model/ > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(eval $(call eco_revision,eco2a,.,$(BASE_SOURCES),$(FLOW),$(eco2a_PATCH),eco/eco2.targets))
+
+build/eco2a/frd_eco2a.toml: signoff/frd_eco2.toml tools/eco_trial_config.py
+	python3 tools/eco_trial_config.py $< $@
+
+eco2a-signoff: eco2a build/eco2a/frd_eco2a.toml
+	signoff run build/eco2a/frd_eco2a.toml -j $(SIGNOFF_THREADS) --out build/eco2a/signoff
+
+.PHONY: eco1 eco2 eco1-src eco2-src eco1-synth eco2-synth eco2a eco2a-src eco2a-synth eco2a-signoff
 endif
 
 # SIGN-OFF
@@ -242,7 +269,7 @@ define signoff_revision
 signoff-$(1): $(4)
 	@failed=0; \
 	$$(MAKE) --no-print-directory views accept VIEWS_REV=$(1) VIEWS_FLOW_DIR=$(3) || failed=1; \
-	signoff run $(2) -j $$(THREADS) $$(SIGNOFF_FLAGS) --out $(3)/signoff || failed=1; \
+	signoff run $(2) -j $$(SIGNOFF_THREADS) $$(SIGNOFF_FLAGS) --out $(3)/signoff || failed=1; \
 	tools/run_xcheck.sh $(3)/xcheck $(3)/final.v || failed=1; \
 	tools/run_scan_shift.sh $(3)/final.v $(3)/scan_shift || failed=1; \
 	$$(MAKE) --no-print-directory check-floorplan CHECK_CHAINS=1 CHECK_DB=$(3)/final.odb || failed=1; \
