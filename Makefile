@@ -235,7 +235,8 @@ $(eco2_DIR)/src/design.json: $(eco1_DIR)/src/design.json
 # of ECO 2's patch; its bench part extends ECO 1's rounding cases and does not apply to A, so
 # the copy keeps A's bench. The layout starts from A's routed database with ECO 2's target
 # nets. make eco2a-signoff runs the whole sign-off on a configuration written from
-# ECO 2's. The trial is not a revision, is not part of make signoff and has no views.
+# ECO 2's. The trial is not a revision, is not part of make signoff and has no views. Its
+# recorded run (runs/eco2-on-a-trial.rst) was built with THREADS=4.
 eco2a_PATCH := build/eco2a/eco2a.patch
 
 $(eco2a_PATCH): eco/eco2.patch tools/patch_subset.py

@@ -280,9 +280,17 @@ included), the pins, their order and the outline, within at most 200 cells added
 moved. The macro name (``frd``), the ports and the outline are therefore the same in every
 revision, and the top takes the views of one revision in place of another.
 
-ECO 2's script is run only on revision B. Its target nets (``u_apb.read_value[5]`` and
-``[6]``) are ones that ECO 1 does not touch, but whether the script would apply to revision A
-alone rests on that reasoning and was not run.
+ECO 2's script also applies to revision A alone, as far as one trial ran it (run record
+ECO 2 on revision A, a trial). ``make eco2a`` takes the RTL and model parts of
+``eco/eco2.patch`` onto a copy of A's sources, since the bench part extends ECO 1's rounding
+cases and does not apply to A, and runs the same ECO stages with the same target nets on A's
+routed database. ``make eco2a-signoff`` then gave SIGNOFF PASS on a configuration written
+from C's (frozen table started from A), with 113 cells added, 2 removed, 1 moved and 1
+resized, +0.058 ns of setup and +0.030 ns of hold. What the trial did not run: ECO 2's
+directed bench cases (the copy keeps A's bench), the views and their acceptance. It is no
+revision: a stepping with ECO 2 alone would need the bench part rebased onto A and its own
+configuration and views, and its clock-pin slew at typical was 148.96 ps against the limit
+of 150 ps, 3 ps more than in C.
 
 The register map differs only in ``STATUS``:
 
@@ -325,8 +333,8 @@ What is not covered
 - No top-level floorplan, power grid or route has read the LEF yet.
 - The views describe functional mode. Shift mode is given by ``frd_shift.sdc`` and the
   netlist with its SPEF.
-- The views of each revision were accepted by ``make accept`` on their own layouts. The
-  clean-checkout release run of all three revisions has not been made yet.
+- The views of each revision were accepted by ``make accept`` on their own layouts, in the
+  clean-checkout release run of all three revisions (run record Release 1.0 run) as before.
 - Sign-off times the functional and shift modes only, and checks clock-domain crossings in
   functional mode only. The capture cycle of a scan test (``scan_en`` at 0, ``test_mode`` at
   1) has no mode of its own.

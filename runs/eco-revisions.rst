@@ -103,6 +103,8 @@ total  4,189  4,225  4,247
 What was not run
 ----------------
 
-- ECO 2's script was run on revision B only.
+- ECO 2's script was run on revision B only for this record. A later trial ran it on A
+  alone (run record ECO 2 on revision A, a trial).
 - The clean-checkout ``make signoff`` of all three revisions with the release bars was not
-  run for this record.
+  run for this record. It was run later and gave the same figures (run record Release 1.0
+  run).

@@ -26,3 +26,7 @@ second-round-final,87698f8,route,0.027,0.00,0.049,0,0,,fourth-signoff.rst
 fifth-signoff,87698f8,signoff,0.057,,0.029,0,0,848931,fourth-signoff.rst
 eco1-revision-b,87698f8+eco1,signoff,0.024,,0.028,0,0,852481,eco-revisions.rst
 eco2-revision-c,87698f8+eco1+eco2,signoff,0.025,,0.029,0,0,855140,eco-revisions.rst
+release-1.0-a,87698f8,signoff,0.057,,0.029,0,0,848931,release-1.0.rst
+release-1.0-b,87698f8+eco1,signoff,0.024,,0.028,0,0,852490,release-1.0.rst
+release-1.0-c,87698f8+eco1+eco2,signoff,0.025,,0.029,0,0,855136,release-1.0.rst
+eco2-on-a-trial,87698f8+eco2,signoff,0.058,,0.030,0,0,851498,eco2-on-a-trial.rst

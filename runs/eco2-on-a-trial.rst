@@ -1,0 +1,61 @@
+ECO 2 on revision A, a trial
+============================
+
+Whether ECO 2's script applies to revision A alone, without ECO 1. The trial was run once,
+from commit 23377bc:
+
+- ``make eco2a THREADS=4``: ``tools/patch_subset.py`` keeps the RTL and model parts of
+  ``eco/eco2.patch`` (``rtl/frd.sv``, ``frd_apb.sv``, ``frd_core_regs.sv``, ``frd_lane.sv``
+  and ``model/frd_model_pkg.sv``). Every hunk applied to A's sources, at offsets of up to 12
+  lines. The bench part fails to apply, since it extends ECO 1's rounding cases, and the doc
+  part fails on ECO 1's section of the verification plan; both were left out, so the copy
+  keeps A's bench. The copy was synthesized, and ``flow/eco.tcl``, ``eco_repair.tcl`` and
+  ``eco_final.tcl`` ran on A's routed database with ECO 2's target nets
+  (``eco/eco2.targets``), in 37.5 minutes.
+- ``make eco2a-signoff``: ``tools/eco_trial_config.py`` writes the configuration from
+  ``signoff/frd_eco2.toml`` with the copy's files, the frozen table started from A's
+  database, and no views. The first whole run passed every check but ``record``, since
+  ``runs/signoff.csv`` had no row for it; the second, with ``--record`` (``-j 4``), gave
+  ``SIGNOFF PASS frd_eco2a: 30 passed; not applicable: rebuilt, levels, faults, record``.
+- The four-state check, the scan-shift simulation and the floorplan and chain check on the
+  trial's final netlist and database: ``XCHECK PASS``, ``SCAN PASS: 4211 flops on 8
+  chains``, ``0 checks failed``.
+
+Results
+-------
+
+=====================================  ================  ================  ================
+figure                                 A                 A with ECO 2      C (B with ECO 2)
+=====================================  ================  ================  ================
+verdict                                SIGNOFF PASS      SIGNOFF PASS      SIGNOFF PASS
+setup WNS, slow, func                  +0.057 ns         +0.058 ns         +0.025 ns
+hold WNS, all corners and modes        +0.029 ns         +0.030 ns         +0.029 ns
+cells added / removed                                    113 / 2           120 / 2
+cells moved / resized                                    1 / 1             1 / 2
+nets rerouted                                            303               291
+scan flops on 8 chains                 4,189             4,211             4,247
+clock-pin slew at typical              145.7 ps          148.96 ps         145.8 ps
+power, workload at typical             103.6 mW          103.8 mW          104.7 mW
+=====================================  ================  ================  ================
+
+The patch copier took 83 cells from the resynthesized netlist, 22 of them flops, and
+removed ``_13097_`` and ``_13099_``, the same read-data gates as in C. The repair after
+routing put the two new loads of ``presetn_sync`` behind a buffer and buffered 25 new nets
+whose pins lie more than 200 um apart. Its timing repair sized up one cell, ``_12996_`` as
+in C, which legalization moved; every name of C's frozen exceptions matched a change. The
+flow's final report gave +0.027 ns of setup at slow and +0.049 ns of hold at fast.
+
+The chains were 587, 581, 586, 583, 582, 585, 581 and 126 flops long.
+
+The clock-pin slew at typical rose by 3 ps over A's, to 1 ps under the limit of 150 ps,
+while it rose by 0.1 ps in C. Which leaf net gives it was not looked into.
+
+What was not run
+----------------
+
+- ECO 2's directed bench cases (the saturation storm with a clear, each coefficient's
+  saturation in each lane, the resets alone): the copy's bench is A's, so the flags were
+  exercised only as far as A's bench drives saturating updates and reads ``STATUS``.
+- Views and their acceptance for the trial.
+- The trial was built at ``THREADS=4``; ``make eco2a`` at another thread count builds a
+  different layout.

@@ -8,6 +8,10 @@ next tone-frequency word. Once per ramp the block converts each channel's fundam
 phase and amplitude and streams the 512 results. It is one flat block, `frd`, in IHP SG13G2
 at 137.5 MHz, with ten two-port 256x32 SRAM macros in an L-shaped outline.
 
+**Release 1.0.** Revisions A, B and C each give SIGNOFF PASS with the release bars in one
+clean-checkout `make -j3 signoff SIGNOFF_THREADS=4 RELEASE=1` of commit `23377bc` (run record
+runs/release-1.0.rst), with their views accepted and the project's own checks passed.
+
 <img src="runs/route.png" width="480" alt="routed frd: lane 0 in the northwest, lane 1 in the southwest, snapshots in the southeast, the notch in the northeast">
 
 ## Revisions
@@ -25,10 +29,10 @@ under `views/A`, `views/B` and `views/C` (`doc/integration.rst`).
 
 ## Targets and results
 
-Figures of A come from the fifth whole sign-off run (runs/fourth-signoff.rst), whose
-databases a clean checkout of commit `c0d7cb9` rebuilt byte for byte
-(runs/clean-signoff-eco1-trial.rst). Figures of B and C come from their whole sign-off runs
-on the layouts built by the scripts of commit `05da4ac` (runs/eco-revisions.rst).
+Every figure comes from the release run of commit `23377bc` (runs/release-1.0.rst), which
+rebuilt all three layouts from a clean checkout. They equal the figures recorded before it
+(runs/fourth-signoff.rst for A, runs/eco-revisions.rst for B and C), and the final netlists,
+DEFs and views came out byte for byte the same.
 
 | target | limit | A | B | C |
 |---|---|---|---|---|
@@ -56,8 +60,7 @@ Nothing was added to reach a size and no function was cut.
 
 ## Status
 
-This is not yet release 1.0: the release run, a clean-checkout `make signoff` of all three
-revisions with the release bars, has not been run on these scripts.
+Release 1.0, from commit `23377bc` and its release run (runs/release-1.0.rst).
 
 Closed:
 - specification, plan (sizes corrected to the synthesized netlist) and the review table,
@@ -69,11 +72,18 @@ Closed:
 - ECO 1 and ECO 2 as scripted stages on the routed database, each within 200 added and 300
   moved cells with the clock tree, macros, pins and outline frozen, and a whole sign-off run
   of each;
-- hand-off views of every revision, their acceptance, and the integration notes.
+- hand-off views of every revision, their acceptance, and the integration notes;
+- the release run: `make -j3 signoff SIGNOFF_THREADS=4 RELEASE=1` from a clean checkout, all
+  three revisions SIGNOFF PASS (130.5 minutes);
+- ECO 2's script on revision A alone, as a trial (`make eco2a`, `make eco2a-signoff`):
+  SIGNOFF PASS, 113 cells added and 1 moved (runs/eco2-on-a-trial.rst).
 
 Open:
-- the release run (`make -j3 signoff THREADS=5 RELEASE=1` from a clean checkout);
-- ECO 2's script was run on revision B only, not on A alone.
+- ECO 2 on A alone is a trial, not a revision: its bench part, views and acceptance were not
+  made, and its clock-pin slew at typical (148.96 ps) keeps 1 ps of the 150 ps limit.
+- Not run by the project, since they belong to the top level: the stricter antenna deck on
+  the chip's GDS, IR drop from the chip's bumps, and timing inside the chip
+  (doc/integration.rst, What is not covered).
 
 ## Use
 
@@ -90,7 +100,7 @@ with read_slang, Verilator, Icarus Verilog and KLayout, and the IHP SG13G2 kit i
 - `make synth`, `floorplan`, `place`, `scan`, `cts`, `route`, `repair`, `gds` run the flow
   stage by stage into `build/flow`. A stage reruns only when the content of its inputs
   changes. Results repeat exactly only at a fixed thread count: the recorded layouts were
-  built with `THREADS=6`.
+  built with `THREADS=6`, the default.
 - `make eco1` and `make eco2` build revisions B and C into `build/eco1/flow` and
   `build/eco2/flow`. `make eco1-src eco2-src` only patch the copies.
 - `make views VIEWS_REV=B VIEWS_FLOW_DIR=build/eco1/flow` builds a revision's views, and
@@ -98,8 +108,9 @@ with read_slang, Verilator, Icarus Verilog and KLayout, and the IHP SG13G2 kit i
 - `make signoff` builds every revision to GDS and runs, for each, its views and acceptance,
   `signoff run` on its configuration, the four-state check and the scan-shift simulation on
   its final netlist, and the floorplan and chain check on its final database. `make -j3
-  signoff THREADS=5` judges A while the ECOs are built. A sign-off run takes about 40
-  minutes at 6 threads, and the base flow about 40 more.
+  signoff SIGNOFF_THREADS=4` judges A while the ECOs are built, at most 14 threads at once,
+  and took 130.5 minutes from a clean checkout. `RELEASE=1` adds the release bars.
+- `make eco2a` and `make eco2a-signoff` run the trial of ECO 2 on revision A alone.
 - `signoff run signoff/frd.toml --only lock,design,bench,coverage,mutants --out build/NAME`
   runs the function checks alone.
 
