@@ -290,7 +290,7 @@ resized, +0.058 ns of setup and +0.030 ns of hold. What the trial did not run: E
 directed bench cases (the copy keeps A's bench), the views and their acceptance. It is no
 revision: a stepping with ECO 2 alone would need the bench part rebased onto A and its own
 configuration and views, and its clock-pin slew at typical was 148.96 ps against the limit
-of 150 ps, 3 ps more than in C.
+of 150 ps, 3 ps more than in C, since new wires run beside one long clock leaf.
 
 The register map differs only in ``STATUS``:
 
