@@ -50,8 +50,8 @@ The chains were 587, 581, 586, 583, 582, 585, 581 and 126 flops long.
 The clock-pin slew at typical rose by 3 ps over A's, to 1 ps under the limit of 150 ps,
 while it rose by 0.1 ps in C. The worst pin is ``u_lane0.e1_zero_gain$_DFF_P_/CLK`` in all
 three, at the end of the leaf ``clknet_6_34__leaf_u_lane0.calibration_memory.a_clk`` (a
-buf_16 and seven sinks, this flop about 600 um from the others). The leaf's sinks and wiring
-(248 wire entries) are the same in A, C and the trial, but sign-off's typical extraction
+buf_16 and seven sinks, this flop about 600 um from the others). The leaf's sinks and its routing in the
+final DEF are the same, line for line, in A, C and the trial, but sign-off's typical extraction
 gives it 167.7 fF in the trial against 164.6 fF in A and C: new wires of the trial run beside
 it. A stepping with ECO 2 alone should keep new nets off that leaf, or repair it.
 
