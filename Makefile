@@ -32,10 +32,11 @@ all: groute gds check-floorplan
 
 # CONTENT STAMPS
 # A stage's stamp holds the checksum of its inputs and is rewritten only when that changes,
-# so a stage reruns on a change of content and never on a file date alone.
+# so a stage reruns on a change of content and never on a file date alone. Each input is
+# named by its file name alone, so that a flow folder keeps its stamps when it is moved.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); printf '%s\n' $(2); } > $@.new
+	@{ sha256sum $(1) | awk '{ n = split($$2, part, "/"); print $$1, part[n] }'; printf '%s\n' $(2); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -133,7 +134,7 @@ $(FLOW)/repair.odb: $(FLOW)/stamps/repair
 
 # A second round from the first one's database, with more setup margin.
 $(FLOW)/stamps/repair2: $(FLOW)/repair.odb FORCE
-	$(call stamp,$(STAGE_COMMON) flow/extract.tcl flow/corner_spef.tcl flow/repair.tcl flow/electrical.tcl flow/antennas.tcl flow/report_clock.tcl $<,"$(TOOL_VERSIONS)" "repair repair2 0.1")
+	$(call stamp,$(STAGE_COMMON) flow/extract.tcl flow/corner_spef.tcl flow/repair.tcl flow/recover.tcl flow/electrical.tcl flow/antennas.tcl flow/report_clock.tcl $<,"$(TOOL_VERSIONS)" "repair repair2 0.1")
 
 # The round's settings go on the command lines. Target-specific exports would also reach
 # the first round whenever make builds it as a prerequisite of this one.

@@ -527,21 +527,38 @@ calibration and snapshot port-B clocks hang on the free-running tree.
 Note that sg13g2_slgcp_1 is on the platform's dont-use list. That only keeps the tools from
 inserting it, and the instance in the wrapper stays.
 
-- The Liberty fanout limit of 8 also binds clock nets. The leaves beside the E5 product
-  registers and beside both sides of the status synchronizer are built with at most 6 sinks
+- Release 1.1 builds the tree for power (run record Power recovery). Above the leaves the
+  tree cells are sg13g2_buf_8, at most 350 um apart; the leaf buffers are sg13g2_buf_4, and
+  the root and wide-net splits take their size from their loads. No dummy loads are
+  inserted. Release 1.0's tree of 1,271 sg13g2_buf_16 took 29.7 of its 103.6 mW.
+- The Liberty fanout limit of 8 also binds clock nets, and a leaf takes up to 8 sinks.
+  Free sinks are kept only where the ECOs land: a leaf that holds an E5 product register
+  (``e5_sin_delta``, ``e5_cos_delta``, ``e5_offset_delta``) or a register on either side
+  of the status synchronizer (``u_st_req_sync``, the status flags, mask and word in
+  ``clk``; ``u_st_ack_sync``, the status shadow and mask in ``pclk``) keeps at most 6
   (see ECO provisions).
-- Clock slew at register pins stays under 150 ps at the typical corner, and the tree is built
-  to meet it at the slow corner.
+- After the tree is built, a tree cell whose loads see more than 0.16 ns of slew at the
+  slow corner (about 0.11 ns at typical, on placement estimates) goes up a size at a time.
+  The clock-pin slew stays under 150 ps at the typical corner with room for an ECO's
+  loads; the aim is 140 ps or less in every revision.
+- The free-running register tree is balanced with the two lane trees: buffers at its root
+  bring its mean register arrival within 0.04 ns of theirs at the slow corner, so that hold
+  margin between them does not rest on skew.
 - The port registers (E0, E9, the strobe register, the result stage, the APB registers) are
   balanced with the rest of the tree, because port budgets count from the mean arrival.
 - The SRAM reads bind: 5.6 ns from clock to data of the 7.27 ns period at the slow corner.
   The macro clock pins are therefore taken off before the tree is built, and each then gets a
   branch of its own, tapped from its clock's tree where it reaches the pin about 0.7 ns before
-  the mean arrival at that clock's registers. Left to the tree builder, the macros were padded
-  with chains of delay buffers and clocked after their read registers. The macro inputs have
-  over 2 ns of setup to spare, and the early clock adds to their hold margin.
+  the mean arrival at that clock's registers. A branch is tapped only from a net that drives
+  tree buffers alone, so no register hangs on a branch built early for a macro, and a tap
+  that would arrive early is padded at the pin. Left to the tree builder, the macros were
+  padded with chains of delay buffers and clocked after their read registers. The macro
+  inputs have over 2 ns of setup to spare, and the early clock adds to their hold margin.
 - Each SRAM's read registers stand beside its DOUT pins: they are put there before global
   placement and held while the rest is placed.
+- Each E7 term register is moved onto the cell that drives its D pin after global
+  placement, so that it stands beside its prediction multiplier and the long wire to the
+  E8 tree lies on the path with slack to spare.
 
 ``pclk`` enters on the south edge beside the APB pins and has a small tree of its own, with no
 gates, in the south strip of the shared region.
@@ -600,10 +617,13 @@ CI check looks for it in the synthesized netlist.
   while the flow repairs). The carry-in's depth through the lookahead is no greater than
   an operand's, so the operand paths stand in for it. The low-bit reserve is read from the
   arrival time at each kept net against the E5 register's required time.
-- New flops must join existing clock leaves. ECO 1 adds 20 flops beside the E5 registers and
-  ECO 2 adds two ``clk`` and four ``pclk`` flops beside the status synchronizer. Leaves of at
-  most 6 sinks give each of those leaves two spare sinks. The routed base records the spare
-  sinks.
+- New flops must join existing clock leaves. ECO 1 adds 36 guard and sticky flops beside
+  the E5 product registers, and ECO 2 adds six ``clk`` and four ``pclk`` flops beside the
+  status synchronizer, and in each lane six flags beside the E6 coefficient adders. The
+  leaves of the E5 product registers and of both sides of the status synchronizer keep at
+  most 6 sinks, two spare for the ECOs; all other leaves take up to 8, and the E6 flags join
+  the nearest leaf with a free sink. The clock stage prints how many sinks it moved to keep
+  the provision, and the ECO logs record the leaf that each new flop joins.
 - New flops join the scan chain of their leaf, and the scan shift simulation is run again on
   each ECO revision.
 

@@ -56,6 +56,36 @@ global_placement -density 0.60 -timing_driven -routability_driven
 foreach inst $anchored {
   $inst setPlacementStatus PLACED
 }
+
+# E7 REGISTERS BESIDE THEIR MULTIPLIERS
+# Each E7 term register holds the product of one prediction multiplier, and the E8 tree
+# adds all of a lane's terms. The placer drew the registers towards that tree, up to 600 um
+# east of their multiplier, so the E7 path ended in a long wire behind a small driver (worst
+# setup path 3 of release 1.0 ends through 132 fF driven by an sg13g2_buf_2) while E8 kept
+# about 0.5 ns to spare. Each E7 term register is moved onto the cell that drives its D pin,
+# so that the long wire lies on the E7 to E8 path; legalization places it beside that cell.
+set moved_e7 0
+foreach inst [$block getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  if {![string match {u_lane*.e7_sin_term*} $name] && ![string match {u_lane*.e7_cos_term*} $name]} {
+    continue
+  }
+  set d [$inst findITerm D]
+  if {$d eq "NULL" || [$d getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$d getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      $inst setLocation $x $y
+      incr moved_e7
+    }
+  }
+}
+puts "E7 term registers moved onto their drivers: $moved_e7"
+if {$moved_e7 == 0} {
+  error "no E7 term register found"
+}
 estimate_parasitics -placement
 
 # TIMING REPAIR

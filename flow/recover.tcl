@@ -1,0 +1,126 @@
+# POWER RECOVERY ON THE EXTRACTED LAYOUT
+# The repair stages size cells up for paths that are critical in one round and may not be
+# in the next; release 1.0 ended with 214 sg13g2_nand2_2, 196 sg13g2_buf_2 and 96
+# sg13g2_buf_4 on paths with slack to spare. This step, run in the last repair round on
+# that round's extracted parasitics, takes such cells one size down:
+#  - only cells with a smaller size of the same function that is not on the dont-use list;
+#  - never a clock cell, a macro, a tie, a fill or an antenna cell, nor a cell on a clock net;
+#  - only where the worst setup slack through the cell's output is at least
+#    RECOVER_SLACK (0.5 ns by default) at the slow corner.
+# Every downsized cell that then lies on a path below the floor is put back. The floor is
+# the lower of the round's setup margin and the worst slack before the step, for setup, and
+# the lower of the hold margin and the worst hold slack before it, for hold, so the step
+# never takes the margin. Electrical limits are repaired again afterwards by the round.
+# Sizing leaves the wires where they are; the round's ECO routing redraws the nets of the
+# resized cells.
+
+proc recover_master_ladder {} {
+  set ladder {}
+  foreach cell [get_lib_cells */sg13g2_*] {
+    set name [get_name $cell]
+    if {[regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $name -> base size]} {
+      dict lappend ladder $base $size
+    }
+  }
+  return $ladder
+}
+
+proc recover_worst_slack {delay} {
+  set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+  return [get_property $path slack]
+}
+
+proc recover_power_step {tag setup_margin hold_margin} {
+  set floor_slack [expr {[info exists ::env(RECOVER_SLACK)] ? $::env(RECOVER_SLACK) : 0.5}]
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set ladder [recover_master_ladder]
+  set dont_use $::dont_use_cells
+  set setup_before [recover_worst_slack max]
+  set hold_before [recover_worst_slack min]
+  set setup_floor [expr {min($setup_margin, $setup_before)}]
+  set hold_floor [expr {min($hold_margin, $hold_before)}]
+
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> base size] || $size == 1} {
+      continue
+    }
+    if {[string match clk* $name] || [string match delaybuf* $name] || [regexp {^(tie|fill|decap|antenna)} [string range $base 7 end]]} {
+      continue
+    }
+    set on_clock 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set on_clock 1
+      }
+    }
+    if {$on_clock || ![dict exists $ladder $base]} {
+      continue
+    }
+    set smaller ""
+    foreach candidate [lsort -integer -decreasing [dict get $ladder $base]] {
+      if {$candidate < $size && [lsearch -exact $dont_use ${base}_$candidate] < 0} {
+        set smaller ${base}_$candidate
+        break
+      }
+    }
+    if {$smaller eq ""} {
+      continue
+    }
+    set worst 1e30
+    foreach pin [get_pins -quiet -of_objects [get_cells [string map {\\ ""} $name]] -filter "direction == output"] {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack ne "INF"} {
+        set worst [expr {min($worst, $slack)}]
+      }
+    }
+    if {$worst < $floor_slack} {
+      continue
+    }
+    lappend changed [list $inst $master]
+    $inst swapMaster [$db findMaster $smaller]
+  }
+  puts "$tag: [llength $changed] cells with at least $floor_slack ns of setup slack taken one size down"
+
+  # Put back every downsized cell on a path below the floor, until none is left.
+  set by_name {}
+  foreach entry $changed {
+    dict set by_name [[lindex $entry 0] getName] $entry
+  }
+  set restored 0
+  for {set round 0} {$round < 10} {incr round} {
+    set back 0
+    foreach {delay floor} [list max $setup_floor min $hold_floor] {
+      foreach path [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max [expr {$floor - 1e-4}]] {
+        foreach point [get_property $path points] {
+          set pin [get_property $point pin]
+          set cell_name [get_full_name [get_cells -of_objects $pin]]
+          set inst [$block findInst $cell_name]
+          if {$inst eq "NULL" || ![dict exists $by_name [$inst getName]]} {
+            continue
+          }
+          lassign [dict get $by_name [$inst getName]] inst master
+          $inst swapMaster [$db findMaster $master]
+          dict unset by_name [$inst getName]
+          incr back
+        }
+      }
+    }
+    incr restored $back
+    if {$back == 0} {
+      break
+    }
+  }
+  set setup_after [recover_worst_slack max]
+  set hold_after [recover_worst_slack min]
+  puts [format "%s: %d cells put back; %d stay downsized; setup WNS %.3f -> %.3f ns, hold WNS %.3f -> %.3f ns" \
+    $tag $restored [dict size $by_name] $setup_before $setup_after $hold_before $hold_after]
+  if {$setup_after < $setup_floor - 1e-4 || $hold_after < $hold_floor - 1e-4} {
+    error "$tag: power recovery left slack below its floor"
+  }
+  return [dict size $by_name]
+}
