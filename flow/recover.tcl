@@ -98,8 +98,7 @@ proc recover_power_step {tag setup_margin hold_margin} {
       foreach path [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max [expr {$floor - 1e-4}]] {
         foreach point [get_property $path points] {
           set pin [get_property $point pin]
-          set cell_name [get_full_name [get_cells -of_objects $pin]]
-          set inst [$block findInst $cell_name]
+          set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
           if {$inst eq "NULL" || ![dict exists $by_name [$inst getName]]} {
             continue
           }
