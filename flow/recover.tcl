@@ -10,7 +10,8 @@
 # Every downsized cell that then lies on a path below the floor is put back. The floor is
 # the lower of the round's setup margin and the worst slack before the step, for setup, and
 # the lower of the hold margin and the worst hold slack before it, for hold, so the step
-# never takes the margin. Electrical limits are repaired again afterwards by the round.
+# never takes the margin. The round then repairs the electrical limits, setup and hold
+# again, and recover_check stops it if either is still under its floor.
 # Sizing leaves the wires where they are; the round's ECO routing redraws the nets of the
 # resized cells.
 
@@ -118,8 +119,22 @@ proc recover_power_step {tag setup_margin hold_margin} {
   set hold_after [recover_worst_slack min]
   puts [format "%s: %d cells put back; %d stay downsized; setup WNS %.3f -> %.3f ns, hold WNS %.3f -> %.3f ns" \
     $tag $restored [dict size $by_name] $setup_before $setup_after $hold_before $hold_after]
-  if {$setup_after < $setup_floor - 1e-4 || $hold_after < $hold_floor - 1e-4} {
+  set ::recover_floors [list $setup_floor $hold_floor]
+  return [dict size $by_name]
+}
+
+# A resized cell loses the extracted parasitics of its nets until the round's ECO routing
+# and extraction, so the put-back can still leave a path a few picoseconds under the floor
+# (0.100 to 0.099 ns in the first run). The round therefore repairs setup and hold again at
+# its margins after the step, and this check, run after that repair, stops the stage if
+# either worst slack is still under its floor.
+proc recover_check {tag} {
+  lassign $::recover_floors setup_floor hold_floor
+  set setup [recover_worst_slack max]
+  set hold [recover_worst_slack min]
+  puts [format "%s: after power recovery and repair, setup WNS %.3f ns (floor %.3f), hold WNS %.3f ns (floor %.3f)" \
+    $tag $setup $setup_floor $hold $hold_floor]
+  if {$setup < $setup_floor - 1e-4 || $hold < $hold_floor - 1e-4} {
     error "$tag: power recovery left slack below its floor"
   }
-  return [dict size $by_name]
 }

@@ -46,11 +46,15 @@ repair_timing -hold -hold_margin 0.05 -repair_tns 100
 
 # POWER RECOVERY
 # In the last round only, on its extracted parasitics: cells with slack to spare go one
-# size down (flow/recover.tcl), and the electrical limits are repaired again after it.
+# size down (flow/recover.tcl), and the electrical limits, setup and hold are repaired
+# again after it, at the round's margins.
 if {$repair_out eq "repair2"} {
   source $::env(FRD_ROOT)/flow/recover.tcl
   recover_power_step $repair_out $setup_margin 0.05
   repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence sizeup,swap,buffer
+  repair_timing -hold -hold_margin 0.05 -repair_tns 100
+  recover_check $repair_out
 }
 
 # Unchanged cells are locked while the new and resized ones are legalized.
