@@ -126,7 +126,7 @@ route: $(FLOW)/route.odb
 
 # Repair on the extracted routed layout, routed again as an ECO, with antenna diodes and fill.
 $(FLOW)/stamps/repair: $(FLOW)/route.odb FORCE
-	$(call stamp,$(STAGE_COMMON) flow/extract.tcl flow/corner_spef.tcl flow/repair.tcl flow/electrical.tcl flow/antennas.tcl flow/report_clock.tcl $<,"$(TOOL_VERSIONS)")
+	$(call stamp,$(STAGE_COMMON) flow/extract.tcl flow/corner_spef.tcl flow/repair.tcl flow/recover.tcl flow/electrical.tcl flow/antennas.tcl flow/report_clock.tcl $<,"$(TOOL_VERSIONS)")
 
 $(FLOW)/repair.odb: $(FLOW)/stamps/repair
 	$(call openroad_stage,flow/extract.tcl,extract)

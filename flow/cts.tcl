@@ -99,6 +99,10 @@ foreach net [$block getNets] {
 }
 puts "wide clock nets split: $split_nets"
 
+proc pin_name {iterm} {
+  return "[string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+}
+
 # ECO PROVISIONS
 # ECO 1 adds guard and sticky flops beside the E5 product registers, and ECO 2 adds flops on
 # both sides of the status synchronizer, beside the status flags, mask and word in clk and
@@ -232,6 +236,40 @@ dict for {name entry} $leaves {
 }
 puts "ECO provisions: $provision_leaves leaves, $moved_sinks sinks moved to other leaves, $full_provision_leaves leaves over 6 sinks"
 
+# FAR SINKS
+# The clustering leaves a few registers as single sinks on nets of the tree's upper levels,
+# far from the buffer that drives them: lane 0's e1_zero_gain stands 620 um from it, beside
+# lane 1, and its clock pin saw 173 ps of slew at the typical corner against the limit of
+# 150. A register more than 200 um from its clock driver gets an sg13g2_buf_4 beside it that
+# drives its clock pin alone.
+set far_sinks 0
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [$clock_pin getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [$clock_pin getAvgXY] found x y
+  lassign [$driver getAvgXY] found dx dy
+  if {abs($x - $dx) + abs($y - $dy) <= 200 * $dbu} {
+    continue
+  }
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [pin_name $clock_pin]] \
+    -buffer_name clkbuf_far_$far_sinks -net_name clknet_far_$far_sinks \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  incr far_sinks
+}
+puts "far registers given a clock buffer beside them: $far_sinks"
+
 set ::clock_tree_built 1
 read_sdc $::env(FRD_ROOT)/constraints/frd.sdc
 estimate_parasitics -placement
@@ -359,9 +397,6 @@ proc register_loads {net} {
   return $loads
 }
 
-proc pin_name {iterm} {
-  return "[string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
-}
 
 proc pin_arrival {iterm} {
   return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]

@@ -1,7 +1,7 @@
 # POWER RECOVERY ON THE EXTRACTED LAYOUT
 # The repair stages size cells up for paths that are critical in one round and may not be
 # in the next; release 1.0 ended with 214 sg13g2_nand2_2, 196 sg13g2_buf_2 and 96
-# sg13g2_buf_4 on paths with slack to spare. This step, run in the last repair round on
+# sg13g2_buf_4 on paths with slack to spare. This step, run in the first repair round on
 # that round's extracted parasitics, takes such cells one size down:
 #  - only cells with a smaller size of the same function that is not on the dont-use list;
 #  - never a clock cell, a macro, a tie, a fill or an antenna cell, nor a cell on a clock net;

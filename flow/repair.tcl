@@ -45,10 +45,12 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence sizeu
 repair_timing -hold -hold_margin 0.05 -repair_tns 100
 
 # POWER RECOVERY
-# In the last round only, on its extracted parasitics: cells with slack to spare go one
+# In the first round only, on its extracted parasitics: cells with slack to spare go one
 # size down (flow/recover.tcl), and the electrical limits, setup and hold are repaired
-# again after it, at the round's margins.
-if {$repair_out eq "repair2"} {
+# again after it, at the round's margins. The second round then repairs on the extraction
+# of the rerouted nets. In the last round it cost setup margin: the ECO routing of 1,717
+# resized cells took the worst slack from 0.104 ns before it to 0.027 ns after it.
+if {$repair_out eq "repair"} {
   source $::env(FRD_ROOT)/flow/recover.tcl
   recover_power_step $repair_out $setup_margin 0.05
   repair_design -slew_margin 10 -cap_margin 10
