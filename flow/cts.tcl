@@ -103,6 +103,73 @@ proc pin_name {iterm} {
   return "[string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
 }
 
+# REGISTERS ON TREE NETS
+# The builder leaves some registers on nets that also drive tree buffers, a level or more
+# above the leaves, where the clock arrives early: 156 registers on 72 such nets in
+# release 1.0, among them the capture register of its worst setup path,
+# u_lane1.harmonic[0].e5_sin_delta[11], clocked 0.18 ns before its launching flop. Every
+# register on such a net moves to a new leaf buffer (sg13g2_buf_4), shared by the registers
+# of that net that stand within 100 um of the first one, up to 8.
+set mixed {}
+foreach net [$block getNets] {
+  set registers {}
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[string match sg13g2_buf_* [$master getName]]} {
+      incr buffers
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match sg13g2_slgcp* [$master getName]] && ![$master isBlock]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend registers [list $x $y $iterm]
+    }
+  }
+  if {$buffers > 0 && [llength $registers] > 0} {
+    lappend mixed $registers
+  }
+}
+set early_registers 0
+set early_buffers 0
+foreach registers $mixed {
+  set groups {}
+  foreach register [lsort -integer -index 0 $registers] {
+    lassign $register x y iterm
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] seed_x seed_y members
+      if {[llength $members] < 8 && abs($x - $seed_x) + abs($y - $seed_y) <= 100 * $dbu} {
+        lset groups $index [list $seed_x $seed_y [concat $members [list $register]]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $x $y [list $register]]
+    }
+  }
+  foreach group $groups {
+    lassign $group seed_x seed_y members
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach member $members {
+      lassign $member x y iterm
+      incr sum_x $x
+      incr sum_y $y
+      lappend pins [get_pins [pin_name $iterm]]
+    }
+    set count [llength $members]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins \
+      -buffer_name clkbuf_early_$early_buffers -net_name clknet_early_$early_buffers \
+      -location [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]]
+    incr early_buffers
+    incr early_registers $count
+  }
+}
+puts "registers on tree nets moved to leaf buffers of their own: $early_registers on $early_buffers buffers"
+
 # ECO PROVISIONS
 # ECO 1 adds guard and sticky flops beside the E5 product registers, and ECO 2 adds flops on
 # both sides of the status synchronizer, beside the status flags, mask and word in clk and

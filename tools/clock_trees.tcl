@@ -93,3 +93,69 @@ foreach tree [dict keys $trees] {
   }
 }
 puts [format "worst register clock-pin slew at %s: %.1f ps" $corner [expr {$worst * 1000}]]
+
+# MACRO BRANCHES
+# Each macro clock pin is traced up through its branch (clkbuf_macro_* cells) to the net it
+# is tapped from; a register clock pin on that net would hang on a branch built early for
+# a macro.
+set on_taps 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin {A_CLK B_CLK} {
+    set net [[$inst findITerm $pin] getNet]
+    while 1 {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match clkbuf_macro_* [$driver getName]]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+        incr registers
+      }
+    }
+    incr on_taps $registers
+    puts [format "macro branch %s/%s tapped from %s, %d register clock pins there" \
+      [string map {\\ ""} [$inst getName]] $pin [$net getName] $registers]
+  }
+}
+puts "register clock pins on macro branch taps: $on_taps"
+
+# REGISTERS ON TREE NETS
+# A register clock pin on a net that also drives a tree buffer gets the clock a level early.
+# The buffers that the flow puts below a leaf for its far registers (clkbuf_far_*) or for a
+# slow leaf (clkbuf_eco_leaf_*) drive registers only, so a register beside one of them
+# stays at its leaf's level and is not counted.
+set early 0
+foreach net [$block getNets] {
+  set registers 0
+  set tree_buffers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      if {![string match clkbuf_far_* [$inst getName]] && ![string match clkbuf_eco_leaf_* [$inst getName]]} {
+        incr tree_buffers
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match sg13g2_slgcp* $master] && ![[$inst getMaster] isBlock]} {
+      incr registers
+    }
+  }
+  if {$tree_buffers > 0 && $registers > 0} {
+    incr early $registers
+    puts "registers on tree net [$net getName]: $registers"
+  }
+}
+puts "register clock pins on nets that drive tree buffers: $early"
