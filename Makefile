@@ -27,7 +27,7 @@ ORFS     := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 VERILOG_FILES ?= $(addprefix $(ROOT)/,$(RTL))
 
-.PHONY: all synth floorplan place groute scan cts route repair gds signoff images images-final check-floorplan ci clean-flow FORCE
+.PHONY: all synth floorplan place groute scan cts route repair fix gds signoff images images-final check-floorplan ci clean-flow FORCE
 all: groute gds check-floorplan
 
 # CONTENT STAMPS
@@ -146,7 +146,18 @@ $(FLOW)/repair2.odb: $(FLOW)/stamps/repair2
 
 repair: $(FLOW)/repair2.odb
 
-$(FLOW)/stamps/final: $(FLOW)/repair2.odb FORCE
+# The last slew and capacitance misses, mended as an ECO on the second round's database with
+# the extraction of that database.
+$(FLOW)/stamps/fix: $(FLOW)/repair2.odb FORCE
+	$(call stamp,$(STAGE_COMMON) flow/extract.tcl flow/corner_spef.tcl flow/fix.tcl flow/electrical.tcl flow/antennas.tcl $<,"$(TOOL_VERSIONS)")
+
+$(FLOW)/fix.odb: $(FLOW)/stamps/fix
+	$(call openroad_stage,flow/extract.tcl,extract3,REPAIR_IN=repair2)
+	$(call openroad_stage,flow/fix.tcl,fix)
+
+fix: $(FLOW)/fix.odb
+
+$(FLOW)/stamps/final: $(FLOW)/fix.odb FORCE
 	$(call stamp,$(STAGE_COMMON) flow/final.tcl flow/corner_spef.tcl flow/report_timing.tcl flow/report_clock.tcl flow/stream.py $<,"$(TOOL_VERSIONS)")
 
 $(FLOW)/final.gds: $(FLOW)/stamps/final

@@ -537,11 +537,9 @@ inserting it, and the instance in the wrapper stays.
   of the status synchronizer (``u_st_req_sync``, the status flags, mask and word in
   ``clk``; ``u_st_ack_sync``, the status shadow and mask in ``pclk``) keeps at most 6
   (see ECO provisions).
-- No register hangs on a net that also drives tree buffers, where the clock arrives a level
-  early: the builder leaves some there (156 in release 1.0, among them the capture register
-  of its worst setup path), and each such register moves to a new leaf buffer shared with
-  its neighbours on that net. A register more than 200 um from its clock driver gets a
-  buffer beside it.
+- A register more than 200 um from its clock driver gets a buffer beside it. The builder
+  still leaves some registers on nets that also drive tree buffers, a level early (see
+  What is open in the README).
 - After the tree is built, a tree cell whose loads see more than 0.16 ns of slew at the
   slow corner (about 0.11 ns at typical, on placement estimates) goes up a size at a time.
   The clock-pin slew stays under 150 ps at the typical corner with room for an ECO's

@@ -1,6 +1,6 @@
 source $::env(FRD_ROOT)/flow/setup.tcl
 
-read_db $::env(FLOW_DIR)/repair2.odb
+read_db $::env(FLOW_DIR)/fix.odb
 set ::clock_tree_built 1
 read_sdc $::env(FRD_ROOT)/constraints/frd.sdc
 source $platform_dir/setRC.tcl
