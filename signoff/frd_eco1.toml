@@ -106,11 +106,57 @@ max = 1.5
 start = "build/flow/final.odb"
 keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
 except = [
-  "*_round_guard*",
-  "*_round_sticky*",
-  "*_round_tie",
+  "u_lane0.harmonic[0].cos_round_guard$_DFF_P_",
+  "u_lane0.harmonic[0].cos_round_sticky[0]$_DFF_P_",
+  "u_lane0.harmonic[0].cos_round_sticky[1]$_DFF_P_",
+  "u_lane0.harmonic[0].cos_round_sticky[2]$_DFF_P_",
+  "u_lane0.harmonic[0].sin_round_guard$_DFF_P_",
+  "u_lane0.harmonic[0].sin_round_sticky[0]$_DFF_P_",
+  "u_lane0.harmonic[0].sin_round_sticky[1]$_DFF_P_",
+  "u_lane0.harmonic[0].sin_round_sticky[2]$_DFF_P_",
+  "u_lane0.harmonic[1].cos_round_guard$_DFF_P_",
+  "u_lane0.harmonic[1].cos_round_sticky[0]$_DFF_P_",
+  "u_lane0.harmonic[1].cos_round_sticky[1]$_DFF_P_",
+  "u_lane0.harmonic[1].cos_round_sticky[2]$_DFF_P_",
+  "u_lane0.harmonic[1].sin_round_guard$_DFF_P_",
+  "u_lane0.harmonic[1].sin_round_sticky[0]$_DFF_P_",
+  "u_lane0.harmonic[1].sin_round_sticky[1]$_DFF_P_",
+  "u_lane0.harmonic[1].sin_round_sticky[2]$_DFF_P_",
+  "u_lane0.offset_round_guard$_DFF_P_",
+  "u_lane0.offset_round_sticky$_DFF_P_",
+  "u_lane1.harmonic[0].cos_round_guard$_DFF_P_",
+  "u_lane1.harmonic[0].cos_round_sticky[0]$_DFF_P_",
+  "u_lane1.harmonic[0].cos_round_sticky[1]$_DFF_P_",
+  "u_lane1.harmonic[0].cos_round_sticky[2]$_DFF_P_",
+  "u_lane1.harmonic[0].sin_round_guard$_DFF_P_",
+  "u_lane1.harmonic[0].sin_round_sticky[0]$_DFF_P_",
+  "u_lane1.harmonic[0].sin_round_sticky[1]$_DFF_P_",
+  "u_lane1.harmonic[0].sin_round_sticky[2]$_DFF_P_",
+  "u_lane1.harmonic[1].cos_round_guard$_DFF_P_",
+  "u_lane1.harmonic[1].cos_round_sticky[0]$_DFF_P_",
+  "u_lane1.harmonic[1].cos_round_sticky[1]$_DFF_P_",
+  "u_lane1.harmonic[1].cos_round_sticky[2]$_DFF_P_",
+  "u_lane1.harmonic[1].sin_round_guard$_DFF_P_",
+  "u_lane1.harmonic[1].sin_round_sticky[0]$_DFF_P_",
+  "u_lane1.harmonic[1].sin_round_sticky[1]$_DFF_P_",
+  "u_lane1.harmonic[1].sin_round_sticky[2]$_DFF_P_",
+  "u_lane1.offset_round_guard$_DFF_P_",
+  "u_lane1.offset_round_sticky$_DFF_P_",
+  "u_lane0.harmonic[0].cos_round_tie",
+  "u_lane0.harmonic[0].sin_round_tie",
+  "u_lane0.harmonic[1].cos_round_tie",
+  "u_lane0.harmonic[1].sin_round_tie",
+  "u_lane0.offset_round_tie",
+  "u_lane1.harmonic[0].cos_round_tie",
+  "u_lane1.harmonic[0].sin_round_tie",
+  "u_lane1.harmonic[1].cos_round_tie",
+  "u_lane1.harmonic[1].sin_round_tie",
+  "u_lane1.offset_round_tie",
+  "fanout20615",
+  "fanout22038",
+  "fanout22051",
 ]
-reason = "ECO 1 adds a guard flop and three sticky flops per coefficient update on existing E5 clock leaves (scan flops, spliced into the chains), and removes the ten tie cells that held the carry-ins low"
+reason = "ECO 1 adds a guard flop and three sticky flops per coefficient update on existing E5 clock leaves (scan flops, spliced into the chains), the 36 flops named here, and removes the ten tie cells named here, which held the carry-ins low; the repair sizes up fanout20615, fanout22038 and fanout22051, three buffers of the scan and test-mode nets that feed the new scan flops, and legalization shifts them"
 
 [[goal]]
 figure = "cells_added"

@@ -106,22 +106,32 @@ max = 1.5
 start = "build/eco1/flow/final.odb"
 keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
 except = [
-  "*coef_sat*",
-  "*e6_harmonic_overflow*",
-  "*e6_offset_overflow*",
-  "*flags*5*",
-  "*flags*6*",
-  "*mask*5*",
-  "*mask*6*",
-  "*st_word*5*",
-  "*st_word*6*",
-  "*shadow*5*",
-  "*shadow*6*",
+  "u_apb.shadow[5]$_DFFE_PN0P_",
+  "u_apb.shadow[6]$_DFFE_PN0P_",
+  "u_apb.st_mask[5]$_SDFFCE_PN0P_",
+  "u_apb.st_mask[6]$_SDFFCE_PN0P_",
+  "u_core_regs.flags[5]$_SDFF_PP0_",
+  "u_core_regs.flags[6]$_SDFF_PP0_",
+  "u_core_regs.mask[5]$_DFFE_PP_",
+  "u_core_regs.mask[6]$_DFFE_PP_",
+  "u_core_regs.st_word[5]$_DFFE_PP_",
+  "u_core_regs.st_word[6]$_DFFE_PP_",
+  "u_lane0.coef_sat$_SDFF_PP0_",
+  "u_lane0.e6_harmonic_overflow[0]$_DFF_P_",
+  "u_lane0.e6_harmonic_overflow[1]$_DFF_P_",
+  "u_lane0.e6_harmonic_overflow[2]$_DFF_P_",
+  "u_lane0.e6_harmonic_overflow[3]$_DFF_P_",
+  "u_lane0.e6_offset_overflow$_DFF_P_",
+  "u_lane1.coef_sat$_SDFF_PP0_",
+  "u_lane1.e6_harmonic_overflow[0]$_DFF_P_",
+  "u_lane1.e6_harmonic_overflow[1]$_DFF_P_",
+  "u_lane1.e6_harmonic_overflow[2]$_DFF_P_",
+  "u_lane1.e6_harmonic_overflow[3]$_DFF_P_",
+  "u_lane1.e6_offset_overflow$_DFF_P_",
   "_13097_",
   "_13099_",
-  "_12996_",
 ]
-reason = "ECO 2 adds in each lane the overflow flop beside each coefficient adder and the event flop, their bits of the status flags, W1C mask and status word in clk, and of the mask and status shadow in pclk, on existing clock leaves (scan flops, spliced into the chains); it removes _13097_ and _13099_, the read-data gates of bits 6 and 5 that selected only the bridge data, which the new read-data gates replace; and the repair sizes up _12996_, the inverter that drives presetn_sync, for its new loads, which legalization shifts by one site"
+reason = "ECO 2 adds in each lane the overflow flop beside each coefficient adder and the event flop, their bits of the status flags, W1C mask and status word in clk, and of the mask and status shadow in pclk: the 22 flops named here, on existing clock leaves (scan flops, spliced into the chains); it removes _13097_ and _13099_, the read-data gates of bits 6 and 5 that selected only the bridge data, which the new read-data gates replace"
 
 [[goal]]
 figure = "cells_added"
