@@ -85,6 +85,11 @@ TopMetal2 shape of its own, and ``make views`` stops if one appears.
 The static IR-drop limit is shared with the chip. The block takes 1.5% measured from these
 pins and leaves 1.5% to the chip's grid down to them.
 
+On the workload at the typical corner, the block draws 84.5 mW in A, 85.4 mW in B and
+85.6 mW in C (sign-off's power check on the recorded layouts of the 1.1 flow, run record
+Power recovery). Release 1.0's layouts drew 103.6, 104.5 and 104.7 mW; the difference is the
+clock tree, rebuilt of smaller buffers.
+
 Clocks
 ------
 
@@ -95,16 +100,21 @@ are below (``make views``, from the flat timing of the final layout with the cor
 The earliest ``clk`` figures are set by the SRAM clock branches, which are tapped ahead of
 the registers (see the plan, Clock tree).
 
-=====  =========  ==============  ==============
-clock  corner     earliest (ns)   latest (ns)
-=====  =========  ==============  ==============
-clk    slow       1.20            2.31
-clk    typical    0.78            1.55
-clk    fast       0.56            1.09
-pclk   slow       0.43            0.47
-pclk   typical    0.28            0.32
-pclk   fast       0.20            0.23
-=====  =========  ==============  ==============
+=====  =========  ==============  ==============  ========================
+clock  corner     earliest (ns)   latest (ns)     release 1.0 (ns)
+=====  =========  ==============  ==============  ========================
+clk    slow       1.21            2.20            1.20, 2.31
+clk    typical    0.76            1.47            0.78, 1.55
+clk    fast       0.52            1.04            0.56, 1.09
+pclk   slow       0.47            0.65            0.43, 0.47
+pclk   typical    0.30            0.41            0.28, 0.32
+pclk   fast       0.20            0.27            0.20, 0.23
+=====  =========  ==============  ==============  ========================
+
+These are revision A's figures of the 1.1 flow (``views/A``, rise edge). The ``pclk`` tree
+is now built of sg13g2_buf_4 and sg13g2_buf_8 where release 1.0 used sg13g2_buf_16, which
+takes its latest arrival from 0.47 to 0.65 ns at the slow corner; the top should take the
+new figures from the Liberty, as before.
 
 write_timing_model gives the clock-to-output arcs without derates, so the top's 5% derates
 on the block's delay arcs give the same early and late figures as the flat timing. It also

@@ -30,3 +30,8 @@ release-1.0-a,87698f8,signoff,0.057,,0.029,0,0,848931,release-1.0.rst
 release-1.0-b,87698f8+eco1,signoff,0.024,,0.028,0,0,852490,release-1.0.rst
 release-1.0-c,87698f8+eco1+eco2,signoff,0.025,,0.029,0,0,855136,release-1.0.rst
 eco2-on-a-trial,87698f8+eco2,signoff,0.058,,0.030,0,0,851498,eco2-on-a-trial.rst
+tree-power-trial,87698f8,signoff,0.027,,0.047,0,,,power-recovery.rst
+tree-balanced-e7,87698f8,signoff,0.049,,0.038,0,,,power-recovery.rst
+flow-1.1-a,87698f8,signoff,0.049,,0.034,0,0,799160,power-recovery.rst
+flow-1.1-b,87698f8+eco1,signoff,0.048,,0.035,0,0,802640,power-recovery.rst
+flow-1.1-c,87698f8+eco1+eco2,signoff,0.055,,0.034,0,0,805320,power-recovery.rst

@@ -262,14 +262,13 @@ def main():
         comb_cells[unit] += 1
     print(f"Combinational group of {label} by unit")
     print()
-    print("============================  ======  ======  ========  =====")
-    print("unit                          cells   of them  mW        share")
-    print("                                      unnamed")
-    print("============================  ======  ======  ========  =====")
+    print("============================  ======  =======  ========  =====")
+    print("unit                          cells   unnamed  mW        share")
+    print("============================  ======  =======  ========  =====")
     for unit in sorted(comb_unit, key=lambda u: -comb_unit[u]):
-        print(f"{unit:<28}  {comb_cells[unit]:6d}  {unnamed_cells[unit]:6d}  {comb_unit[unit]:8.2f}  "
+        print(f"{unit:<28}  {comb_cells[unit]:6d}  {unnamed_cells[unit]:7d}  {comb_unit[unit]:8.2f}  "
               f"{100 * comb_unit[unit] / sums['combinational']:4.1f}%")
-    print("============================  ======  ======  ========  =====")
+    print("============================  ======  =======  ========  =====")
     print()
 
     seq_unit = collections.defaultdict(float)

@@ -8,9 +8,16 @@ next tone-frequency word. Once per ramp the block converts each channel's fundam
 phase and amplitude and streams the 512 results. It is one flat block, `frd`, in IHP SG13G2
 at 137.5 MHz, with ten two-port 256x32 SRAM macros in an L-shaped outline.
 
-**Release 1.0.** Revisions A, B and C each give SIGNOFF PASS with the release bars in one
-clean-checkout `make -j3 signoff SIGNOFF_THREADS=4 RELEASE=1` of commit `23377bc` (run record
-runs/release-1.0.rst), with their views accepted and the project's own checks passed.
+**Release 1.0** stands: revisions A, B and C each give SIGNOFF PASS with the release bars in
+one clean-checkout `make -j3 signoff SIGNOFF_THREADS=4 RELEASE=1` of commit `23377bc` (run
+record runs/release-1.0.rst). Check out that commit to rebuild it.
+
+**Release 1.1 is built and signed off, not yet declared.** The 1.1 flow rebuilds the clock
+tree for power (run record runs/power-recovery.rst). Its recorded layouts of A, B and C each
+give SIGNOFF PASS with the release bars, power goal included, in `make -j3 signoff
+SIGNOFF_THREADS=4 RELEASE=1` of commit `c4eab3b` on the recorded builds: 84.5, 85.4 and
+85.6 mW against the limit of 90 (103.6, 104.5 and 104.7 mW in 1.0). Release 1.1 is declared
+after the same run from a clean checkout, which is still to be made.
 
 <img src="runs/route.png" width="480" alt="routed frd: lane 0 in the northwest, lane 1 in the southwest, snapshots in the southeast, the notch in the northeast">
 
@@ -29,29 +36,30 @@ under `views/A`, `views/B` and `views/C` (`doc/integration.rst`).
 
 ## Targets and results
 
-Every figure comes from the release run of commit `23377bc` (runs/release-1.0.rst), which
-rebuilt all three layouts from a clean checkout. They equal the figures recorded before it
-(runs/fourth-signoff.rst for A, runs/eco-revisions.rst for B and C), and the final netlists,
-DEFs and views came out byte for byte the same.
+The 1.1 figures come from `make -j3 signoff SIGNOFF_THREADS=4 RELEASE=1` on the recorded
+builds of the 1.1 flow (commit `c4eab3b`; runs/power-recovery.rst), the 1.0 figures in
+parentheses from the release run of commit `23377bc` (runs/release-1.0.rst). Release 1.1's
+own clean-checkout run is still to be made.
 
 | target | limit | A | B | C |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | pass | pass | pass |
-| sample to tone word | at most 11 cycles | 10 | 10 | 10 |
-| strobe to 512th result, ready held | at most 11,458 cycles | 9,487 | 9,487 | 9,487 |
-| setup, slow, routed and extracted, 5% OCV | 0 ns | +0.057 ns | +0.024 ns | +0.025 ns |
-| hold, all corners and modes | 0 ns | +0.029 ns | +0.028 ns | +0.029 ns |
-| clock-pin slew at typical | at most 150 ps | 145.7 ps | 145.7 ps | 145.8 ps |
+| sign-off verdict, release bars | SIGNOFF PASS | pass (pass) | pass (pass) | pass (pass) |
+| power, workload at typical | at most 90 mW | **84.53 mW** (103.62) | **85.42 mW** (104.50) | **85.58 mW** (104.67) |
+| sample to tone word | at most 11 cycles | 10 (10) | 10 (10) | 10 (10) |
+| strobe to 512th result, ready held | at most 11,458 cycles | 9,487 (9,487) | 9,487 (9,487) | 9,487 (9,487) |
+| setup, slow, routed and extracted, 5% OCV | 0 ns; at least 1.0's | +0.0486 ns (+0.0567), below 1.0 | +0.0484 ns (+0.0239) | +0.0554 ns (+0.0249) |
+| hold, all corners and modes | 0 ns; at least 1.0's | +0.0344 ns (+0.0290) | +0.0350 ns (+0.0282) | +0.0338 ns (+0.0294) |
+| clock-pin slew at typical | at most 150 ps; aim 140 | 76.1 ps (145.7) | 88.9 ps (145.7) | 118.1 ps (145.8) |
 | slew, capacitance, fanout | Liberty and SDC | pass | pass | pass |
 | DRC, LVS, antennas | clean | clean | clean | clean |
-| static IR drop | 3% per rail (block budget 1.5%) | 0.14% | 0.14% | 0.14% |
-| power, workload at typical | | 103.6 mW | 104.5 mW | 104.7 mW |
-| cells added, moved (ECO) | at most 200, 300 | | 172, 0 | 120, 1 |
+| static IR drop | 3% per rail (block budget 1.5%) | 0.13% (0.14%) | 0.12% (0.14%) | 0.12% (0.14%) |
+| cells added, moved (ECO) | at most 200, 300 | | 169, 3 (172, 0) | 121, 0 (120, 1) |
 | clock tree, macros, pins, outline | frozen | | kept | kept |
 | outline box, notch | fixed | 2,608.32 x 1,632.96 um, notch 912.96 x 653.94 um | same | same |
 | logic cells | specification's estimate about 33,000; plan corrected to the synthesized figure | 50,125 | 50,276 | 50,389 |
 | bench, coverage, mutants | `signoff` bars | pass (100% lines, 30/30, 20/20) | pass | pass |
-| views accepted (`make accept`) | 20 ps | 0.4 ps | 0.4 ps | 0.4 ps |
+| views accepted (`make accept`) | 20 ps | 0.5 ps (0.4) | 0.5 ps (0.4) | 0.5 ps (0.4) |
+| own checks: four-state, scan shift, floorplan and chains | pass | pass, 4,189 flops | pass, 4,225 flops | pass, 4,247 flops |
 
 The cell row: the specification estimates about 33,000 cells, and `HARMONICS` is already at
 its lowest value. The eight multipliers of each lane take 12,802 cells, so the plan now
@@ -60,27 +68,48 @@ Nothing was added to reach a size and no function was cut.
 
 ## Status
 
-Release 1.0, from commit `23377bc` and its release run (runs/release-1.0.rst).
+Release 1.0 from commit `23377bc` (runs/release-1.0.rst). Release 1.1 built and signed off
+on the recorded builds of commit `c4eab3b` (runs/power-recovery.rst), not yet declared.
 
 Closed:
 - specification, plan (sizes corrected to the synthesized netlist) and the review table,
   every row closed (`doc/design_review.rst`);
 - RTL frozen at `87698f8`, reference model and self-checking testbench with twelve runs
-  (`doc/verification.rst`);
-- the base flow, its whole sign-off from a clean checkout, the locked outline and the
-  excerpts of the worst setup and hold paths (runs/worst-paths.rst);
+  (`doc/verification.rst`); the bench and model are now part of the locked set;
+- the base flow, its whole sign-off, the locked outline and the excerpts of the worst setup
+  and hold paths (runs/worst-paths.rst);
 - ECO 1 and ECO 2 as scripted stages on the routed database, each within 200 added and 300
-  moved cells with the clock tree, macros, pins and outline frozen, and a whole sign-off run
-  of each;
-- hand-off views of every revision, their acceptance, and the integration notes;
-- the release run: `make -j3 signoff SIGNOFF_THREADS=4 RELEASE=1` from a clean checkout, all
-  three revisions SIGNOFF PASS (130.5 minutes);
-- ECO 2's script on revision A alone, as a trial (`make eco2a`, `make eco2a-signoff`):
-  SIGNOFF PASS, 113 cells added and 1 moved (runs/eco2-on-a-trial.rst).
+  moved cells with the clock tree, macros, pins and outline frozen, made again by their
+  scripts on the 1.1 layouts of A and B;
+- hand-off views of every revision, their acceptance, and the integration notes, rebuilt
+  for 1.1;
+- the power goal of 90 mW: A 84.53, B 85.42, C 85.58 mW. The clock tree went from 29.70 to
+  11.04 mW in A; the split before and after is in runs/power-recovery.rst;
+- review findings 1, 4, 5 and 6 on release 1.0 (clock buffers sized to their loads, ECO
+  headroom, exact frozen exceptions, E7 registers beside their multipliers).
 
 Open:
-- ECO 2 on A alone is a trial, not a revision: its bench part, views and acceptance were not
-  made, and its clock-pin slew at typical (148.96 ps) keeps 1 ps of the 150 ps limit.
+- Release 1.1 is not declared: its clean-checkout `make signoff RELEASE=1` is still to be run.
+- Setup slack of A is +0.0486 ns against +0.0567 ns in 1.0 (B +0.0484 against +0.0239, C
+  +0.0554 against +0.0249; hold is above 1.0 in all three). The worst path is inside lane 1's
+  update multiplier (`upd_sin_digits[4]` to `e5_sin_delta[10]`); the second repair round
+  works to 0.1 ns on its own extraction and the rerouting of its changes takes the rest.
+- Review finding 2 is partly open: no register hangs on a macro branch, but 54 registers
+  (156 in 1.0) still hang on nets of the tree that also drive tree buffers, and get the
+  clock a level early. The build that moved them to leaf buffers of their own stopped in
+  the second repair round's routing (DRT-1231 at an SRAM data pin), and its cause is not
+  found. ECO 2 also puts `u_lane1.coef_sat` on such a net (157 um from its driver).
+- Review finding 3 is improved, not removed: the free-running tree is balanced with the lane
+  trees at its root, and routed they differ by 0.18 and 0.13 ns at slow and 0.11 and 0.07 ns
+  at fast (0.24, 0.19, 0.12 and 0.09 ns in 1.0); 92 endpoints stay under 0.1 ns of hold at
+  fast (150 in 1.0).
+- The flow's own merged mode, with `test_mode` free at the functional period, shows -0.557
+  ns on paths from the `test_mode` port in A; `test_mode` is held in both signed-off modes,
+  where sign-off's setup is met. 1.0 had these paths met in the flow's report.
+- The repair rounds decide on nets they make without extracted wires (EST-0027); the fix
+  stage mends what the second round leaves, on its own extraction.
+- ECO 2 on A alone was tried on release 1.0's A only (runs/eco2-on-a-trial.rst), and is not
+  repeated on 1.1.
 - Not run by the project, since they belong to the top level: the stricter antenna deck on
   the chip's GDS, IR drop from the chip's bumps, and timing inside the chip
   (doc/integration.rst, What is not covered).
@@ -97,7 +126,7 @@ with read_slang, Verilator, Icarus Verilog and KLayout, and the IHP SG13G2 kit i
   the ECO provisions in the synthesized netlist (and that it fails on a damaged copy), the
   floorplan and scan targets (and that they fail on a damaged outline), and
   `signoff run --early` on the placed database.
-- `make synth`, `floorplan`, `place`, `scan`, `cts`, `route`, `repair`, `gds` run the flow
+- `make synth`, `floorplan`, `place`, `scan`, `cts`, `route`, `repair`, `fix`, `gds` run the flow
   stage by stage into `build/flow`. A stage reruns only when the content of its inputs
   changes. Results repeat exactly only at a fixed thread count: the recorded layouts were
   built with `THREADS=6`, the default.
