@@ -86,8 +86,8 @@ The static IR-drop limit is shared with the chip. The block takes 1.5% measured 
 pins and leaves 1.5% to the chip's grid down to them.
 
 On the workload at the typical corner, the block draws 84.5 mW in A, 85.4 mW in B and
-85.6 mW in C (sign-off's power check on the recorded layouts of the 1.1 flow, run record
-Power recovery). Release 1.0's layouts drew 103.6, 104.5 and 104.7 mW; the difference is the
+85.6 mW in C (sign-off's power check in the clean-checkout run of release 1.1, run record
+Release 1.1 run; the split is in run record Power recovery). Release 1.0's layouts drew 103.6, 104.5 and 104.7 mW; the difference is the
 clock tree, rebuilt of smaller buffers.
 
 Clocks
@@ -344,7 +344,8 @@ What is not covered
 - The views describe functional mode. Shift mode is given by ``frd_shift.sdc`` and the
   netlist with its SPEF.
 - The views of each revision were accepted by ``make accept`` on their own layouts, in the
-  clean-checkout release run of all three revisions (run record Release 1.0 run) as before.
+  clean-checkout release run of all three revisions (run record Release 1.1 run), as in
+  release 1.0.
 - Sign-off times the functional and shift modes only, and checks clock-domain crossings in
   functional mode only. The capture cycle of a scan test (``scan_en`` at 0, ``test_mode`` at
   1) has no mode of its own.

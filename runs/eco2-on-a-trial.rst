@@ -64,3 +64,43 @@ What was not run
 - Views and their acceptance for the trial.
 - The trial was built at ``THREADS=4``; ``make eco2a`` at another thread count builds a
   different layout.
+
+Repeated on A of release 1.1
+----------------------------
+
+The trial was run once more, from commit 3c064c7, on A of release 1.1 (the recorded layout,
+byte for byte the one of the release run, run record Release 1.1 run): ``make eco2a
+THREADS=4``, then ``signoff run build/eco2a/frd_eco2a.toml -j 4 --record``, since the
+recorded figures of the first trial no longer apply, then the four-state check, the
+scan-shift simulation and the floorplan and chain check on its final netlist and database.
+The patch applied as before.
+
+=====================================  ================  ================  ================
+figure                                 A of 1.1          A with ECO 2      C of 1.1
+=====================================  ================  ================  ================
+verdict                                SIGNOFF PASS      SIGNOFF FAIL,     SIGNOFF PASS
+                                                         frozen only
+setup WNS, slow, func                  +0.0486 ns        +0.0589 ns        +0.0554 ns
+hold WNS, all corners and modes        +0.0344 ns        +0.0338 ns        +0.0338 ns
+cells added / removed                                    113 / 2           121 / 2
+cells moved / resized                                    5 / 6             0 / 0
+nets rerouted                                            304               292
+scan flops on 8 chains                 4,189             4,211             4,247
+clock-pin slew at typical              76.05 ps          118.09 ps         118.05 ps
+power, workload at typical             84.53 mW          84.68 mW          85.58 mW
+DRC violations, router violations      0, 0              0, 0              0, 0
+=====================================  ================  ================  ================
+
+``SIGNOFF FAIL frd_eco2a (not signed off): 29 passed; failed: frozen; not applicable:
+rebuilt, levels, faults, record``. The frozen check's placement item found five cells moved
+that the configuration does not name: ``_13955_``, ``fanout20615``, ``fanout22038``,
+``fanout22051`` and ``wire22053``, by at most 3.84 um in x and 11.34 um in y, in
+legalization next to new cells. The trial's configuration is written from C's, whose frozen
+exceptions now name C's own changes exactly, so it names none of these; the moves are within
+the budget of 300, and no exception is written for the trial. The clock tree, pins and
+outline kept. ``XCHECK PASS: 701 samples``, ``SCAN PASS: 4211 flops on 8 chains`` (587, 581,
+587, 582, 582, 585, 581 and 126 flops), floorplan and chain check ``0 checks failed``.
+
+The clock-pin slew at typical is 118.09 ps at ``u_lane0.coef_sat``, ECO 2's new flag flop,
+as in C (118.05 ps), where the trial on 1.0 reached 148.96 ps at ``u_lane0.e1_zero_gain``;
+32 ps stay under the limit of 150 ps for a later ECO.

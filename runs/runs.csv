@@ -35,3 +35,7 @@ tree-balanced-e7,87698f8,signoff,0.049,,0.038,0,,,power-recovery.rst
 flow-1.1-a,87698f8,signoff,0.049,,0.034,0,0,799160,power-recovery.rst
 flow-1.1-b,87698f8+eco1,signoff,0.048,,0.035,0,0,802640,power-recovery.rst
 flow-1.1-c,87698f8+eco1+eco2,signoff,0.055,,0.034,0,0,805320,power-recovery.rst
+release-1.1-a,87698f8,signoff,0.049,,0.034,0,0,799160,release-1.1.rst
+release-1.1-b,87698f8+eco1,signoff,0.048,,0.035,0,0,802638,release-1.1.rst
+release-1.1-c,87698f8+eco1+eco2,signoff,0.055,,0.034,0,0,805318,release-1.1.rst
+eco2-on-a-1.1-trial,87698f8+eco2,signoff,0.059,,0.034,0,0,801763,eco2-on-a-trial.rst

@@ -54,16 +54,16 @@ frd_eco2a,bench_frame_cycles,9487
 frd_eco2a,bench_tone_latency_cycles,10
 frd_eco2a,bench_traffic_from_ns,106572
 frd_eco2a,bench_traffic_to_ns,342206
-frd_eco2a,cell_area_um2,851498
+frd_eco2a,cell_area_um2,801763
 frd_eco2a,core_area_um2,4.16766e+06
 frd_eco2a,die_area_um2,4.25928e+06
 frd_eco2a,excepted_endpoints,462
 frd_eco2a,exceptions,27
-frd_eco2a,hold_slack_ns,0.029995
+frd_eco2a,hold_slack_ns,0.033792
 frd_eco2a,max_delays_ns,7.272
 frd_eco2a,period_ns,7.272
-frd_eco2a,power_mw,103.782
-frd_eco2a,setup_slack_ns,0.058427
+frd_eco2a,power_mw,84.6804
+frd_eco2a,setup_slack_ns,0.05893
 frd_eco2a,synth_cells,52870
 frd_eco2a,timed_endpoints,18159
-frd_eco2a,wire_length_um,2.92594e+06
+frd_eco2a,wire_length_um,2.95337e+06

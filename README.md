@@ -8,16 +8,13 @@ next tone-frequency word. Once per ramp the block converts each channel's fundam
 phase and amplitude and streams the 512 results. It is one flat block, `frd`, in IHP SG13G2
 at 137.5 MHz, with ten two-port 256x32 SRAM macros in an L-shaped outline.
 
-**Release 1.0** stands: revisions A, B and C each give SIGNOFF PASS with the release bars in
-one clean-checkout `make -j3 signoff SIGNOFF_THREADS=4 RELEASE=1` of commit `23377bc` (run
-record runs/release-1.0.rst). Check out that commit to rebuild it.
+**Release 1.1** stands: revisions A, B and C each give SIGNOFF PASS with the release bars,
+the power goal of 90 mW included, in one clean-checkout `make -j3 signoff SIGNOFF_THREADS=4
+RELEASE=1` of commit `3c064c7` (run record runs/release-1.1.rst): 84.5, 85.4 and 85.6 mW
+(103.6, 104.5 and 104.7 mW in 1.0). The 1.1 flow rebuilds the clock tree for power (run
+record runs/power-recovery.rst); the RTL is unchanged. Check out `3c064c7` to rebuild it.
 
-**Release 1.1 is built and signed off, not yet declared.** The 1.1 flow rebuilds the clock
-tree for power (run record runs/power-recovery.rst). Its recorded layouts of A, B and C each
-give SIGNOFF PASS with the release bars, power goal included, in `make -j3 signoff
-SIGNOFF_THREADS=4 RELEASE=1` of commit `c4eab3b` on the recorded builds: 84.5, 85.4 and
-85.6 mW against the limit of 90 (103.6, 104.5 and 104.7 mW in 1.0). Release 1.1 is declared
-after the same run from a clean checkout, which is still to be made.
+**Release 1.0** stays buildable from commit `23377bc` (run record runs/release-1.0.rst).
 
 <img src="runs/route.png" width="480" alt="routed frd: lane 0 in the northwest, lane 1 in the southwest, snapshots in the southeast, the notch in the northeast">
 
@@ -36,10 +33,9 @@ under `views/A`, `views/B` and `views/C` (`doc/integration.rst`).
 
 ## Targets and results
 
-The 1.1 figures come from `make -j3 signoff SIGNOFF_THREADS=4 RELEASE=1` on the recorded
-builds of the 1.1 flow (commit `c4eab3b`; runs/power-recovery.rst), the 1.0 figures in
-parentheses from the release run of commit `23377bc` (runs/release-1.0.rst). Release 1.1's
-own clean-checkout run is still to be made.
+The figures come from release 1.1's clean-checkout run of commit `3c064c7`
+(runs/release-1.1.rst), the 1.0 figures in parentheses from release 1.0's run of commit
+`23377bc` (runs/release-1.0.rst).
 
 | target | limit | A | B | C |
 |---|---|---|---|---|
@@ -68,8 +64,8 @@ Nothing was added to reach a size and no function was cut.
 
 ## Status
 
-Release 1.0 from commit `23377bc` (runs/release-1.0.rst). Release 1.1 built and signed off
-on the recorded builds of commit `c4eab3b` (runs/power-recovery.rst), not yet declared.
+Release 1.1 from commit `3c064c7` (runs/release-1.1.rst); release 1.0 from commit `23377bc`
+(runs/release-1.0.rst).
 
 Closed:
 - specification, plan (sizes corrected to the synthesized netlist) and the review table,
@@ -85,11 +81,12 @@ Closed:
   for 1.1;
 - the power goal of 90 mW: A 84.53, B 85.42, C 85.58 mW. The clock tree went from 29.70 to
   11.04 mW in A; the split before and after is in runs/power-recovery.rst;
+- release 1.1, from one clean-checkout release run whose final netlists, DEFs and views are
+  byte for byte those of the recorded builds (runs/release-1.1.rst);
 - review findings 1, 4, 5 and 6 on release 1.0 (clock buffers sized to their loads, ECO
   headroom, exact frozen exceptions, E7 registers beside their multipliers).
 
 Open:
-- Release 1.1 is not declared: its clean-checkout `make signoff RELEASE=1` is still to be run.
 - Setup slack of A is +0.0486 ns against +0.0567 ns in 1.0 (B +0.0484 against +0.0239, C
   +0.0554 against +0.0249; hold is above 1.0 in all three). The worst path is inside lane 1's
   update multiplier (`upd_sin_digits[4]` to `e5_sin_delta[10]`); the second repair round
@@ -108,8 +105,10 @@ Open:
   where sign-off's setup is met. 1.0 had these paths met in the flow's report.
 - The repair rounds decide on nets they make without extracted wires (EST-0027); the fix
   stage mends what the second round leaves, on its own extraction.
-- ECO 2 on A alone was tried on release 1.0's A only (runs/eco2-on-a-trial.rst), and is not
-  repeated on 1.1.
+- ECO 2 on A alone, repeated on A of 1.1 (runs/eco2-on-a-trial.rst): every check passes but
+  frozen, since the trial's configuration is written from C's exact exceptions and the
+  trial's legalization moved five other cells by at most 11.34 um; clock-pin slew 118.09 ps
+  (148.96 ps in the trial on 1.0).
 - Not run by the project, since they belong to the top level: the stricter antenna deck on
   the chip's GDS, IR drop from the chip's bumps, and timing inside the chip
   (doc/integration.rst, What is not covered).
@@ -138,7 +137,8 @@ with read_slang, Verilator, Icarus Verilog and KLayout, and the IHP SG13G2 kit i
   `signoff run` on its configuration, the four-state check and the scan-shift simulation on
   its final netlist, and the floorplan and chain check on its final database. `make -j3
   signoff SIGNOFF_THREADS=4` judges A while the ECOs are built, at most 14 threads at once,
-  and took 130.5 minutes from a clean checkout. `RELEASE=1` adds the release bars.
+  and took 143.7 minutes from a clean checkout for release 1.1 (130.5 for 1.0). `RELEASE=1`
+  adds the release bars.
 - `make eco2a` and `make eco2a-signoff` run the trial of ECO 2 on revision A alone.
 - `signoff run signoff/frd.toml --only lock,design,bench,coverage,mutants --out build/NAME`
   runs the function checks alone.
