@@ -8,6 +8,9 @@ FLOW_DIR ?= build/flow
 # SIGNOFF_THREADS sets signoff run's jobs alone, which do not change its results.
 THREADS  ?= 6
 SIGNOFF_THREADS ?= $(THREADS)
+# FIX_SETUP=1 adds setup repair by sizing to the fix stage, a trial that no release has taken
+# yet (run record Setup sizing in the fix stage, a trial).
+FIX_SETUP ?= 0
 FLOW     := $(abspath $(FLOW_DIR))
 
 export FRD_ROOT := $(ROOT)
@@ -126,7 +129,7 @@ route: $(FLOW)/route.odb
 
 # Repair on the extracted routed layout, routed again as an ECO, with antenna diodes and fill.
 $(FLOW)/stamps/repair: $(FLOW)/route.odb FORCE
-	$(call stamp,$(STAGE_COMMON) flow/extract.tcl flow/corner_spef.tcl flow/repair.tcl flow/recover.tcl flow/electrical.tcl flow/antennas.tcl flow/report_clock.tcl $<,"$(TOOL_VERSIONS)")
+	$(call stamp,$(STAGE_COMMON) flow/extract.tcl flow/corner_spef.tcl flow/repair.tcl flow/recover.tcl flow/electrical.tcl flow/antennas.tcl flow/detail_route.tcl flow/report_clock.tcl $<,"$(TOOL_VERSIONS)")
 
 $(FLOW)/repair.odb: $(FLOW)/stamps/repair
 	$(call openroad_stage,flow/extract.tcl,extract)
@@ -134,7 +137,7 @@ $(FLOW)/repair.odb: $(FLOW)/stamps/repair
 
 # A second round from the first one's database, with more setup margin.
 $(FLOW)/stamps/repair2: $(FLOW)/repair.odb FORCE
-	$(call stamp,$(STAGE_COMMON) flow/extract.tcl flow/corner_spef.tcl flow/repair.tcl flow/recover.tcl flow/electrical.tcl flow/antennas.tcl flow/report_clock.tcl $<,"$(TOOL_VERSIONS)" "repair repair2 0.1")
+	$(call stamp,$(STAGE_COMMON) flow/extract.tcl flow/corner_spef.tcl flow/repair.tcl flow/recover.tcl flow/electrical.tcl flow/antennas.tcl flow/detail_route.tcl flow/report_clock.tcl $<,"$(TOOL_VERSIONS)" "repair repair2 0.1")
 
 # The round's settings go on the command lines. Target-specific exports would also reach
 # the first round whenever make builds it as a prerequisite of this one.
@@ -149,11 +152,11 @@ repair: $(FLOW)/repair2.odb
 # The last slew and capacitance misses, mended as an ECO on the second round's database with
 # the extraction of that database.
 $(FLOW)/stamps/fix: $(FLOW)/repair2.odb FORCE
-	$(call stamp,$(STAGE_COMMON) flow/extract.tcl flow/corner_spef.tcl flow/fix.tcl flow/electrical.tcl flow/antennas.tcl $<,"$(TOOL_VERSIONS)")
+	$(call stamp,$(STAGE_COMMON) flow/extract.tcl flow/corner_spef.tcl flow/fix.tcl flow/electrical.tcl flow/antennas.tcl flow/detail_route.tcl $<,"$(TOOL_VERSIONS)" $(if $(filter 1,$(FIX_SETUP)),"fix_setup 1"))
 
 $(FLOW)/fix.odb: $(FLOW)/stamps/fix
 	$(call openroad_stage,flow/extract.tcl,extract3,REPAIR_IN=repair2)
-	$(call openroad_stage,flow/fix.tcl,fix)
+	$(call openroad_stage,flow/fix.tcl,fix,FIX_SETUP=$(FIX_SETUP))
 
 fix: $(FLOW)/fix.odb
 
@@ -176,7 +179,7 @@ gds: $(FLOW)/final.gds
 # change drives anew.
 # The generated net names of every revision's database are those of the base synthesis, so
 # the patch matches new logic against the base's netlist, never against a resynthesized one.
-ECO_SCRIPTS := $(STAGE_COMMON) flow/eco.tcl flow/eco_state.tcl flow/eco_route.tcl flow/antennas.tcl flow/corner_spef.tcl \
+ECO_SCRIPTS := $(STAGE_COMMON) flow/eco.tcl flow/eco_state.tcl flow/eco_route.tcl flow/antennas.tcl flow/detail_route.tcl flow/corner_spef.tcl \
 	tools/eco_patch.py
 
 # $(1) ECO name, $(2) previous sources (. for the base), $(3) their stamp, $(4) previous flow

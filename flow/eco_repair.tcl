@@ -47,11 +47,14 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      lappend fanout_nets $net
+      lappend fanout_nets [list [$net getId] $net]
     }
   }
 }
-foreach net [lsort -unique $fanout_nets] {
+# In the order of the nets' database ids, which repeats from run to run; the handles' own
+# text holds a memory address, and sorted by it the new buffers' numbers changed places
+# between two builds of B.
+foreach net [lmap entry [lsort -integer -index 0 -unique $fanout_nets] {lindex $entry 1}] {
   set loads {}
   set new_loads {}
   foreach iterm [$net getITerms] {

@@ -42,8 +42,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# In the order of the nets' database ids, not of the handles' text, which holds a memory
+# address.
 set destroyed 0
-foreach net [lsort -unique $eco_touched] {
+set touched_by_id [lsort -integer -index 0 -unique [lmap net $eco_touched {list [$net getId] $net}]]
+foreach net [lmap entry $touched_by_id {lindex $entry 1}] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr destroyed
@@ -55,7 +58,8 @@ check_placement -verbose
 
 set stage_name $eco_out
 set_thread_count $::env(THREADS)
-detailed_route -output_drc $::env(FLOW_DIR)/reports/$eco_out.drc.rpt -verbose 1
+source $::env(FRD_ROOT)/flow/detail_route.tcl
+detail_route_changed $::env(FLOW_DIR)/reports/$eco_out.drc.rpt
 source $::env(FRD_ROOT)/flow/antennas.tcl
 
 # FILLER CELLS

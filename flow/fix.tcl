@@ -10,8 +10,24 @@ source $::env(FRD_ROOT)/flow/setup.tcl
 #  - a load pin whose slew misses gets an sg13g2_buf_4 beside it that drives it alone;
 #  - a driver whose capacitance or slew misses keeps its nearer loads, and an sg13g2_buf_8
 #    halfway to the middle of the farther half drives the rest.
-# Only the new cells are placed, and only the nets on their pins are routed again. The
-# stage fails if it finds a violation it cannot mend, or one that it has already mended.
+# Only the new and resized cells are placed, and only the nets on their pins are routed
+# again. The stage fails if it finds a violation it cannot mend, or one that it has already
+# mended.
+#
+# SETUP BY SIZING, A TRIAL (FIX_SETUP=1, off by default)
+# The second round repairs setup to 0.1 ns on the first round's extraction, and the ECO
+# routing of its own changes took A's worst path of release 1.1 back to 0.049 ns. With
+# FIX_SETUP=1 this stage reads the functional mode's constraints (the flow's merged mode
+# leaves test_mode free, and its paths from that port are no repair's to mend) and sizes up
+# cells on paths under 0.1 ns of setup slack, on the extraction of the second round's
+# result. Sizing alone keeps every net's extracted wires: a pin swap reconnects nets that
+# then have none (EST-0027), and the repair's figure is too good on them (0.105 ns after a
+# swap, 0.032 ns at sign-off, in the trial). Off until a release run takes it (run record
+# Setup sizing in the fix stage, a trial).
+set fix_setup [expr {[info exists ::env(FIX_SETUP)] && $::env(FIX_SETUP) eq "1"}]
+if {$fix_setup} {
+  set ::FRD_MODE func
+}
 read_db $::env(FLOW_DIR)/repair2.odb
 set ::clock_tree_built 1
 read_sdc $::env(FRD_ROOT)/constraints/frd.sdc
@@ -83,10 +99,15 @@ foreach name $violators {
   incr count
 }
 puts "fix: $count nets mended"
+if {$fix_setup} {
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -sequence sizeup
+}
 
-# Unchanged cells are locked while the new ones are legalized.
+# Unchanged cells are locked while the new and resized ones are legalized.
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] \
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -112,7 +133,8 @@ global_route -end_incremental
 check_placement -verbose
 
 set_thread_count $::env(THREADS)
-detailed_route -output_drc $::env(FLOW_DIR)/reports/fix.drc.rpt -verbose 1
+source $::env(FRD_ROOT)/flow/detail_route.tcl
+detail_route_changed $::env(FLOW_DIR)/reports/fix.drc.rpt
 source $::env(FRD_ROOT)/flow/antennas.tcl
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -98,7 +98,8 @@ check_placement -verbose
 
 set stage_name $repair_out
 set_thread_count $::env(THREADS)
-detailed_route -output_drc $::env(FLOW_DIR)/reports/$repair_out.drc.rpt -verbose 1
+source $::env(FRD_ROOT)/flow/detail_route.tcl
+detail_route_changed $::env(FLOW_DIR)/reports/$repair_out.drc.rpt
 source $::env(FRD_ROOT)/flow/antennas.tcl
 
 # FILLER CELLS

@@ -343,7 +343,9 @@ Review findings on release 1.0
    both releases: the tap nets of 1.0 drove buffers only too), and taps are now restricted to
    such nets. The finding's register hung on a net of the tree's upper levels that also
    drives leaf buffers, and 54 registers still do (156 in 1.0); the build that moved them
-   failed to route, above. Open.
+   failed to route, above. Open. A later trial mends the routing stop and builds that layout
+   to the end, with less setup and hold slack (run record Registers off tree nets, a
+   trial).
 3. Hold and tree skew: improved, not removed. One buffer at the root of the free-running
    tree brought it within 0.03 ns of the lane trees on placement estimates; routed, the gap
    is 0.18 and 0.13 ns at slow and 0.11 and 0.07 ns at fast, and 92 endpoints stay under

@@ -87,3 +87,40 @@ What was not run
 - The stricter antenna deck on the GDS, IR drop with the chip's real supply points and timing
   inside the chip were not run; they belong to the top level (integration notes, What is
   not covered).
+
+Rebuilt after the release
+-------------------------
+
+Three changes to the flow followed the release: ``flow/detail_route.tcl`` (the routers of the
+repair rounds, their antenna rounds, the fix stage and the ECO stages route a net afresh
+where DRT-1231 stops them; run record Registers off tree nets, a trial), the ECO stages'
+ordering of nets by database id (below), and the fix stage's opt-in setup sizing
+(``FIX_SETUP=1``, off by default; run record Setup sizing in the fix stage, a trial). In the
+release run's folder, with those scripts, ``make gds eco1 eco2 THREADS=6`` ran the repair
+rounds, the fix and final stages and ECO 1 and ECO 2 again (in two passes: the repair rounds
+with the router change, which their scripts share with today's, then the rest):
+
+- A: both repair rounds' databases, the fix database, the final netlist and DEF byte for
+  byte the release's;
+- B: the same cells, places and wires; the two fanout buffers of ECO 1's repair,
+  ``eco1_fanout_1`` and ``eco1_fanout_2``, exchange their names (and their nets' names), and
+  nothing else differs;
+- C: the same cells in the same places, fill aside, but other wires and two antenna diodes
+  fewer (173 against 175): with B's two nets named the other way round and ECO 2's nets
+  taken in id order, its router and antenna repair worked in another order. Its whole
+  sign-off (``make signoff-C SIGNOFF_THREADS=4``) gave ``SIGNOFF FAIL frd_eco2 (not signed
+  off): 31 passed; failed: rebuilt``: the committed views of C are release 1.1's, and the
+  Liberty files built from the new wires differ in 46 to 54 entries; ``make accept`` against
+  those views failed at the slow corner (10 mismatches, worst ``apb_addr[5]`` at 60.1 ps
+  against a tolerance of 20 ps). Setup +0.0329 ns, hold +0.0325 ns, power 85.58 mW,
+  clock-pin slew 118.05 ps; four-state, scan-shift (4,247 flops) and floorplan checks
+  passed.
+
+The ECO repair numbered its fanout buffers in the order of the nets' handles, whose text
+holds a memory address. The release run's B agrees with the recorded build, but the first
+rebuild of B above, with the release's own ordering, already exchanged the two names, so
+commit 3c064c7 does not fix them, and a rebuild that changes them also changes C's wires.
+The ECO stages now take the nets in the order of their database ids, which do not depend on
+memory addresses; that order gives the names above. Until a release rebuilds C with it and
+commits its views, ``make signoff`` after this change fails C's rebuilt check and its
+acceptance, as above; the views under ``views/C`` stay release 1.1's.

@@ -39,3 +39,8 @@ release-1.1-a,87698f8,signoff,0.049,,0.034,0,0,799160,release-1.1.rst
 release-1.1-b,87698f8+eco1,signoff,0.048,,0.035,0,0,802638,release-1.1.rst
 release-1.1-c,87698f8+eco1+eco2,signoff,0.055,,0.034,0,0,805318,release-1.1.rst
 eco2-on-a-1.1-trial,87698f8+eco2,signoff,0.059,,0.034,0,0,801763,eco2-on-a-trial.rst
+tree-net-registers-trial,87698f8,signoff,0.036,,0.013,,,,tree-net-registers-trial.rst
+fix-setup-trial-a,87698f8,signoff,0.105,,0.035,,,,fix-setup-trial.rst
+fix-setup-trial-b,87698f8+eco1,signoff,0.066,,0.035,,,,fix-setup-trial.rst
+fix-setup-trial-c,87698f8+eco1+eco2,signoff,0.048,,0.034,,,,fix-setup-trial.rst
+head-rebuild-c,87698f8+eco1+eco2,signoff,0.033,,0.033,0,0,,release-1.1.rst

@@ -67,6 +67,15 @@ Nothing was added to reach a size and no function was cut.
 Release 1.1 from commit `3c064c7` (runs/release-1.1.rst); release 1.0 from commit `23377bc`
 (runs/release-1.0.rst).
 
+After release 1.1 the flow gained three changes, none of them in a release yet:
+`flow/detail_route.tcl` (a router stopped by DRT-1231 routes the named pin's net afresh), the
+ECO stages' ordering of nets by database id (it was by memory address), and the fix stage's
+setup sizing, off unless `FIX_SETUP=1`. Rebuilt with them from the release's A, the stages
+give A byte for byte as released, B with the same cells, places and wires (two of ECO 1's
+fanout buffers exchange their names), and C with the same cells and places but other wires
+(runs/release-1.1.rst, Rebuilt after the release). The README's figures and the committed
+views are release 1.1's.
+
 Closed:
 - specification, plan (sizes corrected to the synthesized netlist) and the review table,
   every row closed (`doc/design_review.rst`);
@@ -91,11 +100,24 @@ Open:
   +0.0554 against +0.0249; hold is above 1.0 in all three). The worst path is inside lane 1's
   update multiplier (`upd_sin_digits[4]` to `e5_sin_delta[10]`); the second repair round
   works to 0.1 ns on its own extraction and the rerouting of its changes takes the rest.
+  A trial of setup sizing in the fix stage (`make gds FIX_SETUP=1`) sizes up that path's
+  launching flop alone and gives A +0.1047 ns of setup, hold and power unchanged
+  (runs/fix-setup-trial.rst); it waits for the next release and its clean-checkout run.
+- Release 1.1's ECO repair numbered its fanout buffers in memory-address order, so a rebuild
+  of `3c064c7` can give B with `eco1_fanout_1` and `eco1_fanout_2` named the other way round
+  and then C with other wires. The flow after the release takes the nets in id order; with
+  it, C's wires differ from release 1.1's, so `make signoff` at this commit fails C's rebuilt
+  check and acceptance against the committed release views (every other check of C passed:
+  setup +0.0329 ns, hold +0.0325 ns, 85.58 mW). The next release rebuilds and commits C's
+  views.
 - Review finding 2 is partly open: no register hangs on a macro branch, but 54 registers
   (156 in 1.0) still hang on nets of the tree that also drive tree buffers, and get the
-  clock a level early. The build that moved them to leaf buffers of their own stopped in
-  the second repair round's routing (DRT-1231 at an SRAM data pin), and its cause is not
-  found. ECO 2 also puts `u_lane1.coef_sat` on such a net (157 um from its driver).
+  clock a level early. A trial that moves them to leaf buffers of their own now builds to
+  the end (runs/tree-net-registers-trial.rst): its stop in routing (DRT-1231 at an SRAM
+  data pin) is mended by `flow/detail_route.tcl`, which routes the named pin's net afresh.
+  It leaves no register on a tree net, but its setup and hold slack (+0.0359 and +0.0130 ns)
+  fall below 1.1's and 1.0's, the hold through a rerouted macro clock wire, so release 1.1
+  keeps them. ECO 2 also puts `u_lane1.coef_sat` on such a net (157 um from its driver).
 - Review finding 3 is improved, not removed: the free-running tree is balanced with the lane
   trees at its root, and routed they differ by 0.18 and 0.13 ns at slow and 0.11 and 0.07 ns
   at fast (0.24, 0.19, 0.12 and 0.09 ns in 1.0); 92 endpoints stay under 0.1 ns of hold at
@@ -140,6 +162,8 @@ with read_slang, Verilator, Icarus Verilog and KLayout, and the IHP SG13G2 kit i
   and took 143.7 minutes from a clean checkout for release 1.1 (130.5 for 1.0). `RELEASE=1`
   adds the release bars.
 - `make eco2a` and `make eco2a-signoff` run the trial of ECO 2 on revision A alone.
+- `make gds FIX_SETUP=1` runs the fix stage with its setup sizing, a trial that no release has
+  taken yet (runs/fix-setup-trial.rst).
 - `signoff run signoff/frd.toml --only lock,design,bench,coverage,mutants --out build/NAME`
   runs the function checks alone.
 
