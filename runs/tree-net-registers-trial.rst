@@ -39,7 +39,7 @@ ECO stages do not act on A at their defaults.
 - floorplan to detailed routing and the first repair round as in the first build (make
   rebuilt the first round for the changed scripts, byte for byte the first build's
   database);
-- the second repair round once by hand with make's command line (``REPAIR_IN=repair
+- the second repair round once outside make, with make's command line (``REPAIR_IN=repair
   REPAIR_OUT=repair2 SETUP_MARGIN=0.1 openroad ... flow/repair.tcl``), to see the remedy act,
   and its database kept;
 - the fix stage, the final stage and the GDS by ``make gds``.
