@@ -8,9 +8,9 @@ FLOW_DIR ?= build/flow
 # SIGNOFF_THREADS sets signoff run's jobs alone, which do not change its results.
 THREADS  ?= 6
 SIGNOFF_THREADS ?= $(THREADS)
-# FIX_SETUP=1 adds setup repair by sizing to the fix stage, a trial that no release has taken
-# yet (run record Setup sizing in the fix stage, a trial).
-FIX_SETUP ?= 0
+# FIX_SETUP=1, the default, adds setup repair by sizing to the fix stage (run record Setup
+# sizing in the fix stage, a trial); FIX_SETUP=0 builds the fix stage of release 1.1.
+FIX_SETUP ?= 1
 FLOW     := $(abspath $(FLOW_DIR))
 
 export FRD_ROOT := $(ROOT)
@@ -78,7 +78,7 @@ $(FLOW)/floorplan.odb: $(FLOW)/stamps/floorplan
 floorplan: $(FLOW)/floorplan.odb
 
 $(FLOW)/stamps/place: $(FLOW)/floorplan.odb FORCE
-	$(call stamp,$(STAGE_COMMON) flow/place.tcl flow/report_timing.tcl $<,"$(TOOL_VERSIONS)")
+	$(call stamp,$(STAGE_COMMON) flow/place.tcl flow/spares.tcl flow/report_timing.tcl $<,"$(TOOL_VERSIONS)")
 
 $(FLOW)/place.odb: $(FLOW)/stamps/place
 	$(call openroad_stage,flow/place.tcl,place)
@@ -201,6 +201,11 @@ $(1)-src: $$($(1)_DIR)/src/design.json
 $(1)-synth: $$($(1)_DIR)/src/design.json
 	$$(MAKE) --no-print-directory synth FLOW_DIR=build/$(1)/flow THREADS=$$(THREADS) ECO_INNER=1 \
 		VERILOG_FILES="$$(addprefix $$($(1)_DIR)/src/,$$(RTL))"
+endef
+
+# The layout of an ECO that adds cells: $(1) ECO name, $(4) previous flow folder, $(6) the
+# target list as above.
+define eco_layout
 
 $$($(1)_FLOW)/stamps/eco: $(1)-synth $(4)/final.gds FORCE
 	$$(call stamp,$$(ECO_SCRIPTS) $$($(1)_TARGETS) $$($(1)_FLOW)/results/1_synth.v $(FLOW)/results/1_synth.v \
@@ -241,9 +246,41 @@ ifeq ($(ECO_INNER),)
 BASE_SOURCES := $(wildcard $(ROOT)/rtl/*.sv $(ROOT)/model/*.sv $(ROOT)/tb/*.sv* $(ROOT)/doc/*.rst) $(ROOT)/design.json
 
 $(eval $(call eco_revision,eco1,.,$(BASE_SOURCES),$(FLOW)))
+$(eval $(call eco_layout,eco1,.,$(BASE_SOURCES),$(FLOW)))
 $(eval $(call eco_revision,eco2,build/eco1/src,$(eco1_DIR)/stamps/src,$(eco1_FLOW)))
+$(eval $(call eco_layout,eco2,build/eco1/src,$(eco1_DIR)/stamps/src,$(eco1_FLOW)))
+# Revision D: ECO 3's sources on C's, and a metal-only layout stage of its own (below).
+$(eval $(call eco_revision,eco3,build/eco2/src,$(eco2_DIR)/stamps/src,$(eco2_FLOW)))
+$(eco3_DIR)/src/design.json: $(eco2_DIR)/src/design.json
 # ECO 2's copy is made from ECO 1's, so under make -j it waits until that copy exists.
 $(eco2_DIR)/src/design.json: $(eco1_DIR)/src/design.json
+
+# REVISION D: ECO 3, METAL-ONLY
+# flow/eco3.tcl rewires spare cells of revision C's routed database and routes the changed
+# nets again; flow/eco_final.tcl then writes the final views as for the other revisions.
+ECO3_SCRIPTS := $(STAGE_COMMON) flow/eco3.tcl flow/eco_state.tcl flow/detail_route.tcl
+
+$(eco3_FLOW)/stamps/eco: eco3-synth $(eco2_FLOW)/final.gds FORCE
+	$(call stamp,$(ECO3_SCRIPTS) $(eco3_FLOW)/results/1_synth.v $(eco2_FLOW)/final.odb,"$(TOOL_VERSIONS)")
+
+$(eco3_FLOW)/eco3.odb: $(eco3_FLOW)/stamps/eco
+	@mkdir -p $(eco3_FLOW)/logs $(eco3_FLOW)/reports
+	ECO_IN=$(eco2_FLOW)/final.odb FLOW_DIR=$(eco3_FLOW) $(OPENROAD) flow/eco3.tcl 2>&1 | tee $(eco3_FLOW)/logs/eco3.log
+	@! grep -E '^\[ERROR|^Error' $(eco3_FLOW)/logs/eco3.log
+
+$(eco3_FLOW)/stamps/final: $(eco3_FLOW)/eco3.odb FORCE
+	$(call stamp,$(STAGE_COMMON) flow/eco_final.tcl flow/corner_spef.tcl flow/report_timing.tcl \
+		flow/report_clock.tcl flow/stream.py $<,"$(TOOL_VERSIONS)")
+
+$(eco3_FLOW)/final.gds: $(eco3_FLOW)/stamps/final
+	ECO_NAME=eco3 ECO_LAST=eco3 FLOW_DIR=$(eco3_FLOW) $(OPENROAD) flow/eco_final.tcl 2>&1 \
+		| tee $(eco3_FLOW)/logs/final.log
+	@! grep -E '^\[ERROR|^Error' $(eco3_FLOW)/logs/final.log
+	klayout -b -zz -rd in_def=$(eco3_FLOW)/final.def -rd out_gds=$(eco3_FLOW)/final.new.gds -r flow/stream.py 2>&1 \
+		| grep -v '^Warning: No mapping' | tee $(eco3_FLOW)/logs/stream.log
+	mv $(eco3_FLOW)/final.new.gds $@
+
+eco3: $(eco3_FLOW)/final.gds
 
 # ECO 2 ON REVISION A, A TRIAL
 # Whether ECO 2's script applies to revision A alone. The copy takes the RTL and model parts
@@ -260,6 +297,7 @@ $(eco2a_PATCH): eco/eco2.patch tools/patch_subset.py
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(eval $(call eco_revision,eco2a,.,$(BASE_SOURCES),$(FLOW),$(eco2a_PATCH),eco/eco2.targets))
+$(eval $(call eco_layout,eco2a,.,$(BASE_SOURCES),$(FLOW),$(eco2a_PATCH),eco/eco2.targets))
 
 build/eco2a/frd_eco2a.toml: signoff/frd_eco2.toml tools/eco_trial_config.py
 	python3 tools/eco_trial_config.py $< $@
@@ -267,7 +305,7 @@ build/eco2a/frd_eco2a.toml: signoff/frd_eco2.toml tools/eco_trial_config.py
 eco2a-signoff: eco2a build/eco2a/frd_eco2a.toml
 	signoff run build/eco2a/frd_eco2a.toml -j $(SIGNOFF_THREADS) --out build/eco2a/signoff
 
-.PHONY: eco1 eco2 eco1-src eco2-src eco1-synth eco2-synth eco2a eco2a-src eco2a-synth eco2a-signoff
+.PHONY: eco1 eco2 eco3 eco1-src eco2-src eco3-src eco1-synth eco2-synth eco3-synth eco2a eco2a-src eco2a-synth eco2a-signoff
 endif
 
 # SIGN-OFF
@@ -295,10 +333,11 @@ endef
 $(eval $(call signoff_revision,A,signoff/frd.toml,build/flow,$(FLOW)/final.gds))
 $(eval $(call signoff_revision,B,signoff/frd_eco1.toml,build/eco1/flow,eco1))
 $(eval $(call signoff_revision,C,signoff/frd_eco2.toml,build/eco2/flow,eco2))
+$(eval $(call signoff_revision,D,signoff/frd_eco3.toml,build/eco3/flow,eco3))
 
-signoff: signoff-A signoff-B signoff-C
-	@for rev in A B C; do echo "revision $$rev: $$(test "$$(cat build/signoff-$$rev.rc)" = 0 && echo pass || echo FAILED)"; done
-	@test "$$(cat build/signoff-A.rc build/signoff-B.rc build/signoff-C.rc)" = "$$(printf '0\n0\n0')"
+signoff: signoff-A signoff-B signoff-C signoff-D
+	@for rev in A B C D; do echo "revision $$rev: $$(test "$$(cat build/signoff-$$rev.rc)" = 0 && echo pass || echo FAILED)"; done
+	@test "$$(cat build/signoff-A.rc build/signoff-B.rc build/signoff-C.rc build/signoff-D.rc)" = "$$(printf '0\n0\n0\n0')"
 
 # PICTURES
 # The GUI renders off screen. Pictures are made on request, not in CI.
@@ -309,7 +348,8 @@ images: $(FLOW)/place.odb
 		CONGESTION_FILE=$(FLOW)/reports/congestion.png $(GUI) flow/images.tcl
 
 images-final: $(FLOW)/final.gds
-	IMAGE_ODB=$(FLOW)/final.odb IMAGE_FILE=$(FLOW)/reports/final.png $(GUI) flow/images.tcl
+	IMAGE_ODB=$(FLOW)/final.odb IMAGE_FILE=$(FLOW)/reports/final.png \
+		SPARES_FILE=$(FLOW)/reports/spares.png $(GUI) flow/images.tcl
 
 # FLOORPLAN AND SCAN CHECK
 # CHECK_CHAINS=1 also requires the scan chains, once a later stage stitches them.

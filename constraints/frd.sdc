@@ -54,6 +54,16 @@ if {$frd_mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
 }
+# test_mode is static in both signed-off modes: 0 throughout functional mode and 1 throughout
+# shift mode, set before the first clock and never changed while either clock runs. The flow's
+# own mode leaves it free only so that both of its settings are repaired together, so its
+# transitions are not timed there: its paths into register data and reset pins are false in
+# the flow's mode. The clock gates' test enables, which it alone drives, keep their
+# clock-gating checks, so that no endpoint is left without a constraint. Sign-off holds
+# test_mode by case analysis and never times its transitions either.
+if {$frd_mode eq "flow"} {
+  set_false_path -from [get_ports test_mode] -to [concat [all_registers -data_pins] [all_registers -async_pins]]
+}
 # The tester holds both resets released while it shifts.
 if {$frd_mode eq "shift"} {
   set_case_analysis 1 [get_ports {rst_n presetn}]

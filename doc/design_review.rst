@@ -232,5 +232,130 @@ These cases came from reading the plan against the requirements, after the fixes
      - reset_min, apb_reset
      - closed
 
+
+Spare cells and revision D
+--------------------------
+
+The spare cells' plan (plan, Spare cells) and revision D's specification (interface, Revision
+D) were checked before revision D was built, by working these cases through them: a write of
+``CTRL`` in the cycle of a sample, the hold across a restart window and a sync error, a held
+lane at a strobe, the spare flop's scan and reset, and the route from ``CTRL`` to the far
+lane in a 7.27 ns cycle, with distances measured on release 1.1's layout of revision C.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 14 6
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - state
+   * - S1
+     - A ``CTRL`` write that sets ``HOLDn`` and changes ``LANEn_EN``: the specification said
+       the enable changes at the same edge, which reads as if the sample in the cycle of the
+       write took the new enable too. The RTL accepts that sample by the old enable and holds
+       it by the new hold.
+     - minor
+     - Revision D's text now says that the enable acts as the base revision specifies and
+       that the two effects are not tied (interface, Revision D).
+     - D bench, hold runs (``eco/eco3.patch``)
+     - open
+   * - S2
+     - A sample accepted just before the edge ``W`` that sets ``HOLDn`` still updates and can
+       set ``COEF_SATn`` up to 9 cycles later, after the write may have completed on the APB;
+       "a held lane sets no flag" was true only per sample.
+     - minor
+     - The flag rule is stated per sample: no sample that the hold applies to sets it, and a
+       sample before ``W`` still can (interface, Revision D).
+     - D bench, saturation under hold
+     - open
+   * - S3
+     - Enabling a lane from off: a marker in the cycle after the ``CTRL`` write is also
+       ignored, since the waiting state starts at the end of that cycle. The outcome table
+       covered only the cycle of the write.
+     - minor
+     - A base behaviour, kept: the outcome table's row now covers an enable written in the
+       cycle of a marker or in the cycle before it (interface, Where requests meet). The bench holds
+       markers back while an enable crosses, so neither cycle is driven.
+     - not driven by the bench; listed
+     - open
+   * - S4
+     - The restart window's registers run on the free-running ``clk``, but the plan gave the
+       group the lane's gated clock.
+     - minor
+     - The plan's table gives ``clk``; the spare flop takes the clock of the nearest anchor,
+       as the placement log prints.
+     - spare placement log of the rebuilt base
+     - open
+   * - S5
+     - ECO 3 put each lane's OR at the E1 register's D pin, 650 um from lane 0's zero-gain
+       gate on release 1.1's layout, and took the nearest spares, lane 1's group for both
+       lanes.
+     - serious
+     - The OR goes where the zero-gain term is formed, ahead of the hold repair's delay
+       cells, from the lane's own restart-window group (plan, Spare cells).
+     - ``make eco3`` log: spares used by region
+     - open
+   * - S6
+     - The plan gave the slew limit as the reason for repeaters on the hold wire; the Liberty
+       limit is 2.5 ns and a 1 mm wire from an ``sg13g2_sdfrbpq_1`` gives about 1.2 ns.
+     - minor
+     - The plan gives the wire's figures and the rule (a repeater beyond 500 um and one per
+       further 1,200 um) for slew beside the design's other nets.
+     - D sign-off, slew and capacitance
+     - open
+   * - S7
+     - Antenna rules on the rerouted hold wires (190 to 650 um) cannot be met by adding
+       diodes in a metal-only change.
+     - serious
+     - ``flow/eco3.tcl`` stops on any antenna violation after routing; the router's layer
+       choice is the only remedy.
+     - ``make eco3``; D sign-off, antennas
+     - open
+   * - S8
+     - The spare search ignored regions: the HOLD1 flop came from the status synchronizer's
+       group, spending its reserve.
+     - minor
+     - A change takes spares from its own region's groups first (``flow/eco3.tcl``).
+     - ``make eco3`` log
+     - open
+   * - S9
+     - 384 spare gates with constant, unconnected outputs and 32 spare flops that nothing
+       reads in functional mode could fail the structure and equivalence checks.
+     - serious
+     - Sign-off is run on the rebuilt revision A before the ECOs.
+     - A sign-off: structure, equiv, rtl
+     - open
+   * - S10
+     - In a metal-only change the router can also move clock wires of neighbouring nets.
+     - minor
+     - The clock tree is a kept item of revision D's frozen table, and the clock-pin slew is
+       reported for every revision.
+     - D sign-off: frozen, clocks
+     - open
+   * - S11
+     - The plan's area figure for a group (185 um2) was low.
+     - minor
+     - 208.7 um2 a group and 6,677 um2 in all, from the typical Liberty (plan, Spare cells).
+     - plan
+     - closed
+   * - S12
+     - Revision D had no model or bench change: the bench still expected the old ``ID`` and
+       nothing tested the hold.
+     - serious
+     - ECO 3's patch carries the model and bench changes, written from the specification.
+     - D bench
+     - open
+   * - S13
+     - Revision D is metal-only only against a revision C rebuilt from the new base: release
+       1.1's C has no spares, and the GDS and views of A, B and C change in release 1.2.
+     - serious
+     - Release 1.2 rebuilds A, B and C with the spares, and the integration notes say that
+       their GDS and views change.
+     - release 1.2 run
+     - open
+
 The three-harmonic variant (twelve macros) gets a review of its own before its placement,
 and only if the first synthesis chooses it.

@@ -453,7 +453,7 @@ Where requests meet
    * - APB access to ``CTRL``, ``PHASE_INC``, ``CAL0``, ``CAL1`` or a ``STATUS`` write while
        the core is in reset
      - completes with PSLVERR and no effect; ``ID`` and ``STATUS`` reads complete normally
-   * - enable written in the cycle of a channel-zero marker
+   * - enable written in the cycle of a channel-zero marker, or in the cycle before it
      - free: it acts at that marker or at the next
    * - strobe while a frame is in progress or a sweep is pending or running
      - dropped (see Frames); the frame in progress is unchanged
@@ -591,3 +591,64 @@ write shows the state after the clear. Writes to bits other than 0 to 6 have no 
 
 ``rst_n`` clears both flags. ``presetn`` alone does not. The shadow reads 0 while the APB
 side is in reset, and the first round trip after it shows the flags again.
+
+Revision D: adaptation hold and stepping identifier
+---------------------------------------------------
+
+Revision D is revision C with two hold bits in ``CTRL`` and a new value of ``ID``. It is made
+from revision C in the metal layers alone (plan, section Spare cells), and its ports, pins and
+the rest of its register map are those of revision C.
+
+.. list-table:: Registers changed in revision D
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x46524432
+     - block identifier of revision D (revisions A, B and C read 0x46524431)
+   * - 0x004
+     - ``CTRL``
+     - RW, core
+     - 0
+     - bit 0 ``LANE0_EN``, bit 1 ``LANE1_EN``, bit 2 ``HOLD0``, bit 3 ``HOLD1``, bit 8
+       ``SWEEP`` (write 1 to request a clear sweep, reads 0); other bits read 0
+
+``HOLDn`` freezes the model of lane ``n`` while the lane goes on predicting from it:
+
+- Every sample that lane ``n`` accepts while its hold applies updates with ``g = 0``, as a
+  sample of the restart window does. Its new model equals the old one and is written back,
+  its tone word is predicted from that model as usual, and a frame that captures it takes its
+  pair as usual.
+- The hold that applies to a sample is the value of ``HOLDn`` in the cycle after the sample
+  is on the pins: for a sample on the pins in cycle ``m``, the value that ``CTRL`` holds after
+  the ``clk`` edge that ends cycle ``m``, the edge that captures the sample.
+- A write of ``CTRL`` loads all its fields at one ``clk`` edge ``W``, between the write's setup
+  phase and its completion on the APB. A sample on the pins in the cycle that ends at ``W``
+  (the cycle of the write) and every later sample use the new ``HOLDn``. Every sample before
+  it uses the old one. ``LANEn_EN`` is loaded at the same edge and acts as the base revision
+  specifies; its effect is not tied to that of ``HOLDn`` (the sample in the cycle of the write
+  is accepted or not by the old enable, and held or not by the new hold).
+- The gain is ``g = 0`` when ``HOLDn`` applies or the sample is in the restart window. The two
+  are independent: the restart window's count of 256 samples runs on while the hold applies,
+  and clearing ``HOLDn`` in the window leaves the rest of the window at ``g = 0``.
+- A sync error is handled as in the base revision, whether the hold applies or not: the
+  sample and those accepted in the 9 cycles after it write back no model word and give no
+  tone word.
+- A held sample cannot saturate, since its gain is 0, so no sample that the hold applies to
+  sets ``COEF_SATn``. A sample before ``W`` can still set it, up to 9 cycles after its own
+  cycle and so possibly after the write has completed on the APB; a flag set before the hold
+  stays set until it is cleared.
+- ``HOLDn`` reads back as written. It does not change the state of the lane: a held lane
+  that is off or waiting stays so, and a clear sweep zeroes the model whatever the hold.
+- ``rst_n`` clears ``HOLD0`` and ``HOLD1`` with the rest of ``CTRL``. ``presetn`` alone does not.
+  A ``CTRL`` write that ends with PSLVERR, as during a core reset, changes nothing.
+
+Firmware that measures with a frozen model sets ``HOLDn`` before the first sample of the
+measurement and clears it after the last one. Since ``W`` lies inside the write's bridge
+crossing, the samples during a write are the only ones whose hold the firmware cannot place.

@@ -635,3 +635,126 @@ within 200 added and 300 moved cells, proved equivalent to the changed RTL and s
 again. The CI check of the synthesized netlist counts the ``frd_coef_add`` instances, checks
 that each carry-in is driven by a tie-low cell that drives nothing else, and checks that every
 kept product net is present at full width.
+
+Spare cells
+-----------
+
+Once a revision's base layers are on masks, a change can only be made in the metal. The base
+therefore carries groups of spare cells where late changes land, from revision A on, and every
+revision keeps them in place. A change made with them is a metal-only ECO: it adds, removes,
+resizes and moves no cell, and rewires spare inputs and outputs on Metal1 to Metal5.
+
+Where late changes land
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=========================================  ==============================================  ======  ======
+region                                     anchor registers (found by name)                clock   groups
+=========================================  ==============================================  ======  ======
+lane n coefficient adders and rounding     ``wb_offset_q`` and each half of each           lane n  5 + 5
+                                           harmonic's ``e6_pair``, one group each
+lane n restart window                      ``e1_zero_gain``, ``zero_left_q``,              clk     1 + 1
+                                           ``restart_pending_q``
+lane n gain select                         ``e2_zero_gain``, ``e3_mu_digits``,             lane n  1 + 1
+                                           ``e4_gain``
+core registers                             ``u_core_regs`` but the status round trip       clk     4
+status synchronizer, core side             ``u_core_regs`` status round trip               clk     2
+                                           (``st_*``, ``mask``, ``flags``)
+status synchronizer, APB side              ``u_apb`` status round trip                     pclk    2
+                                           (``st_*``, ``shadow``)
+APB read path                              ``u_apb.apb_rdata``                             pclk    3
+tone-word registers by the notch           ``tone_freq`` and ``tone_valid`` of each        lane n  2 + 2
+                                           lane
+frame and result stream                    ``u_frame``                                     clk     3
+total                                                                                              32
+=========================================  ==============================================  ======  ======
+
+The restart window's registers stand apart from the gain select that they steer: the placer
+draws ``e1_zero_gain`` towards the ramp reference in the south (about 600 um from lane 0's
+multipliers in a trial placement), so each gets a group of its own. The counts follow from
+the changes that have been asked for or are likely. ECO 1 touched
+every coefficient adder, so each of the ten adders gets a group of its own. Revision D's hold
+needs two gates in each lane's gain select, two flops and about ten gates among the core
+registers, and two gates in the APB read path; each region holds that much again for one
+more change of that size, and the core registers, whose change is the largest, get four
+groups. ECO 2 touched both sides of the status synchronizer, which get two groups each. The
+tone-word registers and the result stream are where an output format would change.
+
+The group
+~~~~~~~~~
+
+====================  =====  =========================================================
+cell                  count  inputs in the base
+====================  =====  =========================================================
+``sg13g2_inv_1``      2      tied low
+``sg13g2_nand2_1``    2      tied low
+``sg13g2_nor2_1``     2      tied low
+``sg13g2_a21oi_1``    2      tied low
+``sg13g2_o21ai_1``    2      tied low
+``sg13g2_mux2_1``     1      tied low
+``sg13g2_buf_4``      1      tied low; a repeater for a long new connection
+``sg13g2_sdfrbpq_1``  1      D tied low, ``RESET_B`` tied high, ``CLK`` on the region's
+                             clock, ``SCD`` and ``SCE`` in a scan chain
+``sg13g2_tielo``      4      each drives at most 7 spare inputs (fanout limit 8)
+``sg13g2_tiehi``      1      the spare flop's ``RESET_B``
+====================  =====  =========================================================
+
+That is 13 spare cells and 5 tie cells a group, 416 spare cells in all, about 0.8% of the
+50,125 logic cells. The mix gives each of the usual patch shapes: an OR or AND of two
+signals (NOR or NAND and an inverter), an enable flop (AOI and OAI around the flop, as
+synthesis builds ``lane_en``), a multiplexer, and a repeater. The outputs of spare gates
+are left unconnected. Their inputs are tied low, so each gate sits at a fixed level and
+draws leakage alone. A tie-high output is free for a change that must hold an existing
+gate's input high.
+
+How a spare flop is clocked and scanned
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each spare flop is a sink of the base's clock tree from the start: before the tree is built
+its ``CLK`` joins the clock net of the nearest anchor register of its region (the lane's
+gated clock at the adders, gain select and tone words, ``clk`` in the restart window and the
+core, ``pclk`` on the APB side), so the tree builder puts it on a leaf
+beside it. The scan stage stitches it into the chain of its place like any other flop, and
+the scan shift simulation shifts through it. A change that uses it rewires ``D`` (and
+``RESET_B`` if the new register has an asynchronous reset) and loads its ``Q``; its clock
+leaf and its chain stay as they are, so a metal-only change never touches the clock tree
+or the scan order. A flop left unclocked until it is used would save its clock power, but
+joining a leaf in the metal would change that leaf's delay after sign-off and needs a leaf
+with a free sink beside every group. The spare flop holds 0 after the first clock edge, since
+its ``D`` is tied low.
+
+Placement
+~~~~~~~~~
+
+``flow/spares.tcl``, run in the placement stage right after global placement, finds each
+region's anchor registers by name, sorts them along the longer side of their spread, cuts
+them into as many slices as the region has groups, and creates each group at the median
+register of its slice. Detailed placement then legalizes the group around that point. The
+spare gates and tie cells are ``dont_touch``, so timing repair neither sizes nor removes
+them; the spare flops stay free, since the tree builder cannot take a ``dont_touch`` flop.
+Every spare is named ``spare_REGION_GROUP_CELL`` (for example ``spare_core_regs_2_nand2_1``),
+which is how the floorplan and scan check in CI counts them by region and checks their ties.
+
+Cost
+~~~~
+
+From the cells' Liberty data at typical: 208.7 um2 a group and 6,677 um2 in all, about 0.8%
+of the standard-cell area; leakage of 2.5 nW a group, 0.08 uW in all; and 32 clock pins of
+about 2 fF each on the tree, under 0.2 mW of clock power with the flops' own clock power.
+The rebuilt revisions' power runs give the measured figure (run record Spare cells).
+
+Revision D's route across the block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``HOLDn`` leaves a spare flop among the core registers, south of the notch, and reaches the
+restart-window logic of lane n, where the zero-gain term is formed. On release 1.1's layout of
+revision C, ``u_core_regs.lane_en[0]`` stands at (1,649, 198) um, lane 0's zero-gain gate at
+(1,638, 376) um (189 um away) and ``u_lane0.e1_zero_gain`` at (1,174, 376) um (653 um away);
+lane 1's register is 390 um from ``lane_en[1]``. ECO 3 therefore puts each lane's OR beside
+the zero-gain gate, ahead of the hold repair's delay cells, with the lane's restart-window
+group, and the rebuilt base's distances are in the run record Spare cells. A wire of 1 mm on
+Metal2 to Metal4 has about 0.17 pF and 2 kOhm: an ``sg13g2_sdfrbpq_1`` output reaches its
+0.3 pF limit at about 1.6 mm and gives about 1.2 ns of transition at the slow corner at
+1 mm, inside the Liberty limit of 2.5 ns but slow beside the design's other nets. Beyond
+500 um the hold flop drives a spare ``sg13g2_buf_4`` of a group beside it, and one more
+repeater joins for each further 1,200 um. The path has a whole 7.27 ns cycle, from the hold
+flop to ``e1_zero_gain``.

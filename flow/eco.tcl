@@ -346,6 +346,8 @@ proc splice_point {leaf} {
   return 0
 }
 
+# How far a new register may stand from the middle of its leaf's sinks, in um.
+set eco_leaf_reach 60
 set leaf_report {}
 foreach entry $eco_flops {
   lassign $entry name root
@@ -367,9 +369,31 @@ foreach entry $eco_flops {
   if {$best eq ""} {
     error "eco: no leaf of $root with a free sink for $name"
   }
+  # A register that lies far from the leaf's sinks moves beside them: its data wires have
+  # slack to spare, while a long leaf wire slows the leaf's clock edges (release 1.1's C had
+  # its worst clock-pin slew, 118 ps, at u_lane0.coef_sat, 325 um from its leaf).
+  set sink_x 0
+  set sink_y 0
+  set sinks 0
+  foreach iterm [$best getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] sx sy
+      incr sink_x $sx
+      incr sink_y $sy
+      incr sinks
+    }
+  }
+  set sink_x [expr {$sink_x / $sinks}]
+  set sink_y [expr {$sink_y / $sinks}]
+  set sink_distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+  set moved ""
+  if {$sink_distance > $eco_leaf_reach * $dbu} {
+    $inst setLocation $sink_x $sink_y
+    set moved [format ", moved %.0f um to its sinks" [expr {double($sink_distance) / $dbu}]]
+  }
   [$inst findITerm CLK] connect $best
   lappend eco_touched $best
-  lappend leaf_report [format "%s on %s (%d sinks, %.0f um)" $name [$best getName] [sink_count $best] [expr {double($best_distance) / $dbu}]]
+  lappend leaf_report [format "%s on %s (%d sinks, %.0f um%s)" $name [$best getName] [sink_count $best] [expr {double($best_distance) / $dbu}] $moved]
 }
 puts [join $leaf_report "\n"]
 

@@ -14,16 +14,15 @@ source $::env(FRD_ROOT)/flow/setup.tcl
 # again. The stage fails if it finds a violation it cannot mend, or one that it has already
 # mended.
 #
-# SETUP BY SIZING, A TRIAL (FIX_SETUP=1, off by default)
+# SETUP BY SIZING (FIX_SETUP=1, the default from release 1.2)
 # The second round repairs setup to 0.1 ns on the first round's extraction, and the ECO
 # routing of its own changes took A's worst path of release 1.1 back to 0.049 ns. With
-# FIX_SETUP=1 this stage reads the functional mode's constraints (the flow's merged mode
-# leaves test_mode free, and its paths from that port are no repair's to mend) and sizes up
-# cells on paths under 0.1 ns of setup slack, on the extraction of the second round's
-# result. Sizing alone keeps every net's extracted wires: a pin swap reconnects nets that
-# then have none (EST-0027), and the repair's figure is too good on them (0.105 ns after a
-# swap, 0.032 ns at sign-off, in the trial). Off until a release run takes it (run record
-# Setup sizing in the fix stage, a trial).
+# FIX_SETUP=1 this stage reads the functional mode's constraints and sizes up cells on paths
+# under 0.1 ns of setup slack, on the extraction of the second round's result. Sizing alone
+# keeps every net's extracted wires: a pin swap reconnects nets that then have none
+# (EST-0027), and the repair's figure is too good on them (0.105 ns after a swap, 0.032 ns at
+# sign-off, in the trial; run record Setup sizing in the fix stage, a trial). FIX_SETUP=0
+# leaves the stage as release 1.1 had it.
 set fix_setup [expr {[info exists ::env(FIX_SETUP)] && $::env(FIX_SETUP) eq "1"}]
 if {$fix_setup} {
   set ::FRD_MODE func

@@ -34,3 +34,15 @@ if {[info exists ::env(CONGESTION_FILE)]} {
   save_image -area $area -width 640 $::env(CONGESTION_FILE)
   gui::dump_heatmap Routing [file rootname $::env(CONGESTION_FILE)].csv
 }
+
+# SPARE CELLS
+# The cells alone, with every spare cell and its ties highlighted, so that each group shows as
+# one mark (plan, section Spare cells).
+if {[info exists ::env(SPARES_FILE)]} {
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Misc/Scale bar" visible true
+  select -type Inst -name spare_* -highlight 0
+  save_image -area $area -width 640 $::env(SPARES_FILE)
+}

@@ -57,6 +57,11 @@ foreach inst $anchored {
   $inst setPlacementStatus PLACED
 }
 
+# SPARE CELLS
+# Created beside their anchor registers once these have their places (plan, section Spare
+# cells), before timing repair, so that repair and legalization see them.
+source $::env(FRD_ROOT)/flow/spares.tcl
+
 # E7 REGISTERS BESIDE THEIR MULTIPLIERS
 # Each E7 term register holds the product of one prediction multiplier, and the E8 tree
 # adds all of a lane's terms. The placer drew the registers towards that tree, up to 600 um

@@ -554,5 +554,131 @@ if {!$stitched} {
   check scan_chains [expr {![llength $problems]}] [expr {[llength $problems] ? [join $problems "; "] : "every flop on one chain of a single clock"}]
 }
 
+# SPARE CELLS
+# The plan's groups by region (plan, section Spare cells): each group holds two inverters,
+# two NAND2, two NOR2, two AOI21, two OAI21, a mux, a buffer and a scan flop, four tie-low
+# cells and one tie-high cell. A spare gate is free while its output drives nothing, and then
+# each of its inputs must be on a tie-low cell of its own group; a spare flop is free while
+# its D pin is, and then its reset must be on the group's tie-high cell. Every spare flop is
+# clocked from a clock port. The spares in use must be those that the database lists as
+# ECO 3's (property frd_eco3_spares), or none.
+set spare_plan {
+  lane0_coef_c0 1 lane0_coef_a1 1 lane0_coef_b1 1 lane0_coef_a2 1 lane0_coef_b2 1
+  lane1_coef_c0 1 lane1_coef_a1 1 lane1_coef_b1 1 lane1_coef_a2 1 lane1_coef_b2 1
+  lane0_restart 1 lane0_gain 1 lane1_restart 1 lane1_gain 1
+  core_regs 4 status_core 2 status_apb 2 apb_read 3 lane0_tone 2 lane1_tone 2 frame 3
+}
+set spare_kinds {inv 2 nand2 2 nor2 2 a21oi 2 o21ai 2 mux2 1 buf 1 flop 1 tielo 4 tiehi 1}
+set spare_masters {inv sg13g2_inv_1 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 a21oi sg13g2_a21oi_1
+  o21ai sg13g2_o21ai_1 mux2 sg13g2_mux2_1 buf sg13g2_buf_4 flop sg13g2_sdfrbpq_* tielo sg13g2_tielo
+  tiehi sg13g2_tiehi}
+
+proc spare_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return [expr {$count + [llength [$net getBTerms]]}]
+}
+
+# The tie cell that drives a net, if it is of the given group and kind.
+proc spare_tie {net group kind} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    return 0
+  }
+  set name [[$driver getInst] getName]
+  return [string match "${group}_${kind}*" $name]
+}
+
+set spare_found [dict create]
+set spare_problems {}
+set spare_used {}
+set spare_total 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^spare_(.+)_([0-9]+)_([a-z0-9]+)(_[0-9]+)?$} $name -> region group kind index]} {
+    continue
+  }
+  incr spare_total
+  set group_name "spare_${region}_${group}"
+  dict incr spare_found "$group_name $kind"
+  if {![dict exists $spare_masters $kind] || ![string match [dict get $spare_masters $kind] [[$inst getMaster] getName]]} {
+    lappend spare_problems "$name is [[$inst getMaster] getName]"
+    continue
+  }
+  if {$kind in {tielo tiehi}} {
+    continue
+  }
+  if {$kind eq "flop"} {
+    set d [[$inst findITerm D] getNet]
+    if {[spare_tie $d $group_name tielo]} {
+      if {![spare_tie [[$inst findITerm RESET_B] getNet] $group_name tiehi]} {
+        lappend spare_problems "$name: reset not on its group's tie-high cell"
+      }
+    } else {
+      lappend spare_used $name
+    }
+    if {![string match {clk} [clock_port $inst]] && ![string match {pclk} [clock_port $inst]]} {
+      lappend spare_problems "$name: clock pin reaches no clock port"
+    }
+    continue
+  }
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    }
+  }
+  if {$output ne "NULL" && $output ne "" && [spare_loads $output] > 0} {
+    lappend spare_used $name
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && ![spare_tie [$iterm getNet] $group_name tielo]} {
+      lappend spare_problems "$name: free, but [[$iterm getMTerm] getName] is not tied low in its group"
+    }
+  }
+}
+set spare_groups 0
+set by_region {}
+dict for {region groups} $spare_plan {
+  set free 0
+  set used 0
+  for {set group 0} {$group < $groups} {incr group} {
+    incr spare_groups
+    dict for {kind count} $spare_kinds {
+      set key "spare_${region}_${group} $kind"
+      set have [expr {[dict exists $spare_found $key] ? [dict get $spare_found $key] : 0}]
+      if {$have != $count} {
+        lappend spare_problems "spare_${region}_${group} has $have $kind, not $count"
+      }
+    }
+  }
+  foreach name $spare_used {
+    if {[string match "spare_${region}_*" $name] && [regexp "^spare_${region}_\[0-9\]+_" $name]} {
+      incr used
+    }
+  }
+  lappend by_region "$region $used/[expr {$groups * 13}]"
+}
+set expected_total [expr {$spare_groups * 18}]
+if {$spare_total != $expected_total} {
+  lappend spare_problems "$spare_total spare and tie cells, not $expected_total"
+}
+set listed [odb::dbStringProperty_find $block frd_eco3_spares]
+set listed [expr {$listed eq "NULL" ? {} : [$listed getValue]}]
+if {[lsort $listed] ne [lsort [lmap name $spare_used {string map {\\ ""} $name}]]} {
+  lappend spare_problems "spares in use [llength $spare_used], listed as ECO 3's [llength $listed]"
+}
+check spare_cells [expr {![llength $spare_problems]}] [expr {[llength $spare_problems] ? [join [lrange $spare_problems 0 7] "; "] \
+  : "$spare_groups groups, [expr {$spare_groups * 13}] spares and [expr {$spare_groups * 5}] ties, [llength $spare_used] in use"}]
+puts "     spares in use by region: [join $by_region ", "]"
+
 puts "$failures checks failed"
 exit [expr {$failures ? 1 : 0}]

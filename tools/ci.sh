@@ -38,6 +38,21 @@ expect_failure() {
     ! "$@"
 }
 
+# A damaged copy must fail on the named item of the check, not on anything else: the
+# command must exit non-zero and print "FAIL ITEM".
+expect_item_failure() {
+    local item="$1"
+    shift
+    local text
+    if text=$("$@" 2>&1); then
+        echo "$text"
+        echo "expected a failure of $item, but the check passed"
+        return 1
+    fi
+    echo "$text"
+    echo "$text" | grep -Eq "^FAIL +$item( |\$)"
+}
+
 # FUNCTION
 step function run_signoff "$out/function.txt" signoff/frd.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-function
 step xcheck tools/run_xcheck.sh "$out/xcheck"
@@ -55,7 +70,9 @@ sed -e 's/round_tie/plain_tie/g' -e 's/update_sin_product\[0\]/dropped_bit/g' bu
 step eco_provisions_damaged expect_failure tclsh tools/check_eco_provisions.tcl "$out/eco_damaged.v" 2
 step floorplan_targets make check-floorplan
 DAMAGE_IN=build/flow/floorplan.odb DAMAGE_OUT="$out/outline_damaged.odb" openroad -exit -no_init tests/cases/damage_outline.tcl > "$out/outline_damage.log" 2>&1
-step floorplan_damaged expect_failure make check-floorplan CHECK_DB="$out/outline_damaged.odb"
+step floorplan_damaged expect_item_failure outline_fixed make check-floorplan CHECK_DB="$out/outline_damaged.odb"
+DAMAGE_IN=build/flow/place.odb DAMAGE_OUT="$out/spares_damaged.odb" openroad -exit -no_init tests/cases/damage_spares.tcl > "$out/spares_damage.log" 2>&1
+step spares_damaged expect_item_failure spare_cells make check-floorplan CHECK_DB="$out/spares_damaged.odb"
 step early run_signoff "$out/early.txt" signoff/frd.toml --early build/flow/place.odb --out build/ci/signoff-early
 
 echo
