@@ -260,8 +260,8 @@ lane in a 7.27 ns cycle, with distances measured on release 1.1's layout of revi
      - minor
      - Revision D's text now says that the enable acts as the base revision specifies and
        that the two effects are not tied (interface, Revision D).
-     - D bench, hold runs (``eco/eco3.patch``)
-     - open
+     - D bench, ``lanes`` (24 hold writes in traffic a seed, one load edge for both lanes)
+     - closed
    * - S2
      - A sample accepted just before the edge ``W`` that sets ``HOLDn`` still updates and can
        set ``COEF_SATn`` up to 9 cycles later, after the write may have completed on the APB;
@@ -269,8 +269,8 @@ lane in a 7.27 ns cycle, with distances measured on release 1.1's layout of revi
      - minor
      - The flag rule is stated per sample: no sample that the hold applies to sets it, and a
        sample before ``W`` still can (interface, Revision D).
-     - D bench, saturation under hold
-     - open
+     - D bench, ``saturate`` (flags with either lane held, a flag set before the hold stays)
+     - closed
    * - S3
      - Enabling a lane from off: a marker in the cycle after the ``CTRL`` write is also
        ignored, since the waiting state starts at the end of that cycle. The outcome table
@@ -346,8 +346,8 @@ lane in a 7.27 ns cycle, with distances measured on release 1.1's layout of revi
        nothing tested the hold.
      - serious
      - ECO 3's patch carries the model and bench changes, written from the specification.
-     - D bench
-     - open
+     - D bench: ``status``, ``lanes``, ``frames`` and ``saturate`` carry the hold cases; six broken copies of the RTL each failed
+     - closed
    * - S13
      - Revision D is metal-only only against a revision C rebuilt from the new base: release
        1.1's C has no spares, and the GDS and views of A, B and C change in release 1.2.

@@ -190,6 +190,10 @@ while {[llength $eco_released]} {
   if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
     continue
   }
+  # Spare cells and their ties stay for later metal-only changes (plan, Spare cells).
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$iterm isInputSignal]} {

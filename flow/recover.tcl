@@ -52,6 +52,10 @@ proc recover_power_step {tag setup_margin hold_margin} {
     if {[string match clk* $name] || [string match delaybuf* $name] || [regexp {^(tie|fill|decap|antenna)} [string range $base 7 end]]} {
       continue
     }
+    # Kept cells, the spare cells among them, keep their size (plan, Spare cells).
+    if {[$inst isDoNotTouch]} {
+      continue
+    }
     set on_clock 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]

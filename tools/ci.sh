@@ -58,10 +58,11 @@ step function run_signoff "$out/function.txt" signoff/frd.toml --only lock,desig
 step xcheck tools/run_xcheck.sh "$out/xcheck"
 
 # ECO REVISIONS
-# The patched sources of revisions B and C, with their bench against their own model.
-step eco_sources make eco1-src eco2-src
+# The patched sources of revisions B, C and D, with their bench against their own model.
+step eco_sources make eco1-src eco2-src eco3-src
 step function_eco1 run_signoff "$out/function_eco1.txt" signoff/frd_eco1.toml --only lock,design,bench --out build/ci/signoff-eco1
 step function_eco2 run_signoff "$out/function_eco2.txt" signoff/frd_eco2.toml --only lock,design,bench --out build/ci/signoff-eco2
+step function_eco3 run_signoff "$out/function_eco3.txt" signoff/frd_eco3.toml --only lock,design,bench --out build/ci/signoff-eco3
 
 # FLOW THROUGH PLACEMENT
 step flow make place THREADS=6
