@@ -29,3 +29,13 @@ read_corner_spefs $::env(FLOW_DIR)/final.spef
 set stage_name final
 source $::env(FRD_ROOT)/flow/report_timing.tcl
 source $::env(FRD_ROOT)/flow/report_clock.tcl
+
+# ELECTRICAL LIMITS
+# The fix stage mends what the repair rounds leave; anything that still misses on this
+# extraction stops the flow here, so that no known miss reaches sign-off unremarked.
+source $::env(FRD_ROOT)/flow/electrical.tcl
+set final_violators [electrical_violators $::env(FLOW_DIR)/reports/final.electrical.txt]
+if {[llength $final_violators]} {
+  error "final: [llength $final_violators] pins miss a slew or capacitance limit (reports/final.electrical.txt)"
+}
+puts "final: no pin misses a slew or capacitance limit"

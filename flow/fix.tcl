@@ -6,13 +6,10 @@ source $::env(FRD_ROOT)/flow/setup.tcl
 # the rebuilt A of release 1.1 that left, on the extraction of its result, two long-wire
 # buffers driving 335 and 320 fF against the limit of 300 fF and one SRAM data pin at
 # 0.605 ns of slew against 0.595 ns. This stage reads the second round's database with the
-# extraction of that very database (repair2.spef) and mends each net that still misses:
-#  - a load pin whose slew misses gets an sg13g2_buf_4 beside it that drives it alone;
-#  - a driver whose capacitance or slew misses keeps its nearer loads, and an sg13g2_buf_8
-#    halfway to the middle of the farther half drives the rest.
-# Only the new and resized cells are placed, and only the nets on their pins are routed
-# again. The stage fails if it finds a violation it cannot mend, or one that it has already
-# mended.
+# extraction of that very database (repair2.spef) and mends each net that still misses, as
+# set out below. Only the new and resized cells are placed, and only the nets on their pins
+# are routed again. The final stage checks the limits again on its own extraction and fails
+# on any miss that is left.
 #
 # SETUP BY SIZING (FIX_SETUP=1, the default from release 1.2)
 # The second round repairs setup to 0.1 ns on the first round's extraction, and the ECO
@@ -49,55 +46,74 @@ global_route -start_incremental
 
 set violators [electrical_violators $::env(FLOW_DIR)/reports/fix.electrical.txt]
 puts "fix: [llength $violators] pins miss a slew or capacitance limit on the extracted layout"
-set mended_nets {}
-set count 0
+# The violations are taken net by net. A net whose driver misses a limit is mended at the
+# driver, since buffers beside its loads would leave the driver's own miss and every other
+# load's: a buffer of at most sg13g2_buf_2 goes to sg13g2_buf_4 in its place (the scan
+# enable's tree of release 1.2's first build had an sg13g2_buf_1 driving 0.49 pF at 2.9 ns),
+# and any other driver keeps its nearer loads while an sg13g2_buf_8 drives the farther half.
+# A net whose driver meets the limits gets a buffer beside each load pin that misses.
+set by_net [dict create]
 foreach name $violators {
   set pin [get_pins $name]
   set net [get_nets -of_objects $pin]
   set net_name [get_full_name $net]
-  if {[dict exists $mended_nets $net_name]} {
-    continue
-  }
+  dict lappend by_net $net_name $name
+}
+set count 0
+dict for {net_name names} $by_net {
+  set net [get_nets $net_name]
   set driver [driver_pin_of $net]
   if {$driver eq ""} {
-    error "fix: $name is on a net without a driver"
+    error "fix: [lindex $names 0] is on a net without a driver"
   }
-  if {[string match clkbuf_* [get_full_name [get_cells -of_objects $driver]]]} {
-    error "fix: $name is on a clock net, which this stage leaves to the tree"
+  set driver_cell [get_cells -of_objects $driver]
+  if {[string match clkbuf_* [get_full_name $driver_cell]]} {
+    error "fix: [lindex $names 0] is on a clock net, which this stage leaves to the tree"
   }
-  if {[get_property $pin direction] eq "input"} {
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [pin_location $pin] \
-      -buffer_name fix_load_$count -net_name fix_load_net_$count
-    puts "fix: $name gets a buffer beside it"
-  } else {
-    lassign [pin_location $driver] driver_x driver_y
-    set loads {}
-    foreach load [get_pins -of_objects $net -filter "direction == input"] {
-      lassign [pin_location $load] x y
-      lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $load]
+  set driver_misses [expr {[lsearch -exact $names [get_full_name $driver]] >= 0}]
+  if {!$driver_misses} {
+    foreach name $names {
+      set pin [get_pins $name]
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [pin_location $pin] \
+        -buffer_name fix_load_$count -net_name fix_load_net_$count
+      puts "fix: $name gets a buffer beside it"
+      incr count
     }
-    set loads [lsort -real -index 0 $loads]
-    set far [lrange $loads [expr {[llength $loads] / 2}] end]
-    set sum_x 0.0
-    set sum_y 0.0
-    set pins {}
-    foreach load $far {
-      lassign $load distance x y load_pin
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      lappend pins $load_pin
-    }
-    # Halfway between the driver and the middle of the farther loads, so that each of the
-    # two drivers takes about half of the wire.
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
-      -location [list [expr {($driver_x + $sum_x / [llength $far]) / 2}] [expr {($driver_y + $sum_y / [llength $far]) / 2}]] \
-      -buffer_name fix_split_$count -net_name fix_split_net_$count
-    puts "fix: $net_name keeps [expr {[llength $loads] - [llength $far]}] loads, a buffer drives the other [llength $far]"
+    continue
   }
-  dict set mended_nets $net_name 1
+  set driver_master [get_property [get_lib_cells -of_objects $driver_cell] name]
+  if {[regexp {^sg13g2_buf_([12])$} $driver_master]} {
+    replace_cell $driver_cell sg13g2_buf_4
+    puts "fix: [get_full_name $driver_cell] goes from $driver_master to sg13g2_buf_4"
+    incr count
+    continue
+  }
+  lassign [pin_location $driver] driver_x driver_y
+  set loads {}
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    lassign [pin_location $load] x y
+    lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $load]
+  }
+  set loads [lsort -real -index 0 $loads]
+  set far [lrange $loads [expr {[llength $loads] / 2}] end]
+  set sum_x 0.0
+  set sum_y 0.0
+  set pins {}
+  foreach load $far {
+    lassign $load distance x y load_pin
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    lappend pins $load_pin
+  }
+  # Halfway between the driver and the middle of the farther loads, so that each of the
+  # two drivers takes about half of the wire.
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+    -location [list [expr {($driver_x + $sum_x / [llength $far]) / 2}] [expr {($driver_y + $sum_y / [llength $far]) / 2}]] \
+    -buffer_name fix_split_$count -net_name fix_split_net_$count
+  puts "fix: $net_name keeps [expr {[llength $loads] - [llength $far]}] loads, a buffer drives the other [llength $far]"
   incr count
 }
-puts "fix: $count nets mended"
+puts "fix: $count repairs on [dict size $by_net] nets"
 if {$fix_setup} {
   repair_timing -setup -setup_margin 0.1 -repair_tns 100 -sequence sizeup
 }
