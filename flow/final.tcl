@@ -6,7 +6,18 @@ read_sdc $::env(FRD_ROOT)/constraints/frd.sdc
 source $platform_dir/setRC.tcl
 
 # SUPPLIES
+# global_connect leaves dont_touch cells alone, so the spare cells are released for it.
+set kept_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend kept_cells $inst
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
+foreach inst $kept_cells {
+  $inst setDoNotTouch 1
+}
 check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS

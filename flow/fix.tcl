@@ -32,7 +32,31 @@ set_dont_use $dont_use_cells
 set stage_name fix
 source $::env(FRD_ROOT)/flow/check_constraints.tcl
 source $::env(FRD_ROOT)/flow/corner_spef.tcl
-read_corner_spefs $::env(FLOW_DIR)/repair2.spef
+# The corner parasitics of flow/corner_spef.tcl with every capacitance a further fraction
+# higher, since this stage mends the electrical limits with a margin: sign-off extracts the
+# final layout again, and its loads came out up to 0.3% above the flow's (a placement buffer
+# at 300.9 fF against 300 in release 1.2's first build of A). The copies are written beside
+# the SPEF.
+proc read_corner_spefs_margin {spef margin} {
+  set in [open $spef]
+  set text [read $in]
+  close $in
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set scale [format %.4f [expr {$scale * (1.0 + $margin)}]]
+    if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled] != 1} {
+      error "$spef has no capacitance unit line to scale"
+    }
+    set name [file rootname $spef].$corner.margin.spef
+    set out [open $name w]
+    puts -nonewline $out $scaled
+    close $out
+    read_spef -corner $corner $name
+  }
+}
+
+# With 2% more capacitance than the extraction gives, so that sign-off's own extraction of
+# the result still meets the limits.
+read_corner_spefs_margin $::env(FLOW_DIR)/repair2.spef 0.02
 source $::env(FRD_ROOT)/flow/electrical.tcl
 
 set block [ord::get_db_block]

@@ -41,6 +41,7 @@ if {[info exists ::env(CONGESTION_FILE)]} {
 if {[info exists ::env(SPARES_FILE)]} {
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/StdCells/*" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
   select -type Inst -name spare_* -highlight 0
