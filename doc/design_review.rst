@@ -287,8 +287,8 @@ lane in a 7.27 ns cycle, with distances measured on release 1.1's layout of revi
      - minor
      - The plan's table gives ``clk``; the spare flop takes the clock of the nearest anchor,
        as the placement log prints.
-     - spare placement log of the rebuilt base
-     - open
+     - placement log of the rebuilt base: both restart-window groups on ``clk``
+     - closed
    * - S5
      - ECO 3 put each lane's OR at the E1 register's D pin, 650 um from lane 0's zero-gain
        gate on release 1.1's layout, and took the nearest spares, lane 1's group for both
@@ -296,45 +296,45 @@ lane in a 7.27 ns cycle, with distances measured on release 1.1's layout of revi
      - serious
      - The OR goes where the zero-gain term is formed, ahead of the hold repair's delay
        cells, from the lane's own restart-window group (plan, Spare cells).
-     - ``make eco3`` log: spares used by region
-     - open
+     - ``make eco3`` log: each lane's OR from its own restart-window group, 237 and 203 um from the hold flops
+     - closed
    * - S6
      - The plan gave the slew limit as the reason for repeaters on the hold wire; the Liberty
        limit is 2.5 ns and a 1 mm wire from an ``sg13g2_sdfrbpq_1`` gives about 1.2 ns.
      - minor
      - The plan gives the wire's figures and the rule (a repeater beyond 500 um and one per
        further 1,200 um) for slew beside the design's other nets.
-     - D sign-off, slew and capacitance
-     - open
+     - D sign-off, electrical (19 of 19)
+     - closed
    * - S7
      - Antenna rules on the rerouted hold wires (190 to 650 um) cannot be met by adding
        diodes in a metal-only change.
      - serious
      - ``flow/eco3.tcl`` stops on any antenna violation after routing; the router's layer
        choice is the only remedy.
-     - ``make eco3``; D sign-off, antennas
-     - open
+     - ``make eco3`` (0 antenna violations); D sign-off, antenna
+     - closed
    * - S8
      - The spare search ignored regions: the HOLD1 flop came from the status synchronizer's
        group, spending its reserve.
      - minor
      - A change takes spares from its own region's groups first (``flow/eco3.tcl``).
-     - ``make eco3`` log
-     - open
+     - ``make eco3`` log: both hold flops and their gates from the core registers' groups
+     - closed
    * - S9
      - 384 spare gates with constant, unconnected outputs and 32 spare flops that nothing
        reads in functional mode could fail the structure and equivalence checks.
      - serious
      - Sign-off is run on the rebuilt revision A before the ECOs.
-     - A sign-off: structure, equiv, rtl
-     - open
+     - sign-off of the rebuilt A: structure, equiv and rtl pass
+     - closed
    * - S10
      - In a metal-only change the router can also move clock wires of neighbouring nets.
      - minor
      - The clock tree is a kept item of revision D's frozen table, and the clock-pin slew is
        reported for every revision.
-     - D sign-off: frozen, clocks
-     - open
+     - D sign-off: frozen clock_tree 0 changes, clocks pass; nine clock nets redrawn (run record Spare cells and revision D)
+     - closed
    * - S11
      - The plan's area figure for a group (185 um2) was low.
      - minor

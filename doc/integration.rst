@@ -3,8 +3,12 @@ Nasturtium-FRD integration
 
 The block ``frd`` is handed to the top level as one hard macro in IHP SG13G2, with an
 L-shaped outline whose northeast notch belongs to the tone synthesizer. Every revision (the
-base A and the ECO revisions B and C) comes with the same set of views, built from that
-revision's routed folder.
+base A, the ECO revisions B and C, and revision D, made from C in the metal alone) comes with
+the same set of views, built from that revision's routed folder.
+
+From release 1.2 the base carries 32 groups of spare cells for metal-only changes (plan,
+section Spare cells). The GDS, netlist and timing views of A, B and C therefore change from
+release 1.1, while the pins, the LEF's pin shapes and the outline stay as they were.
 
 Views of each revision
 ----------------------
@@ -111,8 +115,11 @@ pclk   typical    0.30            0.41            0.28, 0.32
 pclk   fast       0.20            0.27            0.20, 0.23
 =====  =========  ==============  ==============  ========================
 
-These are revision A's figures of the 1.1 flow (``views/A``, rise edge). The ``pclk`` tree
-is now built of sg13g2_buf_4 and sg13g2_buf_8 where release 1.0 used sg13g2_buf_16, which
+These are revision A's figures of the 1.1 flow (release 1.1's ``views/A``, rise edge). The
+development builds with spare cells give sign-off's clock arrival figure at the slow corner
+(``clock_arrival_clk_func_slow``, functional mode) of 2.105 ns in A and 2.113 ns in C and D;
+the table is taken again from the views of the release run of 1.2. The ``pclk`` tree is now
+built of sg13g2_buf_4 and sg13g2_buf_8 where release 1.0 used sg13g2_buf_16, which
 takes its latest arrival from 0.47 to 0.65 ns at the slow corner; the top should take the
 new figures from the Liberty, as before.
 
@@ -280,11 +287,19 @@ B         A with ECO 1, convergent rounding of the    ``eco/eco1.patch``  ``make
 C         B with ECO 2, sticky coefficient            ``eco/eco2.patch``  ``make eco2``    routed database of B
           saturation flags ``COEF_SAT0`` and                                               (``build/eco1/flow/final.odb``)
           ``COEF_SAT1``
+D         C with ECO 3, adaptation hold bits          ``eco/eco3.patch``  ``make eco3``    routed database of C
+          ``HOLD0`` and ``HOLD1`` and ``ID``                                               (``build/eco2/flow/final.odb``),
+          0x46524432, metal-only                                                           spare cells only
 ========  ==========================================  ==================  ===============  ==============================
 
-``make eco2`` builds revision B first when it is missing. The sign-off configurations are
-``signoff/frd.toml``, ``signoff/frd_eco1.toml`` and ``signoff/frd_eco2.toml``, with the same
-limits, modes and port budgets. Each ECO configuration has a frozen table that names its
+``make eco2`` builds revision B first when it is missing, and ``make eco3`` revision C.
+Revision D adds, removes, resizes and moves no cell: ``flow/eco3.tcl`` rewires spare cells
+of C's layout and routes the changed nets again on Metal1 to Metal5 (run record Spare cells
+and revision D). The sign-off configurations are
+``signoff/frd.toml``, ``signoff/frd_eco1.toml``, ``signoff/frd_eco2.toml`` and
+``signoff/frd_eco3.toml``, with the same limits, modes and port budgets. Revision D's frozen
+table keeps C's base layers (every cell, fill included, in its place), clock tree, pins,
+their order and outline, with no cell added, removed, resized or moved. Each ECO configuration has a frozen table that names its
 starting database and keeps its clock tree, the placement of every starting cell (macros
 included), the pins, their order and the outline, within at most 200 cells added and 300
 moved. The macro name (``frd``), the ports and the outline are therefore the same in every
@@ -302,7 +317,7 @@ revision: a stepping with ECO 2 alone would need the bench part rebased onto A a
 configuration and views, and its clock-pin slew at typical was 148.96 ps against the limit
 of 150 ps, 3 ps more than in C, since new wires run beside one long clock leaf.
 
-The register map differs only in ``STATUS``:
+The register map differs in ``STATUS``, and in revision D in ``CTRL`` and ``ID``:
 
 ========  ===================================================  ==========================
 revision  ``STATUS`` bits 6:5                                  write mask to the core
@@ -315,8 +330,10 @@ C         ``COEF_SAT1``, ``COEF_SAT0``, sticky, W1C, cleared   bits 6:0
 The rounding of revision B has no register or enable. It changes the new model, and through
 it the tone words and the result words, while ports, registers and cycle timing stay as in A.
 The rules are in the interface specification, sections Revision B: convergent rounding and
-Revision C: coefficient saturation flags. ``ID`` reads 0x46524431 in every revision, and no
-register gives the revision.
+Revision C: coefficient saturation flags. ``ID`` reads 0x46524431 in revisions A, B and C,
+which no register tells apart, and 0x46524432 in revision D, the stepping with the hold bits
+(``CTRL`` bits 2 and 3, interface section Revision D). Firmware tells D by its ``ID``; on A,
+B and C the hold bits read 0 and a write to them has no effect.
 
 Each revision has a folder of committed views:
 
@@ -327,7 +344,13 @@ A         ``views/A``  ``make views`` (``VIEWS_REV=A`` and ``VIEWS_FLOW_DIR=buil
                        are the defaults)
 B         ``views/B``  ``make views VIEWS_REV=B VIEWS_FLOW_DIR=build/eco1/flow``
 C         ``views/C``  ``make views VIEWS_REV=C VIEWS_FLOW_DIR=build/eco2/flow``
+D         ``views/D``  ``make views VIEWS_REV=D VIEWS_FLOW_DIR=build/eco3/flow``
 ========  ===========  ========================================================
+
+For the top, revision D changes nothing but the timing views' figures: its LEF equals C's
+but for the revision named in the first line, its ports and pins are C's, and its clock tree
+is C's, cell for cell. Its clock latency and power are in the README's table and the run
+record Spare cells and revision D.
 
 The routed folder must exist before ``make views`` is run, since the views build does not
 start the flow. ``make views-update`` and ``make accept`` take the same two settings. The
@@ -343,9 +366,10 @@ What is not covered
 - No top-level floorplan, power grid or route has read the LEF yet.
 - The views describe functional mode. Shift mode is given by ``frd_shift.sdc`` and the
   netlist with its SPEF.
-- The views of each revision were accepted by ``make accept`` on their own layouts, in the
-  clean-checkout release run of all three revisions (run record Release 1.1 run), as in
-  release 1.0.
+- The views of each revision were accepted by ``make accept`` on their own layouts: those of
+  release 1.1 in its clean-checkout release run (run record Release 1.1 run), those of the
+  four revisions with spare cells in their development builds (run record Spare cells and
+  revision D). Release 1.2's clean-checkout run has not been made yet.
 - Sign-off times the functional and shift modes only, and checks clock-domain crossings in
   functional mode only. The capture cycle of a scan test (``scan_en`` at 0, ``test_mode`` at
   1) has no mode of its own.

@@ -740,7 +740,8 @@ Cost
 From the cells' Liberty data at typical: 208.7 um2 a group and 6,677 um2 in all, about 0.8%
 of the standard-cell area; leakage of 2.5 nW a group, 0.08 uW in all; and 32 clock pins of
 about 2 fF each on the tree, under 0.2 mW of clock power with the flops' own clock power.
-The rebuilt revisions' power runs give the measured figure (run record Spare cells).
+The rebuilt revisions' power runs give the measured figure (run record Spare cells and
+revision D).
 
 Revision D's route across the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -751,10 +752,11 @@ revision C, ``u_core_regs.lane_en[0]`` stands at (1,649, 198) um, lane 0's zero-
 (1,638, 376) um (189 um away) and ``u_lane0.e1_zero_gain`` at (1,174, 376) um (653 um away);
 lane 1's register is 390 um from ``lane_en[1]``. ECO 3 therefore puts each lane's OR beside
 the zero-gain gate, ahead of the hold repair's delay cells, with the lane's restart-window
-group, and the rebuilt base's distances are in the run record Spare cells. A wire of 1 mm on
-Metal2 to Metal4 has about 0.17 pF and 2 kOhm: an ``sg13g2_sdfrbpq_1`` output reaches its
-0.3 pF limit at about 1.6 mm and gives about 1.2 ns of transition at the slow corner at
-1 mm, inside the Liberty limit of 2.5 ns but slow beside the design's other nets. Beyond
+group. On the rebuilt base the hold wires are 237 and 203 um long (run record Spare cells
+and revision D). A wire of 1 mm on Metal2 to Metal4 has about 0.17 pF and 2 kOhm: an
+``sg13g2_sdfrbpq_1`` output reaches its 0.3 pF limit at about 1.6 mm and gives about 1.2 ns
+of transition at the slow corner at 1 mm, inside the Liberty limit of 2.5 ns but slow beside
+the design's other nets. Beyond
 500 um the hold flop drives a spare ``sg13g2_buf_4`` of a group beside it, and one more
 repeater joins for each further 1,200 um. The path has a whole 7.27 ns cycle, from the hold
 flop to ``e1_zero_gain``.

@@ -44,3 +44,9 @@ fix-setup-trial-a,87698f8,signoff,0.105,,0.035,,,,fix-setup-trial.rst
 fix-setup-trial-b,87698f8+eco1,signoff,0.066,,0.035,,,,fix-setup-trial.rst
 fix-setup-trial-c,87698f8+eco1+eco2,signoff,0.048,,0.034,,,,fix-setup-trial.rst
 head-rebuild-c,87698f8+eco1+eco2,signoff,0.033,,0.033,0,0,,release-1.1.rst
+spares-a-first,87698f8,repair,,,,,,,spare-cells.rst
+spares-a-second,87698f8,signoff,0.113,,0.050,,,806140,spare-cells.rst
+spares-a,87698f8,signoff,0.140,,0.050,0,0,806187,spare-cells.rst
+spares-b,87698f8+eco1,signoff,0.088,,0.050,0,0,809841,spare-cells.rst
+spares-c,87698f8+eco1+eco2,signoff,0.087,,0.050,0,0,812521,spare-cells.rst
+spares-d,87698f8+eco1+eco2+eco3,signoff,0.087,,0.050,0,0,812521,spare-cells.rst

@@ -152,11 +152,8 @@ except = [
   "u_lane1.harmonic[1].cos_round_tie",
   "u_lane1.harmonic[1].sin_round_tie",
   "u_lane1.offset_round_tie",
-  "fanout20615",
-  "fanout22038",
-  "fanout22051",
 ]
-reason = "ECO 1 adds a guard flop and three sticky flops per coefficient update on existing E5 clock leaves (scan flops, spliced into the chains), the 36 flops named here, and removes the ten tie cells named here, which held the carry-ins low; the repair sizes up fanout20615, fanout22038 and fanout22051, three buffers of the scan and test-mode nets that feed the new scan flops, and legalization shifts them"
+reason = "ECO 1 adds a guard flop and three sticky flops per coefficient update on existing E5 clock leaves (scan flops, spliced into the chains), the 36 flops named here, and removes the ten tie cells named here, which held the carry-ins low; no start cell is resized or moved"
 
 [[goal]]
 figure = "cells_added"

@@ -130,8 +130,9 @@ except = [
   "u_lane1.e6_offset_overflow$_DFF_P_",
   "_13097_",
   "_13099_",
+  "fanout21013",
 ]
-reason = "ECO 2 adds in each lane the overflow flop beside each coefficient adder and the event flop, their bits of the status flags, W1C mask and status word in clk, and of the mask and status shadow in pclk: the 22 flops named here, on existing clock leaves (scan flops, spliced into the chains); it removes _13097_ and _13099_, the read-data gates of bits 6 and 5 that selected only the bridge data, which the new read-data gates replace"
+reason = "ECO 2 adds in each lane the overflow flop beside each coefficient adder and the event flop, their bits of the status flags, W1C mask and status word in clk, and of the mask and status shadow in pclk: the 22 flops named here, on existing clock leaves (scan flops, spliced into the chains); it removes _13097_ and _13099_, the read-data gates of bits 6 and 5 that selected only the bridge data, which the new read-data gates replace; legalization of the new cells shifts fanout21013, a buffer of the APB read path, by one site (0.48 um)"
 
 [[goal]]
 figure = "cells_added"
