@@ -3,16 +3,16 @@ frd,bench_frame_cycles,9487
 frd,bench_tone_latency_cycles,10
 frd,bench_traffic_from_ns,106572
 frd,bench_traffic_to_ns,342206
-frd,cell_area_um2,799160
+frd,cell_area_um2,806187
 frd,core_area_um2,4.16766e+06
 frd,die_area_um2,4.25928e+06
 frd,excepted_endpoints,446
 frd,exceptions,27
-frd,hold_slack_ns,0.034441
+frd,hold_slack_ns,0.050224
 frd,max_delays_ns,7.272
 frd,period_ns,7.272
-frd,power_mw,84.5312
-frd,setup_slack_ns,0.048554
+frd,power_mw,84.6945
+frd,setup_slack_ns,0.13983
 frd,synth_cells,52814
 frd,timed_endpoints,18069
 frd,wire_length_um,2.90541e+06
@@ -20,16 +20,16 @@ frd_eco1,bench_frame_cycles,9487
 frd_eco1,bench_tone_latency_cycles,10
 frd_eco1,bench_traffic_from_ns,106572
 frd_eco1,bench_traffic_to_ns,342206
-frd_eco1,cell_area_um2,802638
+frd_eco1,cell_area_um2,809841
 frd_eco1,core_area_um2,4.16766e+06
 frd_eco1,die_area_um2,4.25928e+06
 frd_eco1,excepted_endpoints,446
 frd_eco1,exceptions,27
-frd_eco1,hold_slack_ns,0.035021
+frd_eco1,hold_slack_ns,0.050228
 frd_eco1,max_delays_ns,7.272
 frd_eco1,period_ns,7.272
-frd_eco1,power_mw,85.4206
-frd_eco1,setup_slack_ns,0.048387
+frd_eco1,power_mw,85.5562
+frd_eco1,setup_slack_ns,0.087862
 frd_eco1,synth_cells,52972
 frd_eco1,timed_endpoints,18213
 frd_eco1,wire_length_um,2.93105e+06
@@ -37,16 +37,16 @@ frd_eco2,bench_frame_cycles,9487
 frd_eco2,bench_tone_latency_cycles,10
 frd_eco2,bench_traffic_from_ns,106572
 frd_eco2,bench_traffic_to_ns,342206
-frd_eco2,cell_area_um2,805318
+frd_eco2,cell_area_um2,812521
 frd_eco2,core_area_um2,4.16766e+06
 frd_eco2,die_area_um2,4.25928e+06
 frd_eco2,excepted_endpoints,462
 frd_eco2,exceptions,27
-frd_eco2,hold_slack_ns,0.0338
+frd_eco2,hold_slack_ns,0.050379
 frd_eco2,max_delays_ns,7.272
 frd_eco2,period_ns,7.272
-frd_eco2,power_mw,85.5787
-frd_eco2,setup_slack_ns,0.055438
+frd_eco2,power_mw,85.6915
+frd_eco2,setup_slack_ns,0.087342
 frd_eco2,synth_cells,53063
 frd_eco2,timed_endpoints,18303
 frd_eco2,wire_length_um,2.95261e+06
@@ -67,3 +67,10 @@ frd_eco2a,setup_slack_ns,0.05893
 frd_eco2a,synth_cells,52870
 frd_eco2a,timed_endpoints,18159
 frd_eco2a,wire_length_um,2.95337e+06
+frd_eco3,cell_area_um2,812521
+frd_eco3,core_area_um2,4.16766e+06
+frd_eco3,die_area_um2,4.25928e+06
+frd_eco3,hold_slack_ns,0.05039
+frd_eco3,period_ns,7.272
+frd_eco3,power_mw,85.6925
+frd_eco3,setup_slack_ns,0.087

@@ -109,9 +109,11 @@ Closed:
 
 Open:
 - Release 1.2's clean-checkout `make signoff RELEASE=1` of all four revisions has not been
-  run. Until it runs, `make signoff` at this commit is expected to fail only the record
-  check of any configuration whose row in runs/signoff.csv was not written from these
-  builds; the rows were re-recorded from them (runs/spare-cells.rst).
+  run, and no whole sign-off has run at this commit. The checks that failed in the
+  development builds only for files committed after them passed on reruns with those files
+  in place (`--only frozen,rebuilt` for B and C, `make accept` for all four), and
+  runs/signoff.csv holds rows recorded from these builds for all four configurations
+  (`--only placement,power,slack --record`).
 - Review finding 2 of 1.0 stays partly open: registers on nets that also drive tree buffers
   (54 in 1.1, runs/tree-net-registers-trial.rst), not measured again on the new base.
 - Review finding 3 of 1.0 is improved, not removed: hold that rests on the skew between the
