@@ -164,5 +164,14 @@ of all four configurations were recorded by ``signoff run --only placement,power
 --record``. XCHECK PASS (701 samples), SCAN PASS (4,279 flops on 8 chains), floorplan and
 chain check 0 failed.
 
-What was not run: the clean-checkout release run of release 1.2, and a whole sign-off of
-any revision at the final commit with the committed views and records in place.
+At commit ``7df6083``, with the views and record rows in place,
+``signoff run signoff/frd.toml --release`` gave ``SIGNOFF PASS frd: 31 passed`` (setup
++0.1398 ns, hold +0.0502 ns, 84.69 mW), and the same for ``frd_eco3.toml`` passed 31 checks
+and failed ``record``: ``10 figures are not in runs/signoff.csv (--record writes them)``,
+since D's rows came from a partial run. ``signoff run signoff/frd_eco3.toml --only
+bench,size,routing,constrained,exceptions,sdc,placement,power,slack --record`` then wrote
+its 17 figures.
+
+What was not run: the clean-checkout release run of release 1.2, and whole sign-offs of B
+and C with their committed views and exception lists (only their frozen and rebuilt checks
+were rerun).

@@ -50,7 +50,7 @@ later, which the run record names), with release 1.1's figures in parentheses
 
 | target | limit | A | B | C | D |
 |---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | 30 checks passed; rebuilt failed on 1.1's views (pass) | 30 passed; rebuilt and frozen failed, both pass on a rerun with the new views and exceptions (pass) | 30 passed; rebuilt and frozen failed, both pass on a rerun (pass) | 30 passed; rebuilt (no views yet) and record (no row yet) failed |
+| sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** with the release bars, rerun at commit `7df6083` (pass) | 30 passed; rebuilt and frozen failed, both pass on a rerun with the new views and exceptions (pass) | 30 passed; rebuilt and frozen failed, both pass on a rerun (pass) | rerun with the release bars at `7df6083`: 31 passed, record failed (3 of its 10 figure rows were missing; written since) |
 | power, workload at typical | at most 90 mW | **84.69 mW** (84.53) | **85.56 mW** (85.42) | **85.69 mW** (85.58) | **85.69 mW** |
 | sample to tone word | at most 11 cycles | 10 (10) | 10 (10) | 10 (10) | 10 |
 | strobe to 512th result, ready held | at most 11,458 cycles | 9,487 (9,487) | 9,487 (9,487) | 9,487 (9,487) | 9,487 |
@@ -109,7 +109,9 @@ Closed:
 
 Open:
 - Release 1.2's clean-checkout `make signoff RELEASE=1` of all four revisions has not been
-  run, and no whole sign-off has run at this commit. The checks that failed in the
+  run. At commit `7df6083`, `signoff run --release` gave SIGNOFF PASS on A and passed every
+  check of D but record, whose missing rows were then written; B and C were not rerun whole
+  there. The checks that failed in the
   development builds only for files committed after them passed on reruns with those files
   in place (`--only frozen,rebuilt` for B and C, `make accept` for all four), and
   runs/signoff.csv holds rows recorded from these builds for all four configurations
