@@ -277,10 +277,12 @@ lane in a 7.27 ns cycle, with distances measured on release 1.1's layout of revi
        covered only the cycle of the write.
      - minor
      - A base behaviour, kept: the outcome table's row now covers an enable written in the
-       cycle of a marker or in the cycle before it (interface, Where requests meet). The bench holds
-       markers back while an enable crosses, so neither cycle is driven.
-     - not driven by the bench; listed
-     - open
+       cycle of a marker or in the cycle before it (interface, Where requests meet), and the
+       section Lanes says that such a marker may be missed. The bench holds markers back while
+       an enable crosses, so a test of its own drives these cycles.
+     - enable test (``tools/run_enable_marker.sh``, offsets -3 to +3 on both lanes; fails on
+       ``tests/cases/enable_marker_late.patch``)
+     - closed
    * - S4
      - The restart window's registers run on the free-running ``clk``, but the plan gave the
        group the lane's gated clock.

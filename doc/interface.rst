@@ -214,9 +214,11 @@ Lanes
 Each lane serves channels 0 to 255 in fixed rotation, one sample per cycle at most. A lane is
 *off*, *waiting* or *locked*.
 
-- After a core reset both lanes are off. ``CTRL.LANEn_EN`` takes a lane from off to waiting at
-  once. A waiting lane ignores samples until one arrives with ``iqN_chan_zero`` set, and that
-  sample locks the lane as channel 0.
+- After a core reset both lanes are off. A write of ``CTRL`` loads at one ``clk`` edge, and
+  the cycle that ends at that edge is the cycle of the write. Setting ``CTRL.LANEn_EN`` takes
+  the lane from off to waiting. A waiting lane ignores samples until one arrives with
+  ``iqN_chan_zero`` set, and that sample locks the lane as channel 0. A marker in the cycle of
+  the write or in the cycle after it may be missed (see Where requests meet).
 - A locked lane accepts every sample that has ``iqN_valid`` set, and gives it the channel
   number that follows the previous accepted one (255 is followed by 0). A cycle without valid
   is a bubble and changes nothing.

@@ -111,10 +111,31 @@ observable at the ports, and are listed so that they are not mistaken for tested
   because the largest amplitude of a 16-bit pair is about 23,170.
 - The bench avoids the cycles where the specification leaves the outcome free: the exact
   cycle of the 512-cycle capture limit, markers that change a lane's state within a few
-  cycles of a strobe, and enable writes in a marker's cycle.
+  cycles of a strobe, and enable writes in a marker's cycle. The enable writes have a test of
+  their own (below); the other two are not driven.
 - ``test_mode`` is held at 0, so its branches are not covered, and ``scan_out`` is not
   checked. The scan chains have their own shift simulation.
 - The model covers two harmonics only.
+
+The enable test (``tests/enable_marker_tb.sv``, ``tools/run_enable_marker.sh``) drives the
+case that the bench leaves out: a lane enabled from off by a ``CTRL`` write whose load edge
+falls near a channel-zero marker. For each lane it holds that lane's stream before channel 0,
+writes the enable and releases the marker so that it lands at an offset ``d`` from the cycle
+of the write (``d = 0``: the marker is in that cycle; ``d = -1``: in the cycle after it),
+with every ``d`` from -3 to +3 and one far case on each side. The only internal signal it
+reads is the enable register, to measure ``d``; the rest is checked at the ports. The first
+tone word must come 10 cycles after the marker that the interface specification allows
+(section Where requests meet): this marker for ``d`` of -2 or less, this or the next for -1
+and 0, the next for +1 or more. The other lane stays locked throughout and its tone words
+must follow its samples. It runs in Verilator with the kit's cell and SRAM models (about
+10 s; Icarus needs minutes for the 20,600 cycles), and fails unless every offset was
+produced on both lanes. In its run on the RTL both lanes started at the next marker for
+``d`` of -1 to +3, and at this marker for -2 and less. CI also runs it on a copy of the RTL
+with ``tests/cases/enable_marker_late.patch``, where a waiting lane locks only at the second
+marker, and expects it to fail with ``locked one marker late``.
+
+A disable written in the cycle of a marker is left free by the specification and is not
+driven by either test.
 
 The four-state check (``tests/xcheck_tb.sv``, ``tools/run_xcheck.sh``) runs the RTL in
 Icarus from unknown state and fails if a control output is unknown once reset has acted. It

@@ -175,3 +175,35 @@ its 17 figures.
 What was not run: the clean-checkout release run of release 1.2, and whole sign-offs of B
 and C with their committed views and exception lists (only their frozen and rebuilt checks
 were rerun).
+
+Clock trees of A
+----------------
+
+``tools/clock_trees.tcl`` on A's final layout, at the slow and at the fast corner, each in a
+session of its own, for review findings 2 and 3 of release 1.0. Release 1.1's A is from the
+run record Power recovery.
+
+======================================  ==================  ==================
+figure                                  1.1                 A with spares
+======================================  ==================  ==================
+clk tree, mean arrival, slow            2.095 ns            2.086 ns
+lane 0 tree, mean arrival, slow         2.278 ns            2.245 ns
+lane 1 tree, mean arrival, slow         2.223 ns            2.279 ns
+latest register arrival, slow           2.594 ns            2.543 ns
+clk against lane trees, slow            0.18, 0.13 ns       0.16, 0.19 ns
+clk against lane trees, fast            0.11, 0.07 ns       0.09, 0.09 ns
+hold endpoints under 0.1 ns, fast       92                  100
+worst register clock-pin slew, slow     122.8 ps            148.0 ps
+registers on macro branch taps          0                   0
+registers on nets that drive tree       54                  36
+buffers
+======================================  ==================  ==================
+
+The clk tree now has 1,204 registers and each lane tree 1,445, with the 32 spare flops on
+the leaves beside their groups. The tree is rebuilt on the new placement, so the lanes'
+order against the free-running tree changed. Fewer registers hang on upper levels of the
+tree, and the worst hold at fast rose from +0.0344 to +0.0502 ns, but the gap between the
+trees is not closed, so both findings stay listed. The worst clock-pin slew at slow is
+148.0 ps (``u_lane1.harmonic[1].upd_cos_digits[18]``, on a leaf of lane 1's update registers
+with six more pins above 146 ps, no spare flop among them), against 122.8 ps in 1.1. Sign-off
+judges clock-pin slew at typical, where A's worst is 92.8 ps.

@@ -38,6 +38,20 @@ expect_failure() {
     ! "$@"
 }
 
+# A broken copy must fail with the given reason, not on a build error.
+expect_failure_with() {
+    local pattern="$1"
+    shift
+    local text
+    if text=$("$@" 2>&1); then
+        echo "$text"
+        echo "expected a failure matching '$pattern', but the check passed"
+        return 1
+    fi
+    echo "$text"
+    echo "$text" | grep -Eq "$pattern"
+}
+
 # A damaged copy must fail on the named item of the check, not on anything else: the
 # command must exit non-zero and print "FAIL ITEM".
 expect_item_failure() {
@@ -56,6 +70,9 @@ expect_item_failure() {
 # FUNCTION
 step function run_signoff "$out/function.txt" signoff/frd.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-function
 step xcheck tools/run_xcheck.sh "$out/xcheck"
+step enable_marker tools/run_enable_marker.sh "$out/enable-marker"
+step enable_marker_late expect_failure_with "^ENABLE_MARKER FAIL: lane 0 offset -?[0-9]+: locked one marker late" \
+    env ENABLE_MARKER_PATCH=tests/cases/enable_marker_late.patch tools/run_enable_marker.sh "$out/enable-marker-late"
 
 # ECO REVISIONS
 # The patched sources of revisions B, C and D, with their bench against their own model.

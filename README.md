@@ -85,7 +85,7 @@ builds, runs/spare-cells.rst); the committed views of A, B, C and D are those bu
 Closed:
 - specification, plan (sizes corrected to the synthesized netlist) and the review tables
   (`doc/design_review.rst`); rows S1 to S13 come from the review of the spare cells' plan and
-  revision D's specification, and all but S3 and S13 are closed;
+  revision D's specification, and all but S13 are closed (S3 by the enable test);
 - RTL frozen at `87698f8`, reference model and self-checking testbench with twelve runs
   (`doc/verification.rst`); the bench and model are part of the locked set;
 - spare cells in the base: 32 groups by region, placed by query after global placement,
@@ -116,13 +116,14 @@ Open:
   in place (`--only frozen,rebuilt` for B and C, `make accept` for all four), and
   runs/signoff.csv holds rows recorded from these builds for all four configurations
   (`--only placement,power,slack --record`).
-- Review finding 2 of 1.0 stays partly open: registers on nets that also drive tree buffers
-  (54 in 1.1, runs/tree-net-registers-trial.rst), not measured again on the new base.
-- Review finding 3 of 1.0 is improved, not removed: hold that rests on the skew between the
-  free-running and the lane trees (figures of 1.1 in runs/release-1.1.rst), not measured
-  again on the new base.
-- Review rows S3 and S13 stay open: S3 (an enable written in the cycle before a marker) is
-  not driven by the bench, and S13 waits for the release run of all four revisions.
+- Review finding 2 of 1.0 stays partly open: 36 registers of A hang on nets of the tree that
+  also drive tree buffers (54 in 1.1, 156 in 1.0), from `tools/clock_trees.tcl` on A's final
+  layout (run record Spare cells and revision D, section Clock trees of A).
+- Review finding 3 of 1.0 is improved, not removed: hold rests on the skew between the
+  free-running and the lane trees, whose mean arrivals differ by 0.16 and 0.19 ns at slow and
+  0.09 and 0.09 ns at fast (1.1: 0.18, 0.13 and 0.11, 0.07), and 100 endpoints of A stay under
+  0.1 ns of hold at fast (92 in 1.1). A's worst hold is +0.0502 ns (1.1: +0.0344).
+- Review row S13 waits for the release run of all four revisions.
 - Revision D's bench cannot see the edge at which `CTRL` loads, and a frame captures only
   samples whose gain is 0 either way, so the held-lane snapshot check is weak (listed in
   the copy's `doc/verification.rst`).
@@ -142,7 +143,9 @@ with read_slang, Verilator, Icarus Verilog and KLayout, and the IHP SG13G2 kit i
 
 - `make ci` is the test command: `signoff` on lock, design, bench, coverage and mutants for
   revision A and on lock, design and bench for the patched copies of B, C and D, a
-  four-state Icarus check of the control outputs after reset, the flow through placement,
+  four-state Icarus check of the control outputs after reset, the enable test of a lane
+  enabled next to a channel-zero marker (and that it fails on a broken copy of the RTL), the
+  flow through placement,
   the check of the ECO provisions in the synthesized netlist (and that it fails on a damaged
   copy), the floorplan, scan and spare-cell targets (and that they fail on a damaged outline
   and on damaged spares), and `signoff run --early` on the placed database.
@@ -175,7 +178,7 @@ with read_slang, Verilator, Icarus Verilog and KLayout, and the IHP SG13G2 kit i
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `model/`, `tb/` | reference model and testbench |
-| `tests/` | the four-state check (the scan-shift bench is in `tools/`) |
+| `tests/` | the four-state check and the enable test (the scan-shift bench is in `tools/`); `tests/cases/` holds the damaged and broken inputs that the checks must fail on |
 | `constraints/` | SDC for both modes |
 | `flow/` | ORFS synthesis settings and the OpenROAD stages |
 | `tools/` | generators and the project's own checks |
