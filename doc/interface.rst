@@ -634,8 +634,9 @@ the rest of its register map are those of revision C.
   phase and its completion on the APB. A sample on the pins in the cycle that ends at ``W``
   (the cycle of the write) and every later sample use the new ``HOLDn``. Every sample before
   it uses the old one. ``LANEn_EN`` is loaded at the same edge and acts as the base revision
-  specifies; its effect is not tied to that of ``HOLDn`` (the sample in the cycle of the write
-  is accepted or not by the old enable, and held or not by the new hold).
+  specifies; its effect is not tied to that of ``HOLDn``. A sample in the cycle of the write
+  is held or not by the new hold, and accepted or not as the base revision allows for an
+  enable written in that cycle (see Where requests meet).
 - The gain is ``g = 0`` when ``HOLDn`` applies or the sample is in the restart window. The two
   are independent: the restart window's count of 256 samples runs on while the hold applies,
   and clearing ``HOLDn`` in the window leaves the rest of the window at ``g = 0``.

@@ -137,6 +137,24 @@ marker, and expects it to fail with ``locked one marker late``.
 A disable written in the cycle of a marker is left free by the specification and is not
 driven by either test.
 
+Revision D's bench cannot see the ``clk`` edge at which a ``CTRL`` write loads, so it checks
+the hold only within bounds around each write (section Adaptation hold of that copy's
+notes). The hold-edge test (``tests/hold_edge_tb.sv``, ``tools/run_hold_edge.sh``) runs on
+the patched sources of revision D and pins the edge down. It reads the enable and hold
+registers to find the edge ``W`` of each write, and checks everything else at the ports:
+every accepted sample of both lanes must give the tone word of the held update exactly when
+the hold that the interface specification (section Revision D) gives for its cycle is set,
+computed by the revision's reference model, and the channel's next rotation must show the
+word written back. The stimulus keeps the two updates 72 to 235 tone-word steps apart and
+has no strobe, so only the hold gives ``g = 0``. It sets and clears each hold with samples
+at every offset from -4 to +4 cycles of ``W`` on both lanes, writes both holds at once, and
+writes an enable and a hold together with a marker at -1, 0 and +1, checking that both
+fields load at one edge. In its run (40 cases, 37,420 cycles, about 25 s with the build) each
+lane switched with the sample of the cycle of the write, both lanes on the same sample when
+one write changed both, and every enable loaded with its hold. CI also runs it on a copy
+with ``tests/cases/hold_edge_late.patch``, where the hold reaches the lane one cycle late,
+and expects ``used the normal update where HOLD0 applies``.
+
 The four-state check (``tests/xcheck_tb.sv``, ``tools/run_xcheck.sh``) runs the RTL in
 Icarus from unknown state and fails if a control output is unknown once reset has acted. It
 was seen to fail with the reset of the lane's tone-valid register removed.

@@ -80,6 +80,9 @@ step eco_sources make eco1-src eco2-src eco3-src
 step function_eco1 run_signoff "$out/function_eco1.txt" signoff/frd_eco1.toml --only lock,design,bench --out build/ci/signoff-eco1
 step function_eco2 run_signoff "$out/function_eco2.txt" signoff/frd_eco2.toml --only lock,design,bench --out build/ci/signoff-eco2
 step function_eco3 run_signoff "$out/function_eco3.txt" signoff/frd_eco3.toml --only lock,design,bench --out build/ci/signoff-eco3
+step hold_edge tools/run_hold_edge.sh "$out/hold-edge"
+step hold_edge_late expect_failure_with "^HOLD_EDGE FAIL: lane 0, case [0-9]+ \(set HOLD0\): .* used the normal update where HOLD0 applies" \
+    env HOLD_EDGE_PATCH=tests/cases/hold_edge_late.patch tools/run_hold_edge.sh "$out/hold-edge-late"
 
 # FLOW THROUGH PLACEMENT
 step flow make place THREADS=6

@@ -124,9 +124,10 @@ Open:
   0.09 and 0.09 ns at fast (1.1: 0.18, 0.13 and 0.11, 0.07), and 100 endpoints of A stay under
   0.1 ns of hold at fast (92 in 1.1). A's worst hold is +0.0502 ns (1.1: +0.0344).
 - Review row S13 waits for the release run of all four revisions.
-- Revision D's bench cannot see the edge at which `CTRL` loads, and a frame captures only
-  samples whose gain is 0 either way, so the held-lane snapshot check is weak (listed in
-  the copy's `doc/verification.rst`).
+- Revision D's bench cannot see the edge at which `CTRL` loads (the hold-edge test now
+  checks it, reading the `CTRL` registers), and a frame captures only samples whose gain is
+  0 either way, so the held-lane snapshot check stays weak (listed in the copy's
+  `doc/verification.rst`).
 - In revision D the router also redrew the wires of nine clock nets beside the changed ones;
   the clock tree's cells, places and sinks are C's and the clock checks pass.
 - The repair rounds decide on nets they make without extracted wires (EST-0027); the fix
@@ -144,8 +145,8 @@ with read_slang, Verilator, Icarus Verilog and KLayout, and the IHP SG13G2 kit i
 - `make ci` is the test command: `signoff` on lock, design, bench, coverage and mutants for
   revision A and on lock, design and bench for the patched copies of B, C and D, a
   four-state Icarus check of the control outputs after reset, the enable test of a lane
-  enabled next to a channel-zero marker (and that it fails on a broken copy of the RTL), the
-  flow through placement,
+  enabled next to a channel-zero marker and revision D's hold-edge test (and that each fails
+  on a broken copy of the RTL), the flow through placement,
   the check of the ECO provisions in the synthesized netlist (and that it fails on a damaged
   copy), the floorplan, scan and spare-cell targets (and that they fail on a damaged outline
   and on damaged spares), and `signoff run --early` on the placed database.
@@ -178,7 +179,7 @@ with read_slang, Verilator, Icarus Verilog and KLayout, and the IHP SG13G2 kit i
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `model/`, `tb/` | reference model and testbench |
-| `tests/` | the four-state check and the enable test (the scan-shift bench is in `tools/`); `tests/cases/` holds the damaged and broken inputs that the checks must fail on |
+| `tests/` | the four-state check, the enable test and the hold-edge test (the scan-shift bench is in `tools/`); `tests/cases/` holds the damaged and broken inputs that the checks must fail on |
 | `constraints/` | SDC for both modes |
 | `flow/` | ORFS synthesis settings and the OpenROAD stages |
 | `tools/` | generators and the project's own checks |
