@@ -51,18 +51,8 @@ done
 mkdir -p "$out"
 rm -rf "$out/compile.log" "$out/run.log" "$out/patch.log" "$out/obj"
 
-# MODELS
-sram="${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
-cells="${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
-models=(
-    "$cells/sg13g2_udp.v"
-    "$cells/sg13g2_stdcell.v"
-    "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-    "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
-)
-for file in "${models[@]}" tests/hold_edge_tb.sv; do
-    [ -f "$file" ] || fail "missing $file"
-done
+source tools/directed_sim.sh
+[ -f tests/hold_edge_tb.sv ] || fail "missing tests/hold_edge_tb.sv"
 
 # DESIGN FILES
 # The copy's design.json names its files from the checkout root, so only the part from
@@ -91,31 +81,5 @@ for file in "${design[@]}"; do
     [ -f "$file" ] || fail "missing $file"
 done
 
-# BUILD
-# The runtime library is built without optimization, because its compile is most of the
-# run and the simulation itself takes under a second.
-timeout 600 verilator --binary --timing -j 1 --timescale 1ns/1ps +define+FUNCTIONAL \
-    -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-INITIALDLY -MAKEFLAGS "OPT_FAST=-O0" \
-    --top-module hold_edge_tb -Mdir "$out/obj" -o hold_edge \
-    "${models[@]}" "${design[@]}" "$src/model/frd_model_pkg.sv" tests/hold_edge_tb.sv \
-    > "$out/compile.log" 2>&1 || {
-    grep -E "%Error" "$out/compile.log" | head -20 || tail -20 "$out/compile.log"
-    fail "the testbench does not build"
-}
-
-# RUN
-status=0
-timeout 120 "$out/obj/hold_edge" > "$out/run.log" 2>&1 || status=$?
-grep -E "^(case|  error|HOLD_EDGE)" "$out/run.log" || true
-if [ "$status" -eq 124 ]; then
-    fail "the simulation ran past 120 s"
-fi
-if grep -q "^HOLD_EDGE FAIL" "$out/run.log"; then
-    exit 1
-fi
-if [ "$status" -ne 0 ]; then
-    fail "the simulation exited with status $status"
-fi
-if ! grep -q "^HOLD_EDGE PASS" "$out/run.log"; then
-    fail "the simulation ended without a verdict"
-fi
+build_bench hold_edge_tb "$out" "${design[@]}" "$src/model/frd_model_pkg.sv" tests/hold_edge_tb.sv
+run_bench hold_edge_tb "$out" HOLD_EDGE
