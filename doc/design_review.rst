@@ -356,8 +356,9 @@ lane in a 7.27 ns cycle, with distances measured on release 1.1's layout of revi
      - serious
      - Release 1.2 rebuilds A, B and C with the spares, and the integration notes say that
        their GDS and views change.
-     - release 1.2 run
-     - open
+     - release 1.2 run: D's frozen check against the C of the same run, 0 cells added,
+       removed, resized or moved
+     - closed
 
 The three-harmonic variant (twelve macros) gets a review of its own before its placement,
 and only if the first synthesis chooses it.

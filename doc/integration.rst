@@ -89,10 +89,11 @@ TopMetal2 shape of its own, and ``make views`` stops if one appears.
 The static IR-drop limit is shared with the chip. The block takes 1.5% measured from these
 pins and leaves 1.5% to the chip's grid down to them.
 
-On the workload at the typical corner, the block draws 84.5 mW in A, 85.4 mW in B and
-85.6 mW in C (sign-off's power check in the clean-checkout run of release 1.1, run record
-Release 1.1 run; the split is in run record Power recovery). Release 1.0's layouts drew 103.6, 104.5 and 104.7 mW; the difference is the
-clock tree, rebuilt of smaller buffers.
+On the workload at the typical corner, the block draws 84.7 mW in A, 85.6 mW in B, and
+85.7 mW in C and D (sign-off's power check in the clean-checkout run of release 1.2, run
+record Release 1.2 run, which also gives the split). Release 1.1's layouts drew 84.5, 85.4 and
+85.6 mW, and release 1.0's 103.6, 104.5 and 104.7 mW, before the clock tree was rebuilt of
+smaller buffers.
 
 Clocks
 ------
@@ -104,24 +105,23 @@ are below (``make views``, from the flat timing of the final layout with the cor
 The earliest ``clk`` figures are set by the SRAM clock branches, which are tapped ahead of
 the registers (see the plan, Clock tree).
 
-=====  =========  ==============  ==============  ========================
-clock  corner     earliest (ns)   latest (ns)     release 1.0 (ns)
-=====  =========  ==============  ==============  ========================
-clk    slow       1.21            2.20            1.20, 2.31
-clk    typical    0.76            1.47            0.78, 1.55
-clk    fast       0.52            1.04            0.56, 1.09
-pclk   slow       0.47            0.65            0.43, 0.47
-pclk   typical    0.30            0.41            0.28, 0.32
-pclk   fast       0.20            0.27            0.20, 0.23
-=====  =========  ==============  ==============  ========================
+=====  =========  ==============  ==============  ==============  ==============
+clock  corner     earliest (ns)   latest (ns)     release 1.1     release 1.0
+=====  =========  ==============  ==============  ==============  ==============
+clk    slow       1.23            2.17            1.21, 2.20      1.20, 2.31
+clk    typical    0.79            1.42            0.76, 1.47      0.78, 1.55
+clk    fast       0.54            0.97            0.52, 1.04      0.56, 1.09
+pclk   slow       0.47            0.66            0.47, 0.65      0.43, 0.47
+pclk   typical    0.30            0.42            0.30, 0.41      0.28, 0.32
+pclk   fast       0.20            0.28            0.20, 0.27      0.20, 0.23
+=====  =========  ==============  ==============  ==============  ==============
 
-These are revision A's figures of the 1.1 flow (release 1.1's ``views/A``, rise edge). The
-development builds with spare cells give sign-off's clock arrival figure at the slow corner
-(``clock_arrival_clk_func_slow``, functional mode) of 2.105 ns in A and 2.113 ns in C and D;
-the table is taken again from the views of the release run of 1.2. The ``pclk`` tree is now
-built of sg13g2_buf_4 and sg13g2_buf_8 where release 1.0 used sg13g2_buf_16, which
-takes its latest arrival from 0.47 to 0.65 ns at the slow corner; the top should take the
-new figures from the Liberty, as before.
+These are revision A's figures of release 1.2 (``views/A``, rise edge), which the release
+run's views equal byte for byte. The views of B, C and D give figures within 11 ps of these
+(latest ``clk`` at slow 2.18 ns in each), and sign-off's mean clock arrival at slow is
+2.105 ns in A, 2.112 ns in B and 2.113 ns in C and D. The ``pclk`` tree is built of sg13g2_buf_4 and sg13g2_buf_8
+where release 1.0 used sg13g2_buf_16, which took its latest arrival from 0.47 to 0.65 ns at
+the slow corner in 1.1; the top should take the figures from the Liberty, as before.
 
 write_timing_model gives the clock-to-output arcs without derates, so the top's 5% derates
 on the block's delay arcs give the same early and late figures as the flat timing. It also
@@ -366,10 +366,8 @@ What is not covered
 - No top-level floorplan, power grid or route has read the LEF yet.
 - The views describe functional mode. Shift mode is given by ``frd_shift.sdc`` and the
   netlist with its SPEF.
-- The views of each revision were accepted by ``make accept`` on their own layouts: those of
-  release 1.1 in its clean-checkout release run (run record Release 1.1 run), those of the
-  four revisions with spare cells in their development builds (run record Spare cells and
-  revision D). Release 1.2's clean-checkout run has not been made yet.
+- The views of each revision were accepted by ``make accept`` on their own layouts in the
+  clean-checkout run of release 1.2 (run record Release 1.2 run, worst difference 0.5 ps).
 - Sign-off times the functional and shift modes only, and checks clock-domain crossings in
   functional mode only. The capture cycle of a scan test (``scan_en`` at 0, ``test_mode`` at
   1) has no mode of its own.

@@ -172,9 +172,10 @@ since D's rows came from a partial run. ``signoff run signoff/frd_eco3.toml --on
 bench,size,routing,constrained,exceptions,sdc,placement,power,slack --record`` then wrote
 its 17 figures.
 
-What was not run: the clean-checkout release run of release 1.2, and whole sign-offs of B
-and C with their committed views and exception lists (only their frozen and rebuilt checks
-were rerun).
+What was not run here: the clean-checkout release run of release 1.2, and whole sign-offs of
+B and C with their committed views and exception lists (only their frozen and rebuilt checks
+were rerun). The release run has since done both, on layouts byte for byte these (run record
+Release 1.2 run).
 
 Clock trees of A
 ----------------

@@ -8,20 +8,17 @@ next tone-frequency word. Once per ramp the block converts each channel's fundam
 phase and amplitude and streams the 512 results. It is one flat block, `frd`, in IHP SG13G2
 at 137.5 MHz, with ten two-port 256x32 SRAM macros in an L-shaped outline.
 
-**Release 1.1** stands: revisions A, B and C each give SIGNOFF PASS with the release bars,
-the power goal of 90 mW included, in one clean-checkout `make -j3 signoff SIGNOFF_THREADS=4
-RELEASE=1` of commit `3c064c7` (run record runs/release-1.1.rst): 84.5, 85.4 and 85.6 mW
-(103.6, 104.5 and 104.7 mW in 1.0). Check out `3c064c7` to rebuild it.
+**Release 1.2** stands: revisions A, B, C and D each give SIGNOFF PASS with the release
+bars, the power goal of 90 mW included, in one clean-checkout `make -j3 signoff
+SIGNOFF_THREADS=4 RELEASE=1` of commit `91b9139` (run record runs/release-1.2.rst): 84.7,
+85.6, 85.7 and 85.7 mW. The base carries 32 groups of spare cells for metal-only changes, A,
+B and C are rebuilt on it, and revision D is made from C by ECO 3 in the metal alone
+(adaptation hold bits `HOLD0` and `HOLD1`, `ID` 0x46524432). The commits after `91b9139`
+add tests, their CI steps and documents, and change no RTL, patch, constraint or flow
+script.
 
-**Release 1.0** stays buildable from commit `23377bc` (run record runs/release-1.0.rst).
-
-**Release 1.2 is in preparation, not released**: the base now carries 32 groups of spare
-cells for metal-only changes, A, B and C are rebuilt on it, and revision D is made from C by
-ECO 3 in the metal alone (adaptation hold bits `HOLD0` and `HOLD1`, `ID` 0x46524432). In
-the development builds each of the four revisions passes every check of its whole sign-off
-but the two that compared files committed after its run (the views and the sign-off record;
-run record runs/spare-cells.rst). The clean-checkout `make signoff RELEASE=1` of all four
-revisions has not been run yet.
+**Release 1.1** stays buildable from commit `3c064c7` (run record runs/release-1.1.rst), and
+**release 1.0** from commit `23377bc` (runs/release-1.0.rst).
 
 <img src="runs/route.png" width="480" alt="routed frd: lane 0 in the northwest, lane 1 in the southwest, snapshots in the southeast, the notch in the northeast">
 
@@ -43,18 +40,17 @@ their groups on A's layout.
 
 ## Targets and results
 
-The figures come from the development builds of release 1.2 with spare cells (the whole
-sign-off of each revision, run record runs/spare-cells.rst, scripts of commit `948f397` and
-later, which the run record names), with release 1.1's figures in parentheses
-(runs/release-1.1.rst). Release 1.0's are in runs/release-1.0.rst.
+The figures come from the release run of 1.2 (run record runs/release-1.2.rst, commit
+`91b9139`), with release 1.1's figures in parentheses (runs/release-1.1.rst). Release 1.0's
+are in runs/release-1.0.rst.
 
 | target | limit | A | B | C | D |
 |---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** with the release bars, rerun at commit `7df6083` (pass) | 30 passed; rebuilt and frozen failed, both pass on a rerun with the new views and exceptions (pass) | 30 passed; rebuilt and frozen failed, both pass on a rerun (pass) | rerun with the release bars at `7df6083`: 31 passed, record failed (3 of its 10 figure rows were missing; written since) |
+| sign-off verdict | SIGNOFF PASS with the release bars | **SIGNOFF PASS**, 31 passed (pass) | **SIGNOFF PASS**, 32 passed (pass) | **SIGNOFF PASS**, 32 passed (pass) | **SIGNOFF PASS**, 32 passed |
 | power, workload at typical | at most 90 mW | **84.69 mW** (84.53) | **85.56 mW** (85.42) | **85.69 mW** (85.58) | **85.69 mW** |
 | sample to tone word | at most 11 cycles | 10 (10) | 10 (10) | 10 (10) | 10 |
 | strobe to 512th result, ready held | at most 11,458 cycles | 9,487 (9,487) | 9,487 (9,487) | 9,487 (9,487) | 9,487 |
-| setup, slow, routed and extracted, 5% OCV | 0 ns; at least 1.0's (A +0.057, B +0.024, C +0.025), D at least C's | +0.1398 ns (+0.0486) | +0.0879 ns (+0.0484) | +0.0873 ns (+0.0554) | +0.0870 ns |
+| setup, slow, routed and extracted, 5% OCV | 0 ns; at least 1.0's (A +0.057, B +0.024, C +0.025), D at least C's | +0.1398 ns (+0.0486) | +0.0879 ns (+0.0484) | +0.0873 ns (+0.0554) | +0.0870 ns, 0.3 ps below C's (listed) |
 | hold, all corners and modes | 0 ns; at least 1.0's (A +0.029, B +0.028, C +0.029), D at least C's | +0.0502 ns (+0.0344) | +0.0502 ns (+0.0350) | +0.0504 ns (+0.0338) | +0.0504 ns |
 | clock-pin slew at typical | at most 150 ps; aim 140 | 92.8 ps (76.1) | 92.9 ps (88.9) | 93.0 ps (118.1) | 93.0 ps |
 | slew, capacitance, fanout | Liberty and SDC | pass | pass | pass | pass |
@@ -78,14 +74,15 @@ cells).
 
 ## Status
 
-Release 1.1 from commit `3c064c7` (runs/release-1.1.rst); release 1.0 from commit `23377bc`
-(runs/release-1.0.rst). Release 1.2 is in preparation (figures above from its development
-builds, runs/spare-cells.rst); the committed views of A, B, C and D are those builds'.
+Release 1.2 from commit `91b9139` (runs/release-1.2.rst), release 1.1 from commit `3c064c7`
+(runs/release-1.1.rst) and release 1.0 from commit `23377bc` (runs/release-1.0.rst). The
+committed views of A, B, C and D are release 1.2's.
 
 Closed:
 - specification, plan (sizes corrected to the synthesized netlist) and the review tables
   (`doc/design_review.rst`); rows S1 to S13 come from the review of the spare cells' plan and
-  revision D's specification, and all but S13 are closed (S3 by the enable test);
+  revision D's specification, and all are closed (S3 by the enable test, S13 by the
+  release run);
 - RTL frozen at `87698f8`, reference model and self-checking testbench with twelve runs
   (`doc/verification.rst`); the bench and model are part of the locked set;
 - spare cells in the base: 32 groups by region, placed by query after global placement,
@@ -105,17 +102,16 @@ Closed:
   +1.2 ns; finding 4 (C's clock-pin slew 118 ps) fixed: a new ECO register far from its leaf
   moves beside the leaf's sinks, and every revision is at 93 ps or less;
 - hand-off views of A to D, each accepted by `make accept` (worst difference 0.5 ps), and the
-  integration notes with revision D.
+  integration notes with revision D;
+- release 1.2: the clean-checkout run of all four revisions gave SIGNOFF PASS with the
+  release bars on each, and its databases, netlists and DEFs are byte for byte those of
+  the development builds.
 
 Open:
-- Release 1.2's clean-checkout `make signoff RELEASE=1` of all four revisions has not been
-  run. At commit `7df6083`, `signoff run --release` gave SIGNOFF PASS on A and passed every
-  check of D but record, whose missing rows were then written; B and C were not rerun whole
-  there. The checks that failed in the
-  development builds only for files committed after them passed on reruns with those files
-  in place (`--only frozen,rebuilt` for B and C, `make accept` for all four), and
-  runs/signoff.csv holds rows recorded from these builds for all four configurations
-  (`--only placement,power,slack --record`).
+- Revision D's setup slack (+0.0870 ns) is 0.3 ps below C's (+0.0873 ns), against the aim
+  that D keep at least C's margins. The path is in lane 0's multiplier, untouched by ECO 3;
+  its launch clock is 0.5 ps later because the router redrew a lane 0 clock net near the
+  changed nets (runs/release-1.2.rst, D's setup against C's). Its hold is C's.
 - Review finding 2 of 1.0 stays partly open: 36 registers of A hang on nets of the tree that
   also drive tree buffers (54 in 1.1, 156 in 1.0), from `tools/clock_trees.tcl` on A's final
   layout (run record Spare cells and revision D, section Clock trees of A).
@@ -123,7 +119,6 @@ Open:
   free-running and the lane trees, whose mean arrivals differ by 0.16 and 0.19 ns at slow and
   0.09 and 0.09 ns at fast (1.1: 0.18, 0.13 and 0.11, 0.07), and 100 endpoints of A stay under
   0.1 ns of hold at fast (92 in 1.1). A's worst hold is +0.0502 ns (1.1: +0.0344).
-- Review row S13 waits for the release run of all four revisions.
 - Revision D's bench cannot see the edge at which `CTRL` loads (the hold-edge test now
   checks it, reading the `CTRL` registers), and a frame captures only samples whose gain is
   0 either way, so the held-lane snapshot check stays weak (listed in the copy's
@@ -163,9 +158,8 @@ with read_slang, Verilator, Icarus Verilog and KLayout, and the IHP SG13G2 kit i
   `signoff run` on its configuration, the four-state check and the scan-shift simulation on
   its final netlist, and the floorplan and chain check on its final database. `make -j3
   signoff SIGNOFF_THREADS=4` judges A while the ECOs are built, at most 14 threads at once,
-  and took 143.7 minutes from a clean checkout for release 1.1 with three revisions (130.5 for
-  1.0); D adds about 40 minutes of layout and sign-off after C. `RELEASE=1` adds the release
-  bars.
+  and took 122.0 minutes from a clean checkout for release 1.2 with four revisions (143.7
+  for 1.1 with three, 130.5 for 1.0). `RELEASE=1` adds the release bars.
 - `make eco2a` and `make eco2a-signoff` run the trial of ECO 2 on revision A alone.
 - `make images-final` draws A's layout and the spare groups (runs/route.png,
   runs/spares.png). `make gds FIX_SETUP=0` builds the fix stage without its setup sizing, as
