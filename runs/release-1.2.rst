@@ -121,11 +121,12 @@ capture clock, on another branch, arrives 0.1 ps earlier.
          ...                                0.0870   slack (MET)
 
 It is one of the nine clock nets that the router redrew beside the changed ones (run record
-Spare cells and revision D). A trial of ECO 3 (``flow/eco3.tcl`` with ``$net setWireType
-FIXED`` on the 64,340 routed nets that it does not touch before ``detail_route_changed``, and
-``ROUTED`` again after it, run on C's final database outside make) gave a DEF byte for byte the
-same as D's, so the router does not honour that mark. No other way of keeping the router off
-the untouched nets was tried. The miss is listed, and D meets timing with +0.0870 ns.
+Spare cells and revision D). Two trials of ECO 3 on C's final database, outside make, marked
+the 64,340 routed nets that ECO 3 does not touch before ``detail_route_changed`` and took the
+mark off after it: the first with ``$net setWireType FIXED``, the second with ``$net
+setDoNotTouch 1``. Each gave a DEF byte for byte the same as D's, with the same nine clock
+nets redrawn, so the router honours neither mark. No other way of keeping the router off the
+untouched nets was tried. The miss is listed, and D meets timing with +0.0870 ns.
 
 Against the recorded builds
 ---------------------------

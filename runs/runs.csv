@@ -54,4 +54,5 @@ release-1.2-a,87698f8,signoff,0.140,,0.050,0,0,806187,release-1.2.rst
 release-1.2-b,87698f8+eco1,signoff,0.088,,0.050,0,0,809841,release-1.2.rst
 release-1.2-c,87698f8+eco1+eco2,signoff,0.087,,0.050,0,0,812521,release-1.2.rst
 release-1.2-d,87698f8+eco1+eco2+eco3,signoff,0.087,,0.050,0,0,812521,release-1.2.rst
-eco3-fixed-nets-trial,87698f8+eco1+eco2+eco3,eco,,,,,0,812521,release-1.2.rst
+eco3-fixed-wires-trial,87698f8+eco1+eco2+eco3,eco,,,,,0,812521,release-1.2.rst
+eco3-dont-touch-trial,87698f8+eco1+eco2+eco3,eco,,,,,0,812521,release-1.2.rst
