@@ -3,7 +3,22 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 ROOT     := $(abspath .)
+
+# SPEED GRADE
+# GRADE=150 builds the 150 MHz grade: clk at 6.666 ns, its own folder and its own settings
+# where a stage has them. The base (GRADE=base) is built as released.
+GRADE ?= base
+ifeq ($(GRADE),150)
+FLOW_DIR ?= build/g150
+export FRD_GRADE := 150
+export FRD_CLK_PERIOD := 6.666
+GRADE_STAMP := "grade 150"
+else ifeq ($(GRADE),base)
 FLOW_DIR ?= build/flow
+GRADE_STAMP :=
+else
+$(error GRADE is base or 150)
+endif
 # Layouts repeat exactly only at a fixed thread count, and the recorded ones were built at 6.
 # SIGNOFF_THREADS sets signoff run's jobs alone, which do not change its results.
 THREADS  ?= 6
@@ -49,7 +64,7 @@ TOOL_VERSIONS := $(shell yosys -V; openroad -version)
 SYNTH_INPUTS := $(VERILOG_FILES) flow/config.mk flow/synth_adders.tcl design.json
 
 $(FLOW)/stamps/synth: FORCE
-	$(call stamp,$(SYNTH_INPUTS),"$(TOOL_VERSIONS)" "$(VERILOG_FILES)")
+	$(call stamp,$(SYNTH_INPUTS),"$(TOOL_VERSIONS)" $(GRADE_STAMP) "$(VERILOG_FILES)")
 
 $(FLOW)/results/1_synth.v: $(FLOW)/stamps/synth
 	rm -rf $(FLOW)/results/1_* $(FLOW)/logs/1_* $(FLOW)/reports/synth_*
@@ -70,7 +85,7 @@ endef
 STAGE_COMMON := flow/setup.tcl flow/check_constraints.tcl constraints/frd.sdc
 
 $(FLOW)/stamps/floorplan: $(FLOW)/results/1_synth.v FORCE
-	$(call stamp,$(STAGE_COMMON) flow/floorplan.tcl $<,"$(TOOL_VERSIONS)")
+	$(call stamp,$(STAGE_COMMON) flow/floorplan.tcl $<,"$(TOOL_VERSIONS)" $(GRADE_STAMP))
 
 $(FLOW)/floorplan.odb: $(FLOW)/stamps/floorplan
 	$(call openroad_stage,flow/floorplan.tcl,floorplan)
@@ -78,7 +93,7 @@ $(FLOW)/floorplan.odb: $(FLOW)/stamps/floorplan
 floorplan: $(FLOW)/floorplan.odb
 
 $(FLOW)/stamps/place: $(FLOW)/floorplan.odb FORCE
-	$(call stamp,$(STAGE_COMMON) flow/place.tcl flow/spares.tcl flow/report_timing.tcl $<,"$(TOOL_VERSIONS)")
+	$(call stamp,$(STAGE_COMMON) flow/place.tcl flow/spares.tcl flow/report_timing.tcl $<,"$(TOOL_VERSIONS)" $(GRADE_STAMP))
 
 $(FLOW)/place.odb: $(FLOW)/stamps/place
 	$(call openroad_stage,flow/place.tcl,place)
@@ -86,7 +101,7 @@ $(FLOW)/place.odb: $(FLOW)/stamps/place
 place: $(FLOW)/place.odb
 
 $(FLOW)/stamps/groute: $(FLOW)/place.odb FORCE
-	$(call stamp,$(STAGE_COMMON) flow/groute.tcl flow/layer_capacity.tcl flow/report_timing.tcl $<,"$(TOOL_VERSIONS)")
+	$(call stamp,$(STAGE_COMMON) flow/groute.tcl flow/layer_capacity.tcl flow/report_timing.tcl $<,"$(TOOL_VERSIONS)" $(GRADE_STAMP))
 
 $(FLOW)/groute.odb: $(FLOW)/stamps/groute
 	$(call openroad_stage,flow/groute.tcl,groute)
@@ -98,7 +113,7 @@ groute: $(FLOW)/groute.odb
 # Scan stitching, clock tree, global route with antenna repair and fill, detailed route,
 # and the final views. Each stage starts from the database of the one before.
 $(FLOW)/stamps/scan: $(FLOW)/place.odb FORCE
-	$(call stamp,$(STAGE_COMMON) flow/scan.tcl $<,"$(TOOL_VERSIONS)")
+	$(call stamp,$(STAGE_COMMON) flow/scan.tcl $<,"$(TOOL_VERSIONS)" $(GRADE_STAMP))
 
 $(FLOW)/scan.odb: $(FLOW)/stamps/scan
 	$(call openroad_stage,flow/scan.tcl,scan)
@@ -106,7 +121,7 @@ $(FLOW)/scan.odb: $(FLOW)/stamps/scan
 scan: $(FLOW)/scan.odb
 
 $(FLOW)/stamps/cts: $(FLOW)/scan.odb FORCE
-	$(call stamp,$(STAGE_COMMON) flow/cts.tcl flow/report_timing.tcl flow/report_clock.tcl $<,"$(TOOL_VERSIONS)")
+	$(call stamp,$(STAGE_COMMON) flow/cts.tcl flow/skew.tcl flow/report_timing.tcl flow/report_clock.tcl $<,"$(TOOL_VERSIONS)" $(GRADE_STAMP))
 
 $(FLOW)/cts.odb: $(FLOW)/stamps/cts
 	$(call openroad_stage,flow/cts.tcl,cts)
@@ -114,13 +129,13 @@ $(FLOW)/cts.odb: $(FLOW)/stamps/cts
 cts: $(FLOW)/cts.odb
 
 $(FLOW)/stamps/route_global: $(FLOW)/cts.odb FORCE
-	$(call stamp,$(STAGE_COMMON) flow/route.tcl flow/layer_capacity.tcl flow/report_timing.tcl flow/report_clock.tcl $<,"$(TOOL_VERSIONS)")
+	$(call stamp,$(STAGE_COMMON) flow/route.tcl flow/layer_capacity.tcl flow/report_timing.tcl flow/report_clock.tcl $<,"$(TOOL_VERSIONS)" $(GRADE_STAMP))
 
 $(FLOW)/route_global.odb: $(FLOW)/stamps/route_global
 	$(call openroad_stage,flow/route.tcl,route_global)
 
 $(FLOW)/stamps/route: $(FLOW)/route_global.odb FORCE
-	$(call stamp,flow/setup.tcl flow/droute.tcl $<,"$(TOOL_VERSIONS)")
+	$(call stamp,flow/setup.tcl flow/droute.tcl $<,"$(TOOL_VERSIONS)" $(GRADE_STAMP))
 
 $(FLOW)/route.odb: $(FLOW)/stamps/route
 	$(call openroad_stage,flow/droute.tcl,route)
@@ -129,7 +144,7 @@ route: $(FLOW)/route.odb
 
 # Repair on the extracted routed layout, routed again as an ECO, with antenna diodes and fill.
 $(FLOW)/stamps/repair: $(FLOW)/route.odb FORCE
-	$(call stamp,$(STAGE_COMMON) flow/extract.tcl flow/corner_spef.tcl flow/repair.tcl flow/recover.tcl flow/electrical.tcl flow/antennas.tcl flow/detail_route.tcl flow/report_clock.tcl $<,"$(TOOL_VERSIONS)")
+	$(call stamp,$(STAGE_COMMON) flow/extract.tcl flow/corner_spef.tcl flow/repair.tcl flow/recover.tcl flow/electrical.tcl flow/antennas.tcl flow/detail_route.tcl flow/report_clock.tcl $<,"$(TOOL_VERSIONS)" $(GRADE_STAMP))
 
 $(FLOW)/repair.odb: $(FLOW)/stamps/repair
 	$(call openroad_stage,flow/extract.tcl,extract)
@@ -137,7 +152,7 @@ $(FLOW)/repair.odb: $(FLOW)/stamps/repair
 
 # A second round from the first one's database, with more setup margin.
 $(FLOW)/stamps/repair2: $(FLOW)/repair.odb FORCE
-	$(call stamp,$(STAGE_COMMON) flow/extract.tcl flow/corner_spef.tcl flow/repair.tcl flow/recover.tcl flow/electrical.tcl flow/antennas.tcl flow/detail_route.tcl flow/report_clock.tcl $<,"$(TOOL_VERSIONS)" "repair repair2 0.1")
+	$(call stamp,$(STAGE_COMMON) flow/extract.tcl flow/corner_spef.tcl flow/repair.tcl flow/recover.tcl flow/electrical.tcl flow/antennas.tcl flow/detail_route.tcl flow/report_clock.tcl $<,"$(TOOL_VERSIONS)" $(GRADE_STAMP) "repair repair2 0.1")
 
 # The round's settings go on the command lines. Target-specific exports would also reach
 # the first round whenever make builds it as a prerequisite of this one.
@@ -152,7 +167,7 @@ repair: $(FLOW)/repair2.odb
 # The last slew and capacitance misses, mended as an ECO on the second round's database with
 # the extraction of that database.
 $(FLOW)/stamps/fix: $(FLOW)/repair2.odb FORCE
-	$(call stamp,$(STAGE_COMMON) flow/extract.tcl flow/corner_spef.tcl flow/fix.tcl flow/electrical.tcl flow/antennas.tcl flow/detail_route.tcl $<,"$(TOOL_VERSIONS)" $(if $(filter 1,$(FIX_SETUP)),"fix_setup 1"))
+	$(call stamp,$(STAGE_COMMON) flow/extract.tcl flow/corner_spef.tcl flow/fix.tcl flow/electrical.tcl flow/antennas.tcl flow/detail_route.tcl $<,"$(TOOL_VERSIONS)" $(GRADE_STAMP) $(if $(filter 1,$(FIX_SETUP)),"fix_setup 1"))
 
 $(FLOW)/fix.odb: $(FLOW)/stamps/fix
 	$(call openroad_stage,flow/extract.tcl,extract3,REPAIR_IN=repair2)
@@ -161,7 +176,7 @@ $(FLOW)/fix.odb: $(FLOW)/stamps/fix
 fix: $(FLOW)/fix.odb
 
 $(FLOW)/stamps/final: $(FLOW)/fix.odb FORCE
-	$(call stamp,$(STAGE_COMMON) flow/final.tcl flow/corner_spef.tcl flow/report_timing.tcl flow/report_clock.tcl flow/stream.py $<,"$(TOOL_VERSIONS)")
+	$(call stamp,$(STAGE_COMMON) flow/final.tcl flow/corner_spef.tcl flow/report_timing.tcl flow/report_clock.tcl flow/stream.py $<,"$(TOOL_VERSIONS)" $(GRADE_STAMP))
 
 $(FLOW)/final.gds: $(FLOW)/stamps/final
 	$(call openroad_stage,flow/final.tcl,final)
@@ -315,14 +330,15 @@ endif
 RELEASE ?= 0
 SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release,)
 
-# $(1) revision, $(2) configuration, $(3) flow folder, $(4) what builds the layout. The views
-# come first, since the rebuilt check compares the committed ones with them. Each revision
-# runs every step and leaves its result in build/signoff-REV.rc, so that `make -j3 signoff`
-# judges A while the ECO layouts are built, and the target fails at the end if anything did.
+# $(1) revision, $(2) configuration, $(3) flow folder, $(4) what builds the layout, $(5) the
+# views' settings beyond the base's. The views come first, since the rebuilt check compares
+# the committed ones with them. Each revision runs every step and leaves its result in
+# build/signoff-REV.rc, so that `make -j3 signoff` judges A while the ECO layouts are built,
+# and the target fails at the end if anything did.
 define signoff_revision
 signoff-$(1): $(4)
 	@failed=0; \
-	$$(MAKE) --no-print-directory views accept VIEWS_REV=$(1) VIEWS_FLOW_DIR=$(3) || failed=1; \
+	$$(MAKE) --no-print-directory views accept VIEWS_REV=$(1) VIEWS_FLOW_DIR=$(3) $(5) || failed=1; \
 	signoff run $(2) -j $$(SIGNOFF_THREADS) $$(SIGNOFF_FLAGS) --out $(3)/signoff || failed=1; \
 	tools/run_xcheck.sh $(3)/xcheck $(3)/final.v || failed=1; \
 	tools/run_scan_shift.sh $(3)/final.v $(3)/scan_shift || failed=1; \
@@ -334,10 +350,21 @@ $(eval $(call signoff_revision,A,signoff/frd.toml,build/flow,$(FLOW)/final.gds))
 $(eval $(call signoff_revision,B,signoff/frd_eco1.toml,build/eco1/flow,eco1))
 $(eval $(call signoff_revision,C,signoff/frd_eco2.toml,build/eco2/flow,eco2))
 $(eval $(call signoff_revision,D,signoff/frd_eco3.toml,build/eco3/flow,eco3))
+$(eval $(call signoff_revision,G150,signoff/frd_150.toml,build/g150,g150,GRADE=150 VIEWS_CONFIG=signoff/frd_150.toml))
 
-signoff: signoff-A signoff-B signoff-C signoff-D
-	@for rev in A B C D; do echo "revision $$rev: $$(test "$$(cat build/signoff-$$rev.rc)" = 0 && echo pass || echo FAILED)"; done
-	@test "$$(cat build/signoff-A.rc build/signoff-B.rc build/signoff-C.rc build/signoff-D.rc)" = "$$(printf '0\n0\n0\n0')"
+SIGNED := A B C D G150
+
+signoff: $(addprefix signoff-,$(SIGNED))
+	@for rev in $(SIGNED); do echo "revision $$rev: $$(test "$$(cat build/signoff-$$rev.rc)" = 0 && echo pass || echo FAILED)"; done
+	@test -z "$$(cat $(foreach rev,$(SIGNED),build/signoff-$(rev).rc) | grep -v '^0$$')"
+
+# 150 MHZ GRADE
+# Revision A's RTL with clk at 6.666 ns, built with the grade's settings in its own folder.
+# FLOW_DIR goes on the command line, because this make exports the base's.
+g150:
+	$(MAKE) --no-print-directory gds GRADE=150 FLOW_DIR=build/g150 THREADS=$(THREADS)
+
+.PHONY: g150
 
 # PICTURES
 # The GUI renders off screen. Pictures are made on request, not in CI.

@@ -15,11 +15,19 @@ if {$frd_mode ni {flow func shift}} {
 }
 
 # CLOCKS
+# The 150 MHz grade sets FRD_CLK_PERIOD to 6.666 ns. Everything else is the base's.
+if {[info exists ::FRD_CLK_PERIOD]} {
+  set func_clk_period $::FRD_CLK_PERIOD
+} elseif {[info exists ::env(FRD_CLK_PERIOD)]} {
+  set func_clk_period $::env(FRD_CLK_PERIOD)
+} else {
+  set func_clk_period 7.272
+}
 if {$frd_mode eq "shift"} {
   set clk_period 40.0
   set pclk_period 40.0
 } else {
-  set clk_period 7.272
+  set clk_period $func_clk_period
   set pclk_period 20.0
 }
 
@@ -136,7 +144,7 @@ if {$frd_mode eq "shift"} {
 # the receiver reads it only after that edge has passed its two-flop synchronizer, so the
 # bound keeps each bus settled before it is read. Hold has no meaning across the
 # asynchronous boundary.
-set crossing_bound 7.272
+set crossing_bound $func_clk_period
 
 # Bridge request into the clk synchronizer
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells u_apb.br_req*] -to [get_pins u_core_regs.u_br_req_sync.stage1*/D]
@@ -215,8 +223,8 @@ if {$frd_mode eq "flow"} {
 # flop's setup time at the slow corner (0.35 ns) and the reserve, counted from the launching
 # clock pin. The discarded bits of a product are the run of unloaded bits that starts at its
 # lowest unloaded bit, as the flow's timing report reads them. Sign-off's modes carry no
-# such bound.
-if {$frd_mode eq "flow"} {
+# such bound. The 150 MHz grade keeps no reserve, because no ECO is planned on its layout.
+if {$frd_mode eq "flow" && ![info exists ::env(FRD_GRADE)]} {
   set low_bit_buses [dict create]
   foreach net [get_nets -quiet {u_lane*.update_*_product* u_lane*.*.update_*_product*}] {
     if {[regexp {^(.*)\[([0-9]+)\]$} [get_full_name $net] -> bus bit]} {

@@ -760,3 +760,120 @@ the design's other nets. Beyond
 500 um the hold flop drives a spare ``sg13g2_buf_4`` of a group beside it, and one more
 repeater joins for each further 1,200 um. The path has a whole 7.27 ns cycle, from the hold
 flop to ``e1_zero_gain``.
+
+150 MHz speed grade
+-------------------
+
+The grade ``frd_150`` is revision A's function at 150 MHz, so that a faster chip can drop the
+block into the same floorplan. Its RTL is A's (frozen at 87698f8), cycle for cycle at the
+ports: 10 cycles from sample to tone word and 9,487 cycles for a frame of 512 results. Its
+outline, pin sides, pins and pin order are A's, so its LEF footprint is A's. Its limits differ
+from the base's only in three places:
+
+========================  ===============  ===============
+limit                     base             grade
+========================  ===============  ===============
+``clk`` period, ``func``  7.272 ns         6.666 ns
+frame goal                11,458 cycles    12,500 cycles
+power, workload, typical  90.0 mW          98.0 mW
+========================  ===============  ===============
+
+Everything else is the base's: ``pclk`` at 50 MHz and shift at 25 MHz, the uncertainties and
+5% OCV, the port budgets in ns, cells, IR drop (1.5% for the block), routing layers, spare
+cells, scan and clock gating. Because the port budgets stay in ns, every core-to-core path
+loses 0.606 ns and the port paths lose the same from their internal part.
+
+The grade is built by ``make g150`` in ``build/g150``. ``GRADE=150`` selects the period (the
+SDC reads ``FRD_CLK_PERIOD``) and the grade's settings where a stage has them. With the
+default ``GRADE=base`` every stage is built as released.
+
+Where the base stands at 6.666 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's revision A has +0.140 ns of setup at 7.272 ns. Read at 6.666 ns, 183 of its
+9,135 setup endpoints fall short of +0.02 ns (sign-off's slack table, ``func``, slow corner):
+
+=============================================  =========  ============  ============
+endpoint class                                 endpoints  slack, 7.272  slack, 6.666
+=============================================  =========  ============  ============
+E5 update products (``e5_sin/cos_delta``)      65         0.140         -0.466
+E7 prediction products (``e7_*_term``)         36         0.161         -0.445
+E3 rotation (``e3_rotation``)                  15         0.176         -0.430
+sine tables of the ramp reference              24         0.176         -0.430
+E4 gain and its copies                         29         0.300         -0.306
+lane control (``cal_pending_q``,               2          0.327         -0.279
+``cal_port_enable_q``)
+CORDIC (``u_cordic.x``)                        4          0.393         -0.213
+E8 sum (``e8_sum``)                            7          0.394         -0.212
+lane clock gate enable                         1          0.605         -0.001
+=============================================  =========  ============  ============
+
+The rest keeps its margin: the SRAM reads into E2 keep 1.13 ns at 7.272 (0.52 ns at 6.666),
+the macro inputs 2.3 ns and the outputs 2.6 ns, and shift mode runs at 40 ns.
+
+The worst E5 path of release 1.2 shows where a product's cycle goes, at the slow corner:
+
+=======================================================  ========  ========
+step                                                     1.2, ns   budget
+=======================================================  ========  ========
+launch clock after the capture clock, less pessimism     0.08      0.00
+digit register, clock to output (59 fF)                  0.58      0.45
+digit fanout, four buffers in a row                      1.25      0.50
+Booth selection and carry-save tree                      2.56      2.50
+final adder, 22 gates (nearly all ``nand2``)             2.03      1.40
+capture setup (0.35 ns of slew at D)                     0.42      0.34
+uncertainty                                              0.22      0.22
+total                                                    7.13      5.41
+=======================================================  ========  ========
+
+The budget leaves about 1.2 ns for the wires and repair that placement does not yet see.
+
+How each class gains what it lacks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We take physical means first and change RTL only where a placed or routed report shows that a
+path cannot be met otherwise.
+
+- Final adders. Each lane product ends in one carry-propagate adder, inferred in
+  ``frd_lane_dot`` and mapped with a Kogge-Stone carry tree. ABC's area script then rebuilds
+  it into strings of ``nand2``. For the grade the synthesis script cuts each of the 18 final
+  adders out into a kept module and maps it as the coefficient adders are mapped, with the
+  speed script. This keeps a parallel-prefix carry of about log2(n) levels, as in the
+  carry-lookahead tree of "An Introduction to High-Speed Addition" (Laboratory Exercise 10),
+  section 2.2, Two-Level Carry-lookahead Addition. The RTL and its function are unchanged.
+- Useful skew. The product registers of E3, E4 and E5 and of E7 and E8 are clocked late in
+  steps of one sg13g2_buf_4 (about 0.15 ns at the slow corner): E3 one step, E4 two, E5
+  three, E7 one and E8 two. E3 to E5 then borrow from E6 and E7 and E8 from E9, which keep
+  over a nanosecond. The port registers keep their places on the tree.
+- Digit and gain fanout. The Booth digit and gain registers drive eight to sixty selection
+  gates through strings of small buffers. Repair at the grade's period sizes them, and the
+  register itself goes to sg13g2_sdfrbpq_2 where it drives the string.
+- Capture setup. The scan flop with reset takes 0.33 to 0.46 ns of setup at the slow corner,
+  and the high end comes with slow data edges. The last gate of a product is sized so that
+  the slew at D stays under 0.15 ns. There is no faster scan flop in the kit, and every
+  register keeps its scan flop.
+- Sine tables, E4 saturation, E8, the CORDIC and the lane control registers miss by 0.3 ns or
+  less. Sizing and the skew above are expected to cover them.
+- Macro reads keep their early branch clocks (about 0.7 ns ahead of the registers). Macro
+  writes and ports keep over 1.9 ns at 6.666 ns.
+
+If these do not close the products, the next means is RTL: the Booth selection can move a
+stage earlier for the operands that are known a cycle ahead (as the digits already are),
+behind a parameter whose default is the released structure. Such a change moves registers,
+so it is covered by the locked bench and its mutants, not by an equivalence proof.
+
+Hold, power and what the top sees
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Hold does not depend on the period, but the late product registers lose hold margin on
+  every short path into them. The only short paths are the scan data inputs from chain
+  neighbours, which the flow repairs. The free-running tree stays balanced with the lane
+  trees, so hold into the lanes does not rest on skew between them.
+- Dynamic power scales with the clock: release 1.2's 84.69 mW becomes about 92.4 mW at
+  150 MHz before any sizing. The speed-mapped adders, the sized fanout and the skew buffers
+  must fit in the 5.6 mW left under the 98 mW goal.
+- The static IR drop scales the same way, from 0.12% to about 0.13%, against the block's
+  1.5%.
+- The top sees the same LEF, pins and budgets in ns. The latency from sample to tone word is
+  66.7 ns (72.7 ns in the base), and a frame takes 63.2 us (69.0 us). The clock latency and
+  the Liberty arcs are the grade's own and come with its views.

@@ -542,6 +542,10 @@ foreach entry $macro_pins {
     [pin_name [$macro findITerm $pin]] $arrival $root_name [lindex [dict get $trees $root_name] 0]]
 }
 
+if {[info exists ::env(FRD_GRADE)] && $::env(FRD_GRADE) eq "150"} {
+  source $::env(FRD_ROOT)/flow/skew.tcl
+}
+
 # PROPAGATED CLOCKS
 # The port budgets count from the mean clock arrival, which needs the built tree, so the
 # SDC is read again before any repair.
@@ -621,7 +625,7 @@ estimate_parasitics -placement
 # keeps 50 ps over the uncertainty, because the routed parasitics still move it.
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin 0.05
-set rebuffers [get_cells -quiet rebuffer*]
+set rebuffers [get_cells -quiet $rebuffer_pattern]
 if {[llength $rebuffers]} {
   remove_buffers {*}$rebuffers
   repair_timing -setup -repair_tns 100 -setup_margin 0.05 -sequence unbuffer,sizeup,swap,clone,split

@@ -101,7 +101,7 @@ repair_timing -setup -repair_tns 100 -setup_margin 0.05
 # chains then lie on the worst paths themselves (17 in a row on E7 in the first placement).
 # They are removed and the repair runs again without the buffering move. An empty list
 # would make remove_buffers strip every buffer, so it is guarded.
-set rebuffers [get_cells -quiet rebuffer*]
+set rebuffers [get_cells -quiet $rebuffer_pattern]
 if {[llength $rebuffers]} {
   remove_buffers {*}$rebuffers
   repair_timing -setup -repair_tns 100 -setup_margin 0.05 -sequence unbuffer,sizeup,swap,clone,split

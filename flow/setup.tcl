@@ -16,3 +16,10 @@ read_lef $sram_dir/lef/${sram_name}.lef
 # CELLS KEPT OUT OF REPAIR
 # The clock gate is on this list too, but the RTL instantiates it, so it stays.
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# SPEED GRADE
+# The repair names a buffer inside a module after its scope, so the rebuffers in the
+# multipliers carry a prefix (u_lane1.rotation/rebuffer29022). The base's cleanup matches
+# top-level names only and leaves those in place; the 150 MHz grade removes them all.
+set frd_grade [expr {[info exists ::env(FRD_GRADE)] ? $::env(FRD_GRADE) : "base"}]
+set rebuffer_pattern [expr {$frd_grade eq "150" ? {rebuffer* */rebuffer*} : {rebuffer*}}]

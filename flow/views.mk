@@ -5,6 +5,7 @@
 VIEWS_REV      ?= A
 VIEWS_FLOW_DIR ?= build/flow
 VIEWS_THREADS  ?= 3
+VIEWS_CONFIG   ?= signoff/frd.toml
 VIEWS_DIR      := build/views-$(VIEWS_REV)
 VIEWS_COMMIT   := views/$(VIEWS_REV)
 VIEWS_FLOW     := $(abspath $(VIEWS_FLOW_DIR))
@@ -70,7 +71,7 @@ $(VIEWS_DIR)/frd_%.lib: $(VIEWS_FLOW)/final.odb flow/views.sdc constraints/frd.s
 	@mkdir -p $(@D)/logs
 	$(VIEWS_ENV) VIEWS_CORNER=$* $(VIEWS_OPENROAD) flow/views_liberty.tcl > $(@D)/logs/liberty_$*.log 2>&1 \
 		|| { tail -20 $(@D)/logs/liberty_$*.log; exit 1; }
-	python3 tools/accept_wrapper.py $(@D)/frd_$*.model.lib signoff/frd.toml func \
+	python3 tools/accept_wrapper.py $(@D)/frd_$*.model.lib $(VIEWS_CONFIG) func \
 		$(@D)/frd_$*.wrapper.v $(@D)/frd_$*.wrapper.sdc
 	VIEWS_CELL_LIB=$(VIEWS_CELLS_$*) VIEWS_MODEL_LIB=$(@D)/frd_$*.model.lib VIEWS_WRAPPER=$(@D)/frd_$*.wrapper \
 		VIEWS_DRIVES=$(@D)/frd_$*.drives sta -no_init -exit flow/views_drive.tcl > $(@D)/logs/drive_$*.log 2>&1 \
@@ -92,7 +93,7 @@ ACCEPT_DIR       ?= build/accept-$(VIEWS_REV)
 ACCEPT_TOLERANCE ?= 0.020
 
 define accept_corner
-	python3 tools/accept_wrapper.py $(ACCEPT_VIEWS)/frd_$(1).lib signoff/frd.toml func \
+	python3 tools/accept_wrapper.py $(ACCEPT_VIEWS)/frd_$(1).lib $(VIEWS_CONFIG) func \
 		$(ACCEPT_DIR)/frd_top_$(1).v $(ACCEPT_DIR)/frd_top_$(1).sdc
 	ACCEPT_LIBERTY="$(VIEWS_CELLS_$(1)) $(ACCEPT_VIEWS)/frd_$(1).lib" ACCEPT_NETLIST=$(ACCEPT_DIR)/frd_top_$(1).v \
 		ACCEPT_TOP=frd_top ACCEPT_SDC=$(ACCEPT_DIR)/frd_top_$(1).sdc ACCEPT_TABLE=$(ACCEPT_DIR)/view_$(1).txt \

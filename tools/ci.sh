@@ -84,6 +84,13 @@ step hold_edge tools/run_hold_edge.sh "$out/hold-edge"
 step hold_edge_late expect_failure_with "^HOLD_EDGE FAIL: lane 0, case [0-9]+ \(set HOLD0\): .* used the normal update where HOLD0 applies" \
     env HOLD_EDGE_PATCH=tests/cases/hold_edge_late.patch tools/run_hold_edge.sh "$out/hold-edge-late"
 
+# 150 MHZ GRADE
+# Revision A's RTL with clk at 6.666 ns: its design file, and its bench at that period.
+step grade_design tools/check_grade_design.py design.json designs/frd_150.json 6.666
+sed 's#"rtl/frd_cordic.sv",##' designs/frd_150.json > "$out/grade_damaged.json"
+step grade_design_damaged expect_failure_with "^GRADE DESIGN FAIL: files differs" tools/check_grade_design.py design.json "$out/grade_damaged.json" 6.666
+step function_g150 run_signoff "$out/function_g150.txt" signoff/frd_150.toml --only lock,design,bench --out build/ci/signoff-g150
+
 # FLOW THROUGH PLACEMENT
 step flow make place THREADS=6
 step eco_provisions tclsh tools/check_eco_provisions.tcl build/flow/results/1_synth.v 2
