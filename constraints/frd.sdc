@@ -206,9 +206,9 @@ set_false_path -hold -from [get_ports presetn] -to [get_cells u_apb_reset_sync.s
 # FLOW MODE
 # The flow leaves scan_en and test_mode free, which opens paths from them and from rst_n
 # (through the reset bypass) into pclk registers. All three are static while the clocks run,
-# so these paths are only bounded.
+# so these paths are only bounded, at the base's core period in every grade.
 if {$frd_mode eq "flow"} {
-  set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {scan_en test_mode rst_n}] -to [get_clocks pclk]
+  set_max_delay 7.272 -ignore_clock_latency -from [get_ports {scan_en test_mode rst_n}] -to [get_clocks pclk]
 }
 # Static test controls, no hold against pclk in the flow's mode
 if {$frd_mode eq "flow"} {

@@ -37,6 +37,8 @@ set groups {
   frame {u_frame.*}
   core_regs {u_core_regs.*}
   apb {u_apb.*}
+  lane_control {u_lane*.cal_pending_q* u_lane*.cal_port_enable_q* u_lane*.channel_q*}
+  clock_gates {}
   macro_pins {}
   outputs {}
 }
@@ -45,6 +47,8 @@ puts $table "group,slack_ns,startpoint,endpoint"
 foreach {group patterns} $groups {
   if {$group eq "outputs"} {
     set endpoints [all_outputs]
+  } elseif {$group eq "clock_gates"} {
+    set endpoints [get_pins -quiet u_lane*.lane_gate.gate/GATE]
   } elseif {$group eq "macro_pins"} {
     set endpoints [get_pins -of_objects [get_cells -quiet u_lane*.*_memory.macro] -filter "direction == input"]
   } else {
