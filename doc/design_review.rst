@@ -360,5 +360,113 @@ lane in a 7.27 ns cycle, with distances measured on release 1.1's layout of revi
        removed, resized or moved
      - closed
 
+150 MHz speed grade
+-------------------
+
+The grade's section of the plan (plan, 150 MHz speed grade) was checked before the grade was
+routed, against the requirements, the grade's limits, release 1.2's sign-off of revision A read
+at 6.666 ns and the first trial layouts at 6.666 ns. The cases below were worked through with
+those figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 14 6
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - state
+   * - G1
+     - With the final adders of all 20 lane products and both E8 sums cut out and mapped for
+       speed, the synthesized cells fill 47.72% of the L core at sizing, against 46% within
+       0.5 points in the fixed outline. The cut also keeps logic that the area script had
+       shared between each carry-save tree and its adder.
+     - serious
+     - Only the adders of the E3 rotation, the E4 gain and E8 are cut out (46.20% in a
+       trial). E5 and E7 take clock skew instead.
+     - the grade's floorplan check (utilization item)
+     - open
+   * - G2
+     - The skew of whole buffer steps did not add up: E5's worst paths start at the gain
+       copies, which were late themselves, E6 keeps 0.71 ns at 6.666 ns before lending, not
+       over a nanosecond, and from E2 to E6 the worst slacks sum to -0.48 ns, so skew alone
+       cannot close E3 to E5. The tree also spreads a lane's registers by about 0.3 ns, so a
+       fixed count of buffers left some capture registers ahead of their launch registers.
+     - moderate
+     - Late clocks by target arrival after the lane mean: E3 0.15, E4 0.30, E5 0.55, E7
+       0.35, E8 0.55 ns, and the plan gives each class's residual for the adders and sizing.
+     - the grade's stage reports after the tree and at the end; sign-off setup of frd_150
+     - open
+   * - G3
+     - The plan's lane control class is a port path: ``iq0_chan_zero`` drives about eight
+       gates before ``cal_pending_q`` and ``cal_port_enable_q``, which keep -0.279 and
+       -0.143 ns at 6.666 ns, and the stage report did not show them.
+     - moderate
+     - The plan names it a port path. The stage report has a lane control group, and the
+       repair sizes the path.
+     - sign-off setup of frd_150 on the ``iq*_chan_zero`` paths
+     - open
+   * - G4
+     - The lane clock-gate enable keeps -0.001 ns at 6.666 ns. Its launching registers are
+       leaves of the tree and the gate stands at the trunk, about 1.8 ns apart.
+     - moderate
+     - A clock-gate group in the stage report. The repair after the tree mends the path, as
+       it does in the base (-2.36 ns before it there).
+     - sign-off clock-gating setup of frd_150
+     - open
+   * - G5
+     - ``make signoff-G150`` compares committed views that did not exist, and nothing checked
+       that the grade's LEF equals A's.
+     - moderate
+     - The grade's views are committed from its layout and compared by its configuration,
+       and CI compares its LEF with A's but for the first line, which names the revision.
+     - ``make signoff-G150``; CI step grade_lef
+     - open
+   * - G6
+     - A top that balances its clock to the latest arrival in the grade's Liberty would clock
+       the block early against the port registers, since the late product registers move the
+       latest arrival by up to 0.55 ns and the port budgets count from the mean. The
+       integration notes had no grade section (reset bound, power, clock).
+     - moderate
+     - A grade section in the integration notes: the balance target is the mean arrival of
+       the port registers, with the reset bound of 6.666 ns and the grade's power.
+     - ``make accept`` for G150; integration notes
+     - open
+   * - G7
+     - The 5.6 mW left under 98 mW was not itemized. The skew buffers alone take about
+       1.3 mW at 150 MHz.
+     - moderate
+     - The plan itemizes it, and the grade's power is measured on its layout.
+     - sign-off power of frd_150
+     - open
+   * - G8
+     - The flow-only bounds on the static ``scan_en``, ``test_mode`` and ``rst_n`` paths into
+       ``pclk`` registers shrank with the core period (-0.41 ns at global route), so repair
+       would size trees that never switch at speed.
+     - minor
+     - The bound stays at 7.272 ns in every grade. ``scan_en`` into the scan-enable pins is
+       still timed at the core period in the flow's mode, as in the base.
+     - the grade's stage reports (``apb`` group)
+     - open
+   * - G9
+     - The sine tables miss by 0.43 ns at 6.666 ns, not 0.3 ns or less, and took no skew,
+       although their magnitude registers keep 1.94 ns into the reference registers.
+     - minor
+     - The magnitude registers are clocked 0.30 ns late. The CORDIC, whose registers form a
+       loop, is left to sizing.
+     - the grade's stage reports (``ramp_ref``, ``frame``); sign-off setup of frd_150
+     - open
+   * - G10
+     - The plan said that everything else is the base's, but the grade carries no ECO 1
+       reserve and its E5 registers are clocked late, so ECO 1 and ECO 2 cannot be made on
+       its layout as scripts.
+     - minor
+     - The plan says that the grade is revision A only and that a later revision at 150 MHz
+       needs its own layout. Its spare cells remain for metal-only changes.
+     - plan
+     - open
+
 The three-harmonic variant (twelve macros) gets a review of its own before its placement,
 and only if the first synthesis chooses it.

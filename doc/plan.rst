@@ -813,20 +813,21 @@ the macro inputs 2.3 ns and the outputs 2.6 ns, and shift mode runs at 40 ns.
 
 The worst E5 path of release 1.2 shows where a product's cycle goes, at the slow corner:
 
-=======================================================  ========  ========
-step                                                     1.2, ns   budget
-=======================================================  ========  ========
-launch clock after the capture clock, less pessimism     0.08      0.00
-digit register, clock to output (59 fF)                  0.58      0.45
-digit fanout, four buffers in a row                      1.25      0.50
-Booth selection and carry-save tree                      2.56      2.50
-final adder, 22 gates (nearly all ``nand2``)             2.03      1.40
-capture setup (0.35 ns of slew at D)                     0.42      0.34
-uncertainty                                              0.22      0.22
-total                                                    7.13      5.41
-=======================================================  ========  ========
+=======================================================  ======
+step                                                     ns
+=======================================================  ======
+launch clock after the capture clock, less pessimism     0.08
+digit register, clock to output (59 fF)                  0.58
+digit fanout, four buffers in a row                      1.25
+Booth selection and carry-save tree                      2.56
+final adder, 22 gates (nearly all ``nand2``)             2.03
+capture setup (0.35 ns of slew at D)                     0.42
+uncertainty                                              0.22
+total                                                    7.13
+=======================================================  ======
 
-The budget leaves about 1.2 ns for the wires and repair that placement does not yet see.
+At 6.666 ns this path lacks 0.47 ns. The fanout strings and the adder are the long parts,
+and the capture register has 0.71 ns to give to E6.
 
 How each class gains what it lacks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -835,45 +836,81 @@ We take physical means first and change RTL only where a placed or routed report
 path cannot be met otherwise.
 
 - Final adders. Each lane product ends in one carry-propagate adder, inferred in
-  ``frd_lane_dot`` and mapped with a Kogge-Stone carry tree. ABC's area script then rebuilds
-  it into strings of ``nand2``. For the grade the synthesis script cuts each of the 18 final
-  adders out into a kept module and maps it as the coefficient adders are mapped, with the
-  speed script. This keeps a parallel-prefix carry of about log2(n) levels, as in the
-  carry-lookahead tree of "An Introduction to High-Speed Addition" (Laboratory Exercise 10),
-  section 2.2, Two-Level Carry-lookahead Addition. The RTL and its function are unchanged.
-- Useful skew. The product registers of E3, E4 and E5 and of E7 and E8 are clocked late in
-  steps of one sg13g2_buf_4 (about 0.15 ns at the slow corner): E3 one step, E4 two, E5
-  three, E7 one and E8 two. E3 to E5 then borrow from E6 and E7 and E8 from E9, which keep
-  over a nanosecond. The port registers keep their places on the tree.
+  ``frd_lane_dot`` and mapped with a Kogge-Stone carry tree, which ABC's area script rebuilds
+  into strings of ``nand2``. The synthesis script cuts the adders of the E3 rotation, the E4
+  gain and the two E8 sums out into kept modules and maps them as the coefficient adders are
+  mapped, with the speed script. They keep a parallel-prefix carry of about log2(n) levels, as
+  in the carry-lookahead tree of "An Introduction to High-Speed Addition" (Laboratory Exercise
+  10), section 2.2, Two-Level Carry-lookahead Addition. The RTL and its function are
+  unchanged. Cutting out the adders of all 16 update and prediction products as well took the
+  synthesized cells from 45.9% to 47.7% of the core, past the 46% sizing of the fixed
+  outline, so those products take clock skew instead.
+- Useful skew. The product registers are clocked late, to a target arrival after the mean
+  register arrival of the two lane trees (slow corner, placement estimates). Chains of
+  sg13g2_buf_4 are added beside the registers that share a leaf until they are within
+  0.07 ns of it. The tree alone spreads a lane's registers by about 0.3 ns, so the targets are
+  arrivals, not buffer counts.
 - Digit and gain fanout. The Booth digit and gain registers drive eight to sixty selection
-  gates through strings of small buffers. Repair at the grade's period sizes them, and the
-  register itself goes to sg13g2_sdfrbpq_2 where it drives the string.
+  gates through strings of small buffers. Repair at the grade's period sizes them.
 - Capture setup. The scan flop with reset takes 0.33 to 0.46 ns of setup at the slow corner,
-  and the high end comes with slow data edges. The last gate of a product is sized so that
-  the slew at D stays under 0.15 ns. There is no faster scan flop in the kit, and every
-  register keeps its scan flop.
-- Sine tables, E4 saturation, E8, the CORDIC and the lane control registers miss by 0.3 ns or
-  less. Sizing and the skew above are expected to cover them.
-- Macro reads keep their early branch clocks (about 0.7 ns ahead of the registers). Macro
-  writes and ports keep over 1.9 ns at 6.666 ns.
+  and the high end comes with slow data edges. Repair sizes the last gate of a product so
+  that the slew at D stays low. Every register keeps its scan flop with reset, which the scan
+  plan needs.
+- The channel-zero markers (``iq0_chan_zero``, ``iq1_chan_zero``) drive about eight gates
+  before ``cal_pending_q``, ``cal_port_enable_q`` and ``channel_q``. These are port paths,
+  whose inside part shrinks from 4.45 to 3.85 ns, and skew cannot help them. Repair sizes
+  them, and the stage report has a group for them.
+- The lane clock-gate enable is launched from leaves of the tree and checked at the gate on
+  the trunk, about 1.8 ns earlier. The repair after the tree mends it, as in the base, and the
+  stage report has a group for it.
+- Macro reads keep their early branch clocks (about 0.7 ns ahead of the registers) and 0.52 ns
+  at 6.666 ns. Macro writes keep 2.8 ns and the outputs 1.9 ns.
 
-If these do not close the products, the next means is RTL: the Booth selection can move a
-stage earlier for the operands that are known a cycle ahead (as the digits already are),
-behind a parameter whose default is the released structure. Such a change moves registers,
-so it is covered by the locked bench and its mutants, not by an equivalence proof.
+The late clocks move slack along each chain of stages. With release 1.2's figures read at
+6.666 ns, the chains stand as follows (a late capture clock adds to a stage, a late launch
+clock takes from it):
+
+=============================  ======  ======  ========  ================================
+stage, worst path from         target  launch  at 6.666  with skew, before other means
+=============================  ======  ======  ========  ================================
+E3, from the E2 registers      0.15    0       -0.430    -0.28
+E4, from E3                    0.30    0.15    -0.306    -0.16
+E5, from the gain copies       0.55    0.30    -0.451    -0.20
+E5, from the digit registers   0.55    0       -0.466    +0.08
+E6, from E5                    0       0.55    0.712     +0.16
+E7, from E6 and the digits     0.35    0       -0.445    -0.10
+E8, from E7                    0.55    0.35    -0.212    -0.01
+E9, from E8                    0       0.55    1.534     +0.98
+sine tables, from the index    0.30    0       -0.430    -0.13
+=============================  ======  ======  ========  ================================
+
+From the macro read to E6 the worst slacks sum to -0.48 ns, so skew alone cannot close E3 to
+E5, and at least 0.5 ns of that chain must come from the speed-mapped rotation and gain
+adders and from sizing. E7 and the sine tables rest on sizing for their last 0.10 and 0.13 ns. The
+CORDIC (-0.213 ns at 6.666 ns) forms a loop through its step counter, where skew cannot help,
+and rests on sizing alone.
+
+The grade is revision A only. It carries no ECO 1 reserve and its E5 registers are clocked
+late, so ECO 1 and ECO 2 cannot be made on its layout as scripts, and a later revision at
+150 MHz needs a layout of its own. Its spare cells stay in place for metal-only changes.
 
 Hold, power and what the top sees
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Hold does not depend on the period, but the late product registers lose hold margin on
-  every short path into them. The only short paths are the scan data inputs from chain
-  neighbours, which the flow repairs. The free-running tree stays balanced with the lane
-  trees, so hold into the lanes does not rest on skew between them.
+  every short path into them. Their data inputs come through the multipliers and keep over
+  0.4 ns at the fast corner, and the scan data inputs from chain neighbours are repaired by
+  the flow. The free-running tree stays balanced with the lane trees, so hold into the lanes
+  does not rest on skew between them.
 - Dynamic power scales with the clock: release 1.2's 84.69 mW becomes about 92.4 mW at
-  150 MHz before any sizing. The speed-mapped adders, the sized fanout and the skew buffers
-  must fit in the 5.6 mW left under the 98 mW goal.
+  150 MHz before any change, which leaves 5.6 mW under the 98 mW goal. The skew buffers take
+  about 1.3 mW, the speed-mapped adders 0.6% more cell area, and the sizing at the grade's
+  period the rest.
 - The static IR drop scales the same way, from 0.12% to about 0.13%, against the block's
   1.5%.
 - The top sees the same LEF, pins and budgets in ns. The latency from sample to tone word is
   66.7 ns (72.7 ns in the base), and a frame takes 63.2 us (69.0 us). The clock latency and
-  the Liberty arcs are the grade's own and come with its views.
+  the Liberty arcs are the grade's own and come with its views. The late product registers
+  move the latest register arrival by up to 0.55 ns while the mean, from which the port
+  budgets count, moves little, so the top balances its clock to the mean arrival of the port
+  registers (integration notes, 150 MHz grade).

@@ -11,7 +11,7 @@
 set skew_targets {
   {u_lane*.e3_rotation*} 0.15
   {u_lane*.e4_gain* u_lane*.harmonic*.e4_harmonic_gain/q*} 0.30
-  {u_lane*.harmonic*.e5_sin_delta* u_lane*.harmonic*.e5_cos_delta*} 0.55
+  {u_lane*.harmonic*.e5_sin_delta* u_lane*.harmonic*.e5_cos_delta*} 0.60
   {u_lane*.e7_sin_term* u_lane*.e7_cos_term*} 0.35
   {u_lane*.e8_sum*} 0.55
   {u_ramp_ref.g_harmonic*.u_*.magnitude*} 0.30
@@ -52,7 +52,7 @@ foreach {patterns offset} $skew_targets {
 
 # BUFFER ROUNDS
 set skew_buffers 0
-for {set round 0} {$round < 5} {incr round} {
+for {set round 0} {$round < 10} {incr round} {
   set added 0
   dict for {key pins} $skew_groups {
     lassign $key net_name offset

@@ -97,3 +97,22 @@ load_ff = 10
 [[goal]]
 figure = "ir_drop_pct"
 max = 1.5
+
+# VIEWS
+# The committed abstract and timing models of the grade equal a fresh make views. Its
+# abstract equals revision A's but for the first line (CI step grade_lef).
+[[rebuilt]]
+committed = "views/G150/frd.lef"
+built = "build/views-G150/frd.lef"
+
+[[rebuilt]]
+committed = "views/G150/frd_slow.lib"
+built = "build/views-G150/frd_slow.lib"
+
+[[rebuilt]]
+committed = "views/G150/frd_typ.lib"
+built = "build/views-G150/frd_typ.lib"
+
+[[rebuilt]]
+committed = "views/G150/frd_fast.lib"
+built = "build/views-G150/frd_fast.lib"

@@ -85,11 +85,15 @@ step hold_edge_late expect_failure_with "^HOLD_EDGE FAIL: lane 0, case [0-9]+ \(
     env HOLD_EDGE_PATCH=tests/cases/hold_edge_late.patch tools/run_hold_edge.sh "$out/hold-edge-late"
 
 # 150 MHZ GRADE
-# Revision A's RTL with clk at 6.666 ns: its design file, and its bench at that period.
+# Revision A's RTL with clk at 6.666 ns: its design file, its bench at that period, and its
+# abstract, which must be A's.
 step grade_design tools/check_grade_design.py design.json designs/frd_150.json 6.666
 sed 's#"rtl/frd_cordic.sv",##' designs/frd_150.json > "$out/grade_damaged.json"
 step grade_design_damaged expect_failure_with "^GRADE DESIGN FAIL: files differs" tools/check_grade_design.py design.json "$out/grade_damaged.json" 6.666
 step function_g150 run_signoff "$out/function_g150.txt" signoff/frd_150.toml --only lock,design,bench --out build/ci/signoff-g150
+step grade_lef tools/check_grade_lef.sh views/A/frd.lef views/G150/frd.lef
+sed 's/RECT  1926.14 0 1926.34 0.72 ;/RECT  1926.62 0 1926.82 0.72 ;/' views/G150/frd.lef > "$out/grade_damaged.lef"
+step grade_lef_damaged expect_failure_with "^GRADE LEF FAIL: .* differs" tools/check_grade_lef.sh views/A/frd.lef "$out/grade_damaged.lef"
 
 # FLOW THROUGH PLACEMENT
 step flow make place THREADS=6

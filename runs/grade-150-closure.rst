@@ -1,0 +1,92 @@
+150 MHz grade: closure at 6.666 ns
+==================================
+
+The grade is revision A's RTL with ``clk`` at 6.666 ns in A's outline and pins (plan, 150 MHz
+speed grade). Every build here was made with ``GRADE=150`` at ``THREADS=6``, each in a folder of
+its own, and every figure is the flow's own stage report (``reports/STAGE.stages.csv``, slow
+corner, the flow's mode with ``scan_en`` and ``test_mode`` free) unless a sign-off run is named.
+
+First placed timing at 6.666 ns
+-------------------------------
+
+The first build took A's flow and A's synthesized netlist unchanged and set only the period.
+ABC's area script has no delay target: the netlist was byte for byte A's, and so was a
+synthesis with ABC's period set to 3.3 ns. Placement repair, which works harder at the shorter
+period, brought the worst slack to -0.166 ns, against +0.202 ns for A at 7.272 ns:
+
+============  =========  =========  ==========  ==================================
+group         placement  clock tree  global route  worst endpoint after the tree
+============  =========  =========  ==========  ==================================
+E3            +0.060     +0.041     -0.747      ``e3_rotation``
+E4            -0.106     -0.118     -0.629      ``e4_harmonic_gain/q[23]``
+E5            -0.037     -0.332     -0.896      ``e5_cos_delta[6]``
+E7            +0.145     -0.134     -0.734      ``e7_sin_term[44]``
+E8            +0.027     +0.086     -0.606      ``e8_sum[22]``
+sine tables   +0.139     +0.089     -0.125      ``u_prd_cos.magnitude[3]``
+CORDIC        +0.460     +0.155     -0.617      ``u_cordic.y[18]``
+whole block   -0.166     -0.932     -1.402
+============  =========  =========  ==========  ==================================
+
+Global route reads about 0.6 ns pessimistic on this kit (A went from -0.641 ns on E5 there to
++0.140 ns at sign-off), so only the placement and the clock tree are read closely.
+
+Classes of miss, cause and fix
+------------------------------
+
+ECO 1 reserve. The whole block's -0.932 ns after the tree was the flow-only bound on the
+discarded low bits of the update products, which keeps ECO 1's reserve. At 6.666 ns the
+repair strung 21 rebuffers in a row onto one such bit:
+
+.. code-block:: text
+
+     1    0.011    0.084    0.152    3.146 ^ u_lane0.harmonic[1].update_cos/rebuffer26771/X (sg13g2_buf_1)
+   ...
+     1    0.009    0.068    0.130    5.894 ^ u_lane0.harmonic[1].update_cos/rebuffer26751/X (sg13g2_buf_1)
+     0    0.000    0.045    0.134    6.028 ^ u_lane0.harmonic[1].update_cos/_3945_/X (sg13g2_xor2_1)
+                                    -0.932   slack (VIOLATED)
+
+No ECO is planned on the grade's layout, so the grade keeps no reserve (plan, 150 MHz speed
+grade).
+
+Rebuffers inside modules. Placement and the tree remove the repair's rebuffer chains and repair
+again without them. The cleanup matched top-level names only, but a buffer inside a kept module
+is named after its scope (``u_lane1.rotation/rebuffer29022``). After the tree of the second
+build 173 rebuffers were found and 19 removed, and 17 of those left lay in a row on the worst
+E3 path. The grade's cleanup takes both forms (158 removed after the tree of the final build).
+The base keeps its pattern, so that it builds as released.
+
+Final adders. The final adder of a product, mapped with the area script inside it, is 22 to 25
+gates deep, nearly all ``nand2`` (3.0 ns of the path after the tree in the first build). Cut
+out into kept modules and mapped with the speed script, the adders of all 22 lane sums took E5
+from -0.332 to +0.046 ns after the tree (with the skew below), but the synthesized cells from
+45.92% to 47.72% of the L core, past the 46% sizing of the fixed outline. Sparser prefix trees
+did not help (Han-Carlson and Brent-Kung 47.62%, Kogge-Stone after constant propagation
+47.80%). The area comes with the cut, since each carry-save tree must then produce its full
+sum and carry vectors. The grade cuts out only the adders of the E3 rotation, the E4 gain and
+E8 (46.20%), and E5 and E7 rely on skew.
+
+Skew inside the lane tree. The tree alone spreads a lane's registers over about 0.3 ns: in the
+first build the E5 capture register was clocked 0.29 ns before the gain copy that launched its
+worst path. The second build clocked the product registers late by whole buffer steps, which
+left the E3 capture registers 0.2 ns ahead of their launch registers on the macro side. The
+grade now buffers each group of registers on a leaf until its mean arrival meets a target after
+the lane mean. With at most five rounds of buffers some groups stopped short, and E5 read
+-0.309 ns after the tree; with ten rounds and E5's target at 0.60 ns every group met its target
+and E5 read -0.170 ns.
+
+Static test inputs. The flow-only bound on ``scan_en``, ``test_mode`` and ``rst_n`` into
+``pclk`` registers followed the core period, and read -0.408 ns after global route. It is the
+base's 7.272 ns in every grade now.
+
+Builds
+------
+
+=========  ===============================================  ===========  =========  ==========  ============
+build      settings                                         utilization  placement  clock tree  global route
+=========  ===============================================  ===========  =========  ==========  ============
+first      A's flow, period only                            45.92%       -0.166     -0.932      -1.402
+second     18 adders cut, one to three buffer steps         47.72%       -0.127     -0.156      -0.780
+third      as second, rebuffers inside modules removed      47.72%       -0.076     -0.064      -0.759
+grade      6 adders cut, skew by target (five rounds)       46.20%       -0.169     -0.309
+grade      6 adders cut, skew by target (ten rounds)        46.20%       -0.169     -0.170
+=========  ===============================================  ===========  =========  ==========  ============
