@@ -76,8 +76,14 @@ proc recover_power_step {tag setup_margin hold_margin} {
     if {$smaller eq ""} {
       continue
     }
+    # A name that ABC gave in a speed-mapped adder holds a backslash of its own
+    # (sum\[0\]\\sg13g2_xor2_1), which only the name as stored finds.
+    set cell [get_cells -quiet [string map {\\ ""} $name]]
+    if {![llength $cell]} {
+      set cell [get_cells $name]
+    }
     set worst 1e30
-    foreach pin [get_pins -quiet -of_objects [get_cells [string map {\\ ""} $name]] -filter "direction == output"] {
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
       set slack [get_property $pin slack_max]
       if {$slack ne "" && $slack ne "INF"} {
         set worst [expr {min($worst, $slack)}]
