@@ -395,8 +395,9 @@ those figures.
        cannot close E3 to E5. The tree also spreads a lane's registers by about 0.3 ns, so a
        fixed count of buffers left some capture registers ahead of their launch registers.
      - moderate
-     - Late clocks by target arrival after the lane mean: E3 0.15, E4 0.30, E5 0.55, E7
-       0.35, E8 0.55 ns, and the plan gives each class's residual for the adders and sizing.
+     - Late clocks by slack: a group of registers on a leaf takes a buffer while the slack
+       into it is short and worse than the slack out of it. The plan gives the chain's sum
+       and what the adders and sizing must add, and the arrivals after the tree.
      - the grade's stage reports after the tree and at the end; sign-off setup of frd_150
      - open
    * - G3

@@ -845,11 +845,15 @@ path cannot be met otherwise.
   unchanged. Cutting out the adders of all 16 update and prediction products as well took the
   synthesized cells from 45.9% to 47.7% of the core, past the 46% sizing of the fixed
   outline, so those products take clock skew instead.
-- Useful skew. The product registers are clocked late, to a target arrival after the mean
-  register arrival of the two lane trees (slow corner, placement estimates). Chains of
-  sg13g2_buf_4 are added beside the registers that share a leaf until they are within
-  0.07 ns of it. The tree alone spreads a lane's registers by about 0.3 ns, so the targets are
-  arrivals, not buffer counts.
+- Useful skew. After the tree, the product registers of E3, E4, E5, E7 and E8 and the sine
+  tables' magnitude registers are clocked late where the paths into them are shorter of time
+  than the paths out of them. The registers of one class on one leaf form a group. A round
+  reads the setup slack into and out of every group (slow corner, placement estimates) and
+  puts one sg13g2_buf_4 ahead of each group whose slack in is under 0.1 ns and worse than its
+  slack out by more than two buffers (0.25 ns), at most ten rounds. The tree alone spreads a
+  lane's registers by about 0.3 ns, and the E2 registers that launch E3 come up to 0.24 ns
+  after the lane's mean, so offsets from the mean arrival left some capture registers ahead
+  of their launch registers (run record 150 MHz grade: closure at 6.666 ns).
 - Digit and gain fanout. The Booth digit and gain registers drive eight to sixty selection
   gates through strings of small buffers. Repair at the grade's period sizes them.
 - Capture setup. The scan flop with reset takes 0.33 to 0.46 ns of setup at the slow corner,
@@ -866,29 +870,30 @@ path cannot be met otherwise.
 - Macro reads keep their early branch clocks (about 0.7 ns ahead of the registers) and 0.52 ns
   at 6.666 ns. Macro writes keep 2.8 ns and the outputs 1.9 ns.
 
-The late clocks move slack along each chain of stages. With release 1.2's figures read at
-6.666 ns, the chains stand as follows (a late capture clock adds to a stage, a late launch
-clock takes from it):
+The late clocks move slack along each chain of stages, so they cannot add to a chain's total.
+From the macro read to E6 the worst slacks of release 1.2 read at 6.666 ns sum to -0.48 ns
+(E2 +0.52, E3 -0.43, E4 -0.31, E5 -0.45, E6 +0.71), and E2 cannot lend, since its registers
+can only be clocked later. That chain therefore needs about 0.5 ns from the speed-mapped
+rotation and gain adders and from sizing, and the skew spreads the rest. After the grade's
+tree (run record 150 MHz grade: closure at 6.666 ns) the classes sit at these mean clock
+arrivals and slacks (slow corner, placement estimates, the flow's mode):
 
-=============================  ======  ======  ========  ================================
-stage, worst path from         target  launch  at 6.666  with skew, before other means
-=============================  ======  ======  ========  ================================
-E3, from the E2 registers      0.15    0       -0.430    -0.28
-E4, from E3                    0.30    0.15    -0.306    -0.16
-E5, from the gain copies       0.55    0.30    -0.451    -0.20
-E5, from the digit registers   0.55    0       -0.466    +0.08
-E6, from E5                    0       0.55    0.712     +0.16
-E7, from E6 and the digits     0.35    0       -0.445    -0.10
-E8, from E7                    0.55    0.35    -0.212    -0.01
-E9, from E8                    0       0.55    1.534     +0.98
-sine tables, from the index    0.30    0       -0.430    -0.13
-=============================  ======  ======  ========  ================================
+=======================  ================  ====================  ==================
+registers                mean arrival, ns  after the lane mean   stage slack, ns
+=======================  ================  ====================  ==================
+E2 (launch E3)           2.385             -0.01
+E3 ``e3_rotation``       2.752             +0.35                 E3 +0.017
+E4 gain and copies       2.659             +0.26                 E4 -0.009
+E5 update products       3.014             +0.62                 E5 +0.102
+E6 write-back            2.354             -0.04                 E6 +0.143
+E7, E8                   2.378, 2.421      -0.02, +0.02          E7 +0.070, E8 +0.133
+sine-table magnitudes    2.324             -0.07                 +0.120 (ramp reference)
+=======================  ================  ====================  ==================
 
-From the macro read to E6 the worst slacks sum to -0.48 ns, so skew alone cannot close E3 to
-E5, and at least 0.5 ns of that chain must come from the speed-mapped rotation and gain
-adders and from sizing. E7 and the sine tables rest on sizing for their last 0.10 and 0.13 ns. The
-CORDIC (-0.213 ns at 6.666 ns) forms a loop through its step counter, where skew cannot help,
-and rests on sizing alone.
+E7, E8 and the sine tables took few buffers, since their repair after placement left them
+short by less than the rounds' threshold. The CORDIC (-0.213 ns at 6.666 ns in release 1.2)
+forms a loop through its step counter, where skew cannot help, and rests on sizing alone
+(+0.240 ns after the tree).
 
 The grade is revision A only. It carries no ECO 1 reserve and its E5 registers are clocked
 late, so ECO 1 and ECO 2 cannot be made on its layout as scripts, and a later revision at

@@ -68,11 +68,23 @@ E8 (46.20%), and E5 and E7 rely on skew.
 Skew inside the lane tree. The tree alone spreads a lane's registers over about 0.3 ns: in the
 first build the E5 capture register was clocked 0.29 ns before the gain copy that launched its
 worst path. The second build clocked the product registers late by whole buffer steps, which
-left the E3 capture registers 0.2 ns ahead of their launch registers on the macro side. The
-grade now buffers each group of registers on a leaf until its mean arrival meets a target after
-the lane mean. With at most five rounds of buffers some groups stopped short, and E5 read
--0.309 ns after the tree; with ten rounds and E5's target at 0.60 ns every group met its target
-and E5 read -0.170 ns.
+left the E3 capture registers 0.2 ns ahead of their launch registers on the macro side. Targets
+after the lane mean fared no better: with at most five rounds of buffers some groups stopped
+short (E5 -0.309 ns after the tree), and with ten rounds every group met its target but E3 and
+E5 still read -0.105 and -0.170 ns, because the E2 registers that launch E3 come up to 0.24 ns
+after the mean:
+
+.. code-block:: text
+
+     8    0.052    0.104    0.248    2.619 ^ clkbuf_leaf_201_u_lane1.calibration_memory.a_clk/X (sg13g2_buf_4)
+                   0.104    0.002    2.621 ^ u_lane1.e2_calibration[27]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+   ...
+     8    0.041    0.087    0.210    8.999 ^ clkbuf_leaf_205_u_lane1.calibration_memory.a_clk/X (sg13g2_buf_4)
+                   0.087    0.001    9.000 ^ u_lane1.e3_rotation[14]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+
+The grade now balances slack instead: a group takes one more buffer a round while the setup
+slack into it is under 0.1 ns and worse than the slack out of it by more than 0.25 ns. After
+the tree every group read -0.009 ns or better, with 349 buffers against 656 for the targets.
 
 Static test inputs. The flow-only bound on ``scan_en``, ``test_mode`` and ``rst_n`` into
 ``pclk`` registers followed the core period, and read -0.408 ns after global route. It is the
@@ -87,6 +99,7 @@ build      settings                                         utilization  placeme
 first      A's flow, period only                            45.92%       -0.166     -0.932      -1.402
 second     18 adders cut, one to three buffer steps         47.72%       -0.127     -0.156      -0.780
 third      as second, rebuffers inside modules removed      47.72%       -0.076     -0.064      -0.759
-grade      6 adders cut, skew by target (five rounds)       46.20%       -0.169     -0.309
+grade      6 adders cut, skew by target (five rounds)       46.20%       -0.169     -0.309      -0.900
 grade      6 adders cut, skew by target (ten rounds)        46.20%       -0.169     -0.170
+grade      6 adders cut, skew by slack                      46.20%       -0.169     -0.009      -0.744
 =========  ===============================================  ===========  =========  ==========  ============
