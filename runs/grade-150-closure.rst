@@ -99,7 +99,7 @@ build      settings                                         utilization  placeme
 first      A's flow, period only                            45.92%       -0.166     -0.932      -1.402
 second     18 adders cut, one to three buffer steps         47.72%       -0.127     -0.156      -0.780
 third      as second, rebuffers inside modules removed      47.72%       -0.076     -0.064      -0.759
-grade      6 adders cut, skew by target (five rounds)       46.20%       -0.169     -0.309      -0.900
-grade      6 adders cut, skew by target (ten rounds)        46.20%       -0.169     -0.170
+grade      6 adders cut, skew by target (five rounds)       46.20%       -0.169     -0.309
+grade      6 adders cut, skew by target (ten rounds)        46.20%       -0.169     -0.170      -0.900
 grade      6 adders cut, skew by slack                      46.20%       -0.169     -0.009      -0.744
 =========  ===============================================  ===========  =========  ==========  ============
