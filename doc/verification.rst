@@ -172,3 +172,16 @@ were found there and mended:
   same cell, but a behavioural register counts the edge from 0 to unknown as a rising edge,
   so the RTL run hid it. The reset now opens the gate directly, as the specification's
   reaction within 3 cycles requires.
+
+150 MHz grade
+-------------
+
+The grade ``frd_150`` has revision A's RTL, model and testbench unchanged, so its
+function is A's and no equivalence proof between two RTLs is needed. CI runs ``signoff`` on
+lock, design and bench for the grade's configuration, whose design file gives ``clk`` at
+6.666 ns, so every bench run applies that period (``+period_ns=6.666``). A check in CI holds
+the grade's design file to A's but for the period (``tools/check_grade_design.py``), and
+fails on a copy with one RTL file dropped. Sign-off proves the grade's netlist equivalent to
+the RTL, as for every revision. The grade's synthesis cuts six adders out into modules of
+their own (plan, 150 MHz speed grade), which changes the netlist's hierarchy and not its
+function.
