@@ -175,11 +175,22 @@ $(FLOW)/fix.odb: $(FLOW)/stamps/fix
 
 fix: $(FLOW)/fix.odb
 
-$(FLOW)/stamps/final: $(FLOW)/fix.odb FORCE
+# The 150 MHz grade's second pass of the fix stage, on the first pass's database with its own
+# extraction (flow/fix.tcl, section Second pass).
+$(FLOW)/stamps/fix2: $(FLOW)/fix.odb FORCE
+	$(call stamp,$(STAGE_COMMON) flow/extract.tcl flow/corner_spef.tcl flow/fix.tcl flow/fix_late.tcl flow/electrical.tcl flow/antennas.tcl flow/detail_route.tcl $<,"$(TOOL_VERSIONS)" $(GRADE_STAMP) "fix2")
+
+$(FLOW)/fix2.odb: $(FLOW)/stamps/fix2
+	$(call openroad_stage,flow/extract.tcl,extract4,REPAIR_IN=fix)
+	$(call openroad_stage,flow/fix.tcl,fix2,FIX_SETUP=$(FIX_SETUP) FIX_IN=fix FIX_OUT=fix2)
+
+FINAL_IN := $(if $(filter 150,$(GRADE)),fix2,fix)
+
+$(FLOW)/stamps/final: $(FLOW)/$(FINAL_IN).odb FORCE
 	$(call stamp,$(STAGE_COMMON) flow/final.tcl flow/corner_spef.tcl flow/report_timing.tcl flow/report_clock.tcl flow/stream.py $<,"$(TOOL_VERSIONS)" $(GRADE_STAMP))
 
 $(FLOW)/final.gds: $(FLOW)/stamps/final
-	$(call openroad_stage,flow/final.tcl,final)
+	$(call openroad_stage,flow/final.tcl,final,FINAL_IN=$(FINAL_IN))
 	klayout -b -zz -rd in_def=$(FLOW)/final.def -rd out_gds=$(FLOW)/final.new.gds -r flow/stream.py 2>&1 \
 		| grep -v '^Warning: No mapping' | tee $(FLOW)/logs/stream.log
 	mv $(FLOW)/final.new.gds $@

@@ -356,6 +356,32 @@ The routed folder must exist before ``make views`` is run, since the views build
 start the flow. ``make views-update`` and ``make accept`` take the same two settings. The
 LEF and each Liberty file name their revision in their first line.
 
+150 MHz grade
+-------------
+
+The grade ``frd_150`` is revision A's function with ``clk`` at 6.666 ns (150 MHz), laid out in
+A's outline with A's pins (plan, 150 MHz speed grade). Its views are committed under
+``views/G150`` (``make views VIEWS_REV=G150 VIEWS_FLOW_DIR=build/g150 GRADE=150
+VIEWS_CONFIG=signoff/frd_150.toml``), and its LEF equals A's but for the revision in its first
+line, which CI checks. A top that drops the grade in place of A changes the following:
+
+- ``clk`` runs at 6.666 ns. ``pclk``, the shift clocks, the uncertainties and the derates stay.
+- The port budgets stay the same in ns, since the chip around the block keeps its external
+  delays. Each ``clk`` port path therefore has 0.606 ns less inside the block, which the
+  grade's sign-off covers.
+- The reset pins are bounded by one core period, 6.666 ns, to their first flops.
+- The latency from sample to tone word is 10 cycles, 66.7 ns (72.7 ns in the base), and a
+  frame of 512 results takes 9,487 cycles, 63.2 us.
+- The grade clocks the lane product registers late on purpose (useful skew, up to about
+  0.6 ns after the lane's mean at the slow corner). The latest ``clk`` arrival in the Liberty
+  therefore lies well after the port registers, and the top balances its clock tree to the
+  mean arrival of the port registers, from which the port budgets count, not to the latest.
+  The grade's clock figures are in its Liberty files and in the README.
+- The grade's power and clock figures are in the README's table, with the run that gave
+  them.
+- The grade is revision A only. ECO 1 and ECO 2 cannot be made on its layout as scripts, and
+  a later revision at 150 MHz needs a layout of its own. Its spare cells stay in place.
+
 What is not covered
 -------------------
 

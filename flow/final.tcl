@@ -1,6 +1,7 @@
 source $::env(FRD_ROOT)/flow/setup.tcl
 
-read_db $::env(FLOW_DIR)/fix.odb
+# The 150 MHz grade ends with a second fix pass (FINAL_IN=fix2).
+read_db $::env(FLOW_DIR)/[expr {[info exists ::env(FINAL_IN)] ? $::env(FINAL_IN) : "fix"}].odb
 set ::clock_tree_built 1
 read_sdc $::env(FRD_ROOT)/constraints/frd.sdc
 source $platform_dir/setRC.tcl

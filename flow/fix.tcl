@@ -20,16 +20,26 @@ source $::env(FRD_ROOT)/flow/setup.tcl
 # (EST-0027), and the repair's figure is too good on them (0.105 ns after a swap, 0.032 ns at
 # sign-off, in the trial; run record Setup sizing in the fix stage, a trial). FIX_SETUP=0
 # leaves the stage as release 1.1 had it.
+#
+# SECOND PASS, 150 MHZ GRADE (FIX_IN=fix, FIX_OUT=fix2)
+# The grade's first pass left 3 setup endpoints of E4 at -0.138 ns and one SRAM data input at
+# -0.011 ns of hold, at sign-off. Its second pass reads the first pass's database with its own
+# extraction, sizes again, clocks each register still under 0.02 ns of setup slack late by an
+# sg13g2_buf_4 at a time while the paths out of it keep 0.3 ns, splits clock wires that are
+# too long, and repairs hold.
 set fix_setup [expr {[info exists ::env(FIX_SETUP)] && $::env(FIX_SETUP) eq "1"}]
 if {$fix_setup} {
   set ::FRD_MODE func
 }
-read_db $::env(FLOW_DIR)/repair2.odb
+set fix_in [expr {[info exists ::env(FIX_IN)] ? $::env(FIX_IN) : "repair2"}]
+set fix_out [expr {[info exists ::env(FIX_OUT)] ? $::env(FIX_OUT) : "fix"}]
+set second_pass [expr {$frd_grade eq "150" && $fix_out eq "fix2"}]
+read_db $::env(FLOW_DIR)/$fix_in.odb
 set ::clock_tree_built 1
 read_sdc $::env(FRD_ROOT)/constraints/frd.sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
-set stage_name fix
+set stage_name $fix_out
 source $::env(FRD_ROOT)/flow/check_constraints.tcl
 source $::env(FRD_ROOT)/flow/corner_spef.tcl
 # The corner parasitics of flow/corner_spef.tcl with every capacitance a further fraction
@@ -56,7 +66,7 @@ proc read_corner_spefs_margin {spef margin} {
 
 # With 2% more capacitance than the extraction gives, so that sign-off's own extraction of
 # the result still meets the limits.
-read_corner_spefs_margin $::env(FLOW_DIR)/repair2.spef 0.02
+read_corner_spefs_margin $::env(FLOW_DIR)/$fix_in.spef 0.02
 source $::env(FRD_ROOT)/flow/electrical.tcl
 
 set block [ord::get_db_block]
@@ -68,7 +78,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-set violators [electrical_violators $::env(FLOW_DIR)/reports/fix.electrical.txt]
+set violators [electrical_violators $::env(FLOW_DIR)/reports/$fix_out.electrical.txt]
 puts "fix: [llength $violators] pins miss a slew or capacitance limit on the extracted layout"
 # The violations are taken net by net. A net whose driver misses a limit is mended at the
 # driver, since buffers beside its loads would leave the driver's own miss and every other
@@ -142,6 +152,10 @@ if {$fix_setup} {
   repair_timing -setup -setup_margin 0.1 -repair_tns 100 -sequence sizeup
 }
 
+if {$second_pass} {
+  source $::env(FRD_ROOT)/flow/fix_late.tcl
+}
+
 # Unchanged cells are locked while the new and resized ones are legalized.
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -173,10 +187,10 @@ check_placement -verbose
 
 set_thread_count $::env(THREADS)
 source $::env(FRD_ROOT)/flow/detail_route.tcl
-detail_route_changed $::env(FLOW_DIR)/reports/fix.drc.rpt
+detail_route_changed $::env(FLOW_DIR)/reports/$fix_out.drc.rpt
 source $::env(FRD_ROOT)/flow/antennas.tcl
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
-write_db $::env(FLOW_DIR)/fix.odb
+write_db $::env(FLOW_DIR)/$fix_out.odb
