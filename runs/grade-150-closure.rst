@@ -103,3 +103,44 @@ grade      6 adders cut, skew by target (five rounds)       46.20%       -0.169 
 grade      6 adders cut, skew by target (ten rounds)        46.20%       -0.169     -0.170      -0.900
 grade      6 adders cut, skew by slack                      46.20%       -0.169     -0.009      -0.744
 =========  ===============================================  ===========  =========  ==========  ============
+
+Routed and signed off
+---------------------
+
+The grade's build with the slack-balanced skew (``make g150``, ``THREADS=6``) was routed and
+repaired in two rounds, and its fix stage sized 81 cells for setup. ``signoff run
+signoff/frd_150.toml`` on it passed 27 checks and failed four:
+
+.. code-block:: text
+
+  FAIL  slack        33 of 36 items passed
+        fail setup/func/slow_1p08V_125C: -0.13772 ns (at least 0), u_lane1.e3_rotation[15]$_DFF_P_/Q to u_lane1.harmonic[0].e4_harmonic_gain/q[20]$_DFF_P_/D; 3 of 8913 endpoints miss, by 0.1621 ns in all
+        fail hold/func/fast_1p32V_m40C: -0.010621 ns (at least 0), u_lane0.cal_port_wdata_q[11]$_DFFE_PP_/Q to u_lane0.calibration_memory.macro/B_DIN[11]; 1 of 8907 endpoints miss, by 0.01062 ns in all
+  FAIL  clocks       15 of 16 items passed
+        fail port_skew/func/slow_1p08V_125C/clk: 0.60044 ns (at most 0.5), u_lane0.e0_channel[2]$_DFF_P_/CLK at 2.751, mean 2.151; 6 of 212 port registers over
+
+The other two failures were the views, not yet committed, and the record row. Power was
+96.90 mW (goal 98.0), the clock-pin slew at typical 84.2 ps, the static IR drop 0.146% and
+the logic cells 50,910.
+
+Three causes:
+
+- Setup: E4, from the late E3 rotation registers into two gain copies of lane 1. The tree's
+  skew had made E3 0.35 ns late to mend E3, and E4 was left short after routing.
+- Hold: one write-data pin of lane 0's calibration macro, whose clock branch is tapped early.
+- Port skew: lane 0's E0 registers hang on a leaf 0.55 ns of wire from its parent (450 fF on
+  ``clknet_6_8_0_u_lane0.calibration_memory.a_clk``), 0.35 ns later than in A.
+
+A second pass of the fix stage (``flow/fix.tcl`` with ``FIX_IN=fix``, ``flow/fix_late.tcl``)
+mends these as an ECO on the routed database: it sizes again, clocks each register still
+under 0.02 ns of setup slack later by an sg13g2_buf_4 while the paths out of it keep 0.3 ns,
+puts an sg13g2_buf_8 halfway along a clock wire that takes over 0.25 ns to a load, and
+repairs hold. With one late buffer a register, it gave:
+
+.. code-block:: text
+
+  FAIL  slack        35 of 36 items passed
+        fail setup/func/slow_1p08V_125C: -0.059416 ns (at least 0), u_lane1.e3_rotation[15]$_DFF_P_/Q to u_lane1.harmonic[0].e4_harmonic_gain/q[20]$_DFF_P_/D; 2 of 8913 endpoints miss, by 0.07865 ns in all
+  PASS  electrical   19 of 19 items passed
+  PASS  clocks       16 of 16 items passed
+  figures: period_ns=6.666 setup_slack_ns=-0.059416 hold_slack_ns=0.032036
