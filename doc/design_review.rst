@@ -386,8 +386,8 @@ those figures.
      - serious
      - Only the adders of the E3 rotation, the E4 gain and E8 are cut out (46.20% in a
        trial). E5 and E7 take clock skew instead.
-     - the grade's floorplan check (utilization item)
-     - open
+     - the grade's floorplan check on its final layout: 46.20% at sizing
+     - closed
    * - G2
      - The skew of whole buffer steps did not add up: E5's worst paths start at the gain
        copies, which were late themselves, E6 keeps 0.71 ns at 6.666 ns before lending, not
@@ -398,8 +398,8 @@ those figures.
      - Late clocks by slack: a group of registers on a leaf takes a buffer while the slack
        into it is short and worse than the slack out of it. The plan gives the chain's sum
        and what the adders and sizing must add, and the arrivals after the tree.
-     - the grade's stage reports after the tree and at the end; sign-off setup of frd_150
-     - open
+     - sign-off of frd_150: setup +0.0588 ns at slow, the worst path in E4
+     - closed
    * - G3
      - The plan's lane control class is a port path: ``iq0_chan_zero`` drives about eight
        gates before ``cal_pending_q`` and ``cal_port_enable_q``, which keep -0.279 and
@@ -407,24 +407,24 @@ those figures.
      - moderate
      - The plan names it a port path. The stage report has a lane control group, and the
        repair sizes the path.
-     - sign-off setup of frd_150 on the ``iq*_chan_zero`` paths
-     - open
+     - sign-off setup of frd_150, every endpoint met; lane control +0.146 ns in the flow's final report
+     - closed
    * - G4
      - The lane clock-gate enable keeps -0.001 ns at 6.666 ns. Its launching registers are
        leaves of the tree and the gate stands at the trunk, about 1.8 ns apart.
      - moderate
      - A clock-gate group in the stage report. The repair after the tree mends the path, as
        it does in the base (-2.36 ns before it there).
-     - sign-off clock-gating setup of frd_150
-     - open
+     - sign-off setup of frd_150, gating checks included
+     - closed
    * - G5
      - ``make signoff-G150`` compares committed views that did not exist, and nothing checked
        that the grade's LEF equals A's.
      - moderate
      - The grade's views are committed from its layout and compared by its configuration,
        and CI compares its LEF with A's but for the first line, which names the revision.
-     - ``make signoff-G150``; CI step grade_lef
-     - open
+     - sign-off rebuilt check of frd_150 (4 of 4); CI step grade_lef; ``make accept`` for G150, worst difference 0.4 ps
+     - closed
    * - G6
      - A top that balances its clock to the latest arrival in the grade's Liberty would clock
        the block early against the port registers, since the late product registers move the
@@ -433,15 +433,15 @@ those figures.
      - moderate
      - A grade section in the integration notes: the balance target is the mean arrival of
        the port registers, with the reset bound of 6.666 ns and the grade's power.
-     - ``make accept`` for G150; integration notes
-     - open
+     - integration notes, section 150 MHz grade
+     - closed
    * - G7
      - The 5.6 mW left under 98 mW was not itemized. The skew buffers alone take about
        1.3 mW at 150 MHz.
      - moderate
      - The plan itemizes it, and the grade's power is measured on its layout.
-     - sign-off power of frd_150
-     - open
+     - sign-off power of frd_150: 96.89 mW against 98.0
+     - closed
    * - G8
      - The flow-only bounds on the static ``scan_en``, ``test_mode`` and ``rst_n`` paths into
        ``pclk`` registers shrank with the core period (-0.41 ns at global route), so repair
@@ -449,16 +449,16 @@ those figures.
      - minor
      - The bound stays at 7.272 ns in every grade. ``scan_en`` into the scan-enable pins is
        still timed at the core period in the flow's mode, as in the base.
-     - the grade's stage reports (``apb`` group)
-     - open
+     - the grade's final stage report: ``apb`` +0.265 ns
+     - closed
    * - G9
      - The sine tables miss by 0.43 ns at 6.666 ns, not 0.3 ns or less, and took no skew,
        although their magnitude registers keep 1.94 ns into the reference registers.
      - minor
      - The magnitude registers are clocked 0.30 ns late. The CORDIC, whose registers form a
        loop, is left to sizing.
-     - the grade's stage reports (``ramp_ref``, ``frame``); sign-off setup of frd_150
-     - open
+     - sign-off setup of frd_150; ``ramp_ref`` +0.166 and ``frame`` +0.390 ns in the flow's final report
+     - closed
    * - G10
      - The plan said that everything else is the base's, but the grade carries no ECO 1
        reserve and its E5 registers are clocked late, so ECO 1 and ECO 2 cannot be made on
@@ -466,8 +466,8 @@ those figures.
      - minor
      - The plan says that the grade is revision A only and that a later revision at 150 MHz
        needs its own layout. Its spare cells remain for metal-only changes.
-     - plan
-     - open
+     - plan, 150 MHz speed grade
+     - closed
 
 The three-harmonic variant (twelve macros) gets a review of its own before its placement,
 and only if the first synthesis chooses it.

@@ -869,6 +869,10 @@ path cannot be met otherwise.
   stage report has a group for it.
 - Macro reads keep their early branch clocks (about 0.7 ns ahead of the registers) and 0.52 ns
   at 6.666 ns. Macro writes keep 2.8 ns and the outputs 1.9 ns.
+- The last misses are mended as an ECO on the routed database, in a second pass of the fix
+  stage: it sizes again, clocks a register that is still short later by one buffer at a time
+  while the paths out of it keep 0.3 ns, splits a clock wire that takes over 0.25 ns to a load,
+  and repairs hold.
 
 The late clocks move slack along each chain of stages, so they cannot add to a chain's total.
 From the macro read to E6 the worst slacks of release 1.2 read at 6.666 ns sum to -0.48 ns

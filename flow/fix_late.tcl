@@ -1,20 +1,23 @@
 # LATE CLOCKS AND HOLD, SECOND PASS
-# Each buffer drives the register's clock pin alone, up to three in a row.
+# Registers under 0.1 ns of setup slack, the margin of the sizing above, each take up to
+# three buffers in a row, which drive their clock pins alone.
 set late_total 0
 for {set round 0} {$round < 3} {incr round} {
   set late_cells {}
-  foreach path [find_timing_paths -scenes slow -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.02] {
-    set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
-    if {![llength $cell]} {
+  # Pin slacks, not paths: reading the endpoint of some paths crashed the timer.
+  foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "name == D"] {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack eq "INF" || $slack >= 0.1} {
       continue
     }
+    set cell [get_cells -of_objects $pin]
     set output [get_pins -quiet -of_objects $cell -filter "name == Q"]
     if {[llength [get_pins -quiet -of_objects $cell -filter "name == CLK"]] && [llength $output]
         && [get_property $output slack_max] >= 0.3} {
       lappend late_cells [get_full_name $cell]
     }
   }
-  # The paths are read before any buffer goes in, since a new buffer invalidates them.
+  # The registers are chosen before any buffer goes in.
   foreach name [lsort -unique $late_cells] {
     set clock_pin [get_pins $name/CLK]
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $clock_pin -location [pin_location $clock_pin] \

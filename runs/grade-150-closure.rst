@@ -144,3 +144,66 @@ repairs hold. With one late buffer a register, it gave:
   PASS  electrical   19 of 19 items passed
   PASS  clocks       16 of 16 items passed
   figures: period_ns=6.666 setup_slack_ns=-0.059416 hold_slack_ns=0.032036
+
+One buffer was too little for the worst gain copy (-0.059 ns after routing), since the fix
+pass judges on its own extraction, where the new clock nets have no wires. The second pass
+now takes registers under 0.1 ns, the margin of its sizing, and gives each up to three
+buffers. It clocked five registers later (``u_lane1.harmonic[0].e4_harmonic_gain/q[20]`` by
+two buffers, another gain copy and two E3 rotation registers by one), split the one long
+clock wire (0.333 ns to its farthest load, three loads behind the new buffer) and repaired
+hold. ``signoff run signoff/frd_150.toml --record`` on the result, with the
+views of this layout in place:
+
+.. code-block:: text
+
+  PASS  slack        36 of 36 items passed, 259 s
+  PASS  clocks       16 of 16 items passed, 367 s
+  PASS  power        4 of 4 items passed, 399 s
+  SIGNOFF PASS frd_150: 30 passed; not applicable: frozen, levels, faults, record
+
+========================================  ==============  ==============  ==============
+figure                                    first sign-off  one buffer      grade
+========================================  ==============  ==============  ==============
+setup, slow, ``func``                     -0.1377 ns      -0.0594 ns      +0.0588 ns
+hold, fast                                -0.0106 ns      +0.0320 ns      +0.0320 ns
+port registers within 0.5 ns of the mean  6 over          pass            pass
+power, workload at typical                96.90 mW                        96.89 mW
+clock-pin slew at typical                 84.2 ps                         84.2 ps
+static IR drop                            0.146%                          0.125%
+logic cells                               50,910                          50,910
+========================================  ==============  ==============  ==============
+
+Own checks on the grade's final layout, each run once: the four-state check (``XCHECK PASS``,
+701 samples), the scan-shift simulation (``SCAN PASS``, 4,221 flops on 8 chains), the floorplan
+and chain check (0 checks failed, 46.20% at sizing) and ``make accept`` (worst difference
+0.4 ps at each corner). The chain check first stopped at chain 6, whose last flop now reaches
+the closing AND gate on its B input: the repair had swapped the gate's two inputs. The check
+now takes either input.
+
+Clock trees of the grade (``tools/clock_trees.tcl``, each corner in its own session):
+
+====================  ===============  ===============
+tree                  slow, mean (ns)  fast, mean (ns)
+====================  ===============  ===============
+``clk`` free-running  2.125            0.854
+lane 0 (gated)        2.348            0.985
+lane 1 (gated)        2.275            0.935
+====================  ===============  ===============
+
+The lane means include the late product registers, so the gaps (0.22 and 0.15 ns at slow, 0.13
+and 0.08 ns at fast) are larger than A's (0.16 and 0.19, 0.09 and 0.09), and 167 hold endpoints
+lie under 0.1 ns at fast (A: 100). 336 register clock pins hang on nets that also drive tree
+buffers (A: 36), nearly all because a skew buffer and the registers it does not delay share a
+leaf. The worst clock-pin slew is 135.4 ps at slow.
+
+What is weak or was not run:
+
+- The flow's own mode leaves ``test_mode`` free, and its final report shows -2.79 ns from
+  ``test_mode`` to ``scan_out[7]`` and -2.44 ns to the lane clock gates: power recovery took
+  its fanout buffers down to sg13g2_buf_1 driving up to 191 fF (1.2 ns of slew, within the
+  limits). Sign-off holds ``test_mode`` in both modes, and the base's tree stayed sized.
+- The grade was signed off on its development build. The clean-checkout release run of A to
+  D and the grade (release 1.3) has not been run.
+- The second build, with all 22 adders cut out, was routed once (its flow report gave E3
+  -0.049, E5 -0.065 and E7 -0.093 ns at the end) but not signed off, since it breaks the
+  sizing of the outline.

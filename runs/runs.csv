@@ -56,3 +56,14 @@ release-1.2-c,87698f8+eco1+eco2,signoff,0.087,,0.050,0,0,812521,release-1.2.rst
 release-1.2-d,87698f8+eco1+eco2+eco3,signoff,0.087,,0.050,0,0,812521,release-1.2.rst
 eco3-fixed-wires-trial,87698f8+eco1+eco2+eco3,eco,,,,,0,812521,release-1.2.rst
 eco3-dont-touch-trial,87698f8+eco1+eco2+eco3,eco,,,,,0,812521,release-1.2.rst
+g150-first-place,87698f8,place,-0.166,-0.88,,,,,grade-150-closure.rst
+g150-first-cts,87698f8,cts,-0.932,-14.37,0.067,,,,grade-150-closure.rst
+g150-first-groute,87698f8,groute,-1.402,-132.69,0.075,0,,,grade-150-closure.rst
+g150-adders18-steps,87698f8,groute,-0.780,-87.14,0.065,0,,,grade-150-closure.rst
+g150-adders18-cleanup,87698f8,groute,-0.759,-83.37,0.065,0,,,grade-150-closure.rst
+g150-adders6-targets5,87698f8,cts,-0.309,-1.71,0.035,,,,grade-150-closure.rst
+g150-adders6-targets10,87698f8,groute,-0.900,-73.82,0.051,0,,,grade-150-closure.rst
+g150-slack-skew,87698f8,groute,-0.744,-82.63,0.051,0,,,grade-150-closure.rst
+g150-slack-skew-signoff,87698f8,signoff,-0.138,,-0.011,0,0,855660,grade-150-closure.rst
+g150-fix2-one-buffer,87698f8,signoff,-0.059,,0.032,0,,,grade-150-closure.rst
+g150-signoff,87698f8,signoff,0.059,,0.032,0,0,855852,grade-150-closure.rst

@@ -448,7 +448,7 @@ proc driver_of_cell {inst} {
 # The next stop of a chain on a net: a flop's scan input or a scan_out port, reached
 # directly or through a tree of buffers, which repair can put on a flop output that also
 # drives logic, or through the data input of the AND gate with test_mode that closes each
-# chain
+# chain. Repair may swap the gate's two inputs, so the data comes in on A or B.
 proc chain_step {net} {
   set nets [list $net]
   for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
@@ -465,7 +465,7 @@ proc chain_step {net} {
         }
         set inst [$iterm getInst]
         if {[$iterm isInputSignal] && ([regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
-            || ([string match scan_out_gate_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A"))} {
+            || ([string match scan_out_gate_* [$inst getName]] && [[$iterm getMTerm] getName] in {A B}))} {
           set output [[$iterm getInst] findITerm X]
           if {$output ne "NULL" && [$output getNet] ne "NULL"} {
             lappend next [$output getNet]

@@ -30,6 +30,7 @@ script.
 | B | A with ECO 1, convergent rounding of the ten coefficient updates | `make eco1`, on A's routed database | `signoff/frd_eco1.toml` |
 | C | B with ECO 2, sticky flags `COEF_SAT0` and `COEF_SAT1` in `STATUS` | `make eco2`, on B's routed database | `signoff/frd_eco2.toml` |
 | D | C with ECO 3, hold bits `HOLD0` and `HOLD1` in `CTRL`, `ID` 0x46524432; metal-only, from the spare cells | `make eco3`, on C's routed database | `signoff/frd_eco3.toml` |
+| G150 | 150 MHz grade: A's RTL with `clk` at 6.666 ns, in A's outline and pins | `make g150` (`GRADE=150`), in `build/g150` | `signoff/frd_150.toml` |
 
 Each ECO's RTL, model and testbench change is a patch in `eco/`, applied to a copy under
 `build/eco1/src`, `build/eco2/src` and `build/eco3/src`. The specification of each revision is in
@@ -141,7 +142,8 @@ with read_slang, Verilator, Icarus Verilog and KLayout, and the IHP SG13G2 kit i
   revision A and on lock, design and bench for the patched copies of B, C and D, a
   four-state Icarus check of the control outputs after reset, the enable test of a lane
   enabled next to a channel-zero marker and revision D's hold-edge test (and that each fails
-  on a broken copy of the RTL), the flow through placement,
+  on a broken copy of the RTL), the 150 MHz grade's design file, bench and LEF against A's
+  (and that the file and LEF checks fail on damaged copies), the flow through placement,
   the check of the ECO provisions in the synthesized netlist (and that it fails on a damaged
   copy), the floorplan, scan and spare-cell targets (and that they fail on a damaged outline
   and on damaged spares), and `signoff run --early` on the placed database.
@@ -154,12 +156,17 @@ with read_slang, Verilator, Icarus Verilog and KLayout, and the IHP SG13G2 kit i
   eco3-src` only patch the copies.
 - `make views VIEWS_REV=B VIEWS_FLOW_DIR=build/eco1/flow` builds a revision's views, and
   `make accept` with the same settings checks them as the top level would.
-- `make signoff` builds every revision (A to D) to GDS and runs, for each, its views and acceptance,
+- `make signoff` builds every revision (A to D) and the 150 MHz grade to GDS and runs, for each, its views and acceptance,
   `signoff run` on its configuration, the four-state check and the scan-shift simulation on
   its final netlist, and the floorplan and chain check on its final database. `make -j3
   signoff SIGNOFF_THREADS=4` judges A while the ECOs are built, at most 14 threads at once,
   and took 122.0 minutes from a clean checkout for release 1.2 with four revisions (143.7
   for 1.1 with three, 130.5 for 1.0). `RELEASE=1` adds the release bars.
+- `make g150` builds the 150 MHz grade into `build/g150`: `GRADE=150` sets `clk` to 6.666 ns
+  and selects the grade's settings (speed-mapped adders of E3, E4 and E8, late clocks on the
+  lane product registers, a second fix pass), while `GRADE=base`, the default, builds A as
+  released. Its views: `make views VIEWS_REV=G150 VIEWS_FLOW_DIR=build/g150 GRADE=150
+  VIEWS_CONFIG=signoff/frd_150.toml`.
 - `make eco2a` and `make eco2a-signoff` run the trial of ECO 2 on revision A alone.
 - `make images-final` draws A's layout and the spare groups (runs/route.png,
   runs/spares.png). `make gds FIX_SETUP=0` builds the fix stage without its setup sizing, as
@@ -177,7 +184,8 @@ with read_slang, Verilator, Icarus Verilog and KLayout, and the IHP SG13G2 kit i
 | `constraints/` | SDC for both modes |
 | `flow/` | ORFS synthesis settings and the OpenROAD stages |
 | `tools/` | generators and the project's own checks |
-| `signoff/` | sign-off configurations of A to D and the locked limits |
+| `signoff/` | sign-off configurations of A to D and the grade, and the locked limits |
+| `designs/` | the grade's design file, A's but for the period |
 | `eco/` | each ECO's RTL, model and testbench patch and the nets it drives anew |
 | `views/` | committed LEF and Liberty of each revision |
 | `doc/` | specification, plan, review |
