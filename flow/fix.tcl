@@ -24,7 +24,7 @@ source $::env(FRD_ROOT)/flow/setup.tcl
 # SECOND PASS, 150 MHZ GRADE (FIX_IN=fix, FIX_OUT=fix2)
 # The grade's first pass left 3 setup endpoints of E4 at -0.138 ns and one SRAM data input at
 # -0.011 ns of hold, at sign-off. Its second pass reads the first pass's database with its own
-# extraction, sizes again, clocks each register still under 0.02 ns of setup slack late by an
+# extraction, sizes again, clocks each register still under 0.1 ns of setup slack late by an
 # sg13g2_buf_4 at a time while the paths out of it keep 0.3 ns, splits clock wires that are
 # too long, and repairs hold.
 set fix_setup [expr {[info exists ::env(FIX_SETUP)] && $::env(FIX_SETUP) eq "1"}]
