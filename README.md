@@ -17,6 +17,12 @@ B and C are rebuilt on it, and revision D is made from C by ECO 3 in the metal a
 add tests, their CI steps and documents, and change no RTL, patch, constraint or flow
 script.
 
+**The 150 MHz grade** (`frd_150`, revision A's RTL with `clk` at 6.666 ns in A's outline and
+pins) gives SIGNOFF PASS on its development build (`make g150` at the scripts of commit
+`61b5a22`, run record runs/grade-150-closure.rst): setup +0.0588 ns, hold +0.0320 ns,
+96.89 mW against its goal of 98.0 mW. It is not released yet: release 1.3, one clean-checkout
+`make signoff RELEASE=1` of A to D and the grade, has not been run.
+
 **Release 1.1** stays buildable from commit `3c064c7` (run record runs/release-1.1.rst), and
 **release 1.0** from commit `23377bc` (runs/release-1.0.rst).
 
@@ -41,30 +47,33 @@ their groups on A's layout.
 
 ## Targets and results
 
-The figures come from the release run of 1.2 (run record runs/release-1.2.rst, commit
-`91b9139`), with release 1.1's figures in parentheses (runs/release-1.1.rst). Release 1.0's
-are in runs/release-1.0.rst.
+The figures of A to D come from the release run of 1.2 (run record runs/release-1.2.rst,
+commit `91b9139`), with release 1.1's figures in parentheses (runs/release-1.1.rst). Release
+1.0's are in runs/release-1.0.rst. The grade's column comes from the sign-off of its
+development build (`make g150` at the scripts of commit `61b5a22`, run record
+runs/grade-150-closure.rst); its limits are those of `signoff/frd_150.limits.toml` (clock
+6.666 ns, frame goal 12,500 cycles, power 98.0 mW), and everything else is the base's.
 
-| target | limit | A | B | C | D |
-|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS with the release bars | **SIGNOFF PASS**, 31 passed (pass) | **SIGNOFF PASS**, 32 passed (pass) | **SIGNOFF PASS**, 32 passed (pass) | **SIGNOFF PASS**, 32 passed |
-| power, workload at typical | at most 90 mW | **84.69 mW** (84.53) | **85.56 mW** (85.42) | **85.69 mW** (85.58) | **85.69 mW** |
-| sample to tone word | at most 11 cycles | 10 (10) | 10 (10) | 10 (10) | 10 |
-| strobe to 512th result, ready held | at most 11,458 cycles | 9,487 (9,487) | 9,487 (9,487) | 9,487 (9,487) | 9,487 |
-| setup, slow, routed and extracted, 5% OCV | 0 ns; at least 1.0's (A +0.057, B +0.024, C +0.025), D at least C's | +0.1398 ns (+0.0486) | +0.0879 ns (+0.0484) | +0.0873 ns (+0.0554) | +0.0870 ns, 0.3 ps below C's (listed) |
-| hold, all corners and modes | 0 ns; at least 1.0's (A +0.029, B +0.028, C +0.029), D at least C's | +0.0502 ns (+0.0344) | +0.0502 ns (+0.0350) | +0.0504 ns (+0.0338) | +0.0504 ns |
-| clock-pin slew at typical | at most 150 ps; aim 140 | 92.8 ps (76.1) | 92.9 ps (88.9) | 93.0 ps (118.1) | 93.0 ps |
-| slew, capacitance, fanout | Liberty and SDC | pass | pass | pass | pass |
-| DRC, LVS, antennas | clean | clean | clean | clean | clean |
-| static IR drop | 3% per rail (block budget 1.5%) | 0.12% (0.13%) | 0.12% (0.12%) | 0.12% (0.12%) | 0.12% |
-| cells added, removed, resized, moved (ECO) | at most 200 added and 300 moved; D none | | 176, 10, 0, 0 (169, 10, 4, 3) | 120, 2, 1, 1 (121, 2, 0, 0) | 0, 0, 0, 0; 65 nets rerouted |
-| clock tree, macros, pins, outline | frozen | | kept | kept | kept, with C's base layers |
-| outline box, notch | fixed | 2,608.32 x 1,632.96 um, notch 912.96 x 653.94 um | same | same | same |
-| logic cells | specification's estimate about 33,000; plan corrected to the synthesized figure | 50,125 | 50,276 | 50,389 | 50,302 in its synthesis; its layout has C's cells |
-| spare cells (not in the logic count), in use | plan: 32 groups of 13 spares and 5 ties | 416 and 160 ties, 0 in use | same | same | 18 in use (core registers 12, APB read 2, each lane's restart window 2) and one spare tie-high input |
-| bench, coverage, mutants | `signoff` bars | pass | pass | pass | pass |
-| views accepted (`make accept`) | 20 ps | 0.5 ps (0.5) | 0.5 ps (0.5) | 0.5 ps (0.5) | 0.5 ps |
-| own checks: four-state, scan shift, floorplan and chains | pass | pass, 4,221 flops | pass, 4,257 flops | pass, 4,279 flops | pass, 4,279 flops |
+| target | limit | A | B | C | D | grade (150 MHz, development build) |
+|---|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS with the release bars | **SIGNOFF PASS**, 31 passed (pass) | **SIGNOFF PASS**, 32 passed (pass) | **SIGNOFF PASS**, 32 passed (pass) | **SIGNOFF PASS**, 32 passed | **SIGNOFF PASS**, 30 passed (not yet with the release bars) |
+| power, workload at typical | at most 90 mW | **84.69 mW** (84.53) | **85.56 mW** (85.42) | **85.69 mW** (85.58) | **85.69 mW** | **96.89 mW** (goal at most 98.0 mW) |
+| sample to tone word | at most 11 cycles | 10 (10) | 10 (10) | 10 (10) | 10 | 10 (66.7 ns) |
+| strobe to 512th result, ready held | at most 11,458 cycles | 9,487 (9,487) | 9,487 (9,487) | 9,487 (9,487) | 9,487 | 9,487 (goal at most 12,500) |
+| setup, slow, routed and extracted, 5% OCV | 0 ns; at least 1.0's (A +0.057, B +0.024, C +0.025), D at least C's | +0.1398 ns (+0.0486) | +0.0879 ns (+0.0484) | +0.0873 ns (+0.0554) | +0.0870 ns, 0.3 ps below C's (listed) | +0.0588 ns at 6.666 ns (aim +0.02) |
+| hold, all corners and modes | 0 ns; at least 1.0's (A +0.029, B +0.028, C +0.029), D at least C's | +0.0502 ns (+0.0344) | +0.0502 ns (+0.0350) | +0.0504 ns (+0.0338) | +0.0504 ns | +0.0320 ns (aim +0.03) |
+| clock-pin slew at typical | at most 150 ps; aim 140 | 92.8 ps (76.1) | 92.9 ps (88.9) | 93.0 ps (118.1) | 93.0 ps | 84.2 ps |
+| slew, capacitance, fanout | Liberty and SDC | pass | pass | pass | pass | pass |
+| DRC, LVS, antennas | clean | clean | clean | clean | clean | clean |
+| static IR drop | 3% per rail (block budget 1.5%) | 0.12% (0.13%) | 0.12% (0.12%) | 0.12% (0.12%) | 0.12% | 0.12% |
+| cells added, removed, resized, moved (ECO) | at most 200 added and 300 moved; D none | | 176, 10, 0, 0 (169, 10, 4, 3) | 120, 2, 1, 1 (121, 2, 0, 0) | 0, 0, 0, 0; 65 nets rerouted | |
+| clock tree, macros, pins, outline | frozen | | kept | kept | kept, with C's base layers | A's pins; LEF equals A's but for its first line |
+| outline box, notch | fixed | 2,608.32 x 1,632.96 um, notch 912.96 x 653.94 um | same | same | same | same |
+| logic cells | specification's estimate about 33,000; plan corrected to the synthesized figure | 50,125 | 50,276 | 50,389 | 50,302 in its synthesis; its layout has C's cells | 50,910 |
+| spare cells (not in the logic count), in use | plan: 32 groups of 13 spares and 5 ties | 416 and 160 ties, 0 in use | same | same | 18 in use (core registers 12, APB read 2, each lane's restart window 2) and one spare tie-high input | 416 and 160 ties, 0 in use |
+| bench, coverage, mutants | `signoff` bars | pass | pass | pass | pass | pass |
+| views accepted (`make accept`) | 20 ps | 0.5 ps (0.5) | 0.5 ps (0.5) | 0.5 ps (0.5) | 0.5 ps | 0.4 ps |
+| own checks: four-state, scan shift, floorplan and chains | pass | pass, 4,221 flops | pass, 4,257 flops | pass, 4,279 flops | pass, 4,279 flops | pass, 4,221 flops |
 
 The cell row: the specification estimates about 33,000 cells, and `HARMONICS` is already at
 its lowest value. The eight multipliers of each lane take 12,802 cells, so the plan now
@@ -77,7 +86,8 @@ cells).
 
 Release 1.2 from commit `91b9139` (runs/release-1.2.rst), release 1.1 from commit `3c064c7`
 (runs/release-1.1.rst) and release 1.0 from commit `23377bc` (runs/release-1.0.rst). The
-committed views of A, B, C and D are release 1.2's.
+committed views of A, B, C and D are release 1.2's, and those of the 150 MHz grade
+(`views/G150`) come from its development build.
 
 Closed:
 - specification, plan (sizes corrected to the synthesized netlist) and the review tables
@@ -106,9 +116,33 @@ Closed:
   integration notes with revision D;
 - release 1.2: the clean-checkout run of all four revisions gave SIGNOFF PASS with the
   release bars on each, and its databases, netlists and DEFs are byte for byte those of
-  the development builds.
+  the development builds;
+- the 150 MHz grade: plan section with the base's shortfall at 6.666 ns by path class and
+  the means for each (`doc/plan.rst`, 150 MHz speed grade), its review (rows G1 to G10, all
+  closed), flow settings by stage selected by `GRADE=150` (speed-mapped adders of the E3
+  rotation, the E4 gain and E8, late clocks on product registers by slack, a second fix pass
+  as an ECO on the routed database), SIGNOFF PASS on its development build with setup
+  +0.0588 ns, hold +0.0320 ns and 96.89 mW, its views committed and accepted (0.4 ps), its
+  LEF equal to A's but for the first line (CI step grade_lef), and the own checks passed.
+  The RTL is A's, so no equivalence proof between RTLs is needed.
 
 Open:
+- Release 1.3 has not been run: one clean-checkout `make signoff RELEASE=1` of A to D and
+  the grade. The flow scripts shared with the base changed for the grade (the SDC takes the
+  period from `FRD_CLK_PERIOD`, the grade's settings sit beside the base's), so every
+  stage of A reruns. The changes are meant to leave the base as released, but that A to D
+  rebuild byte for byte as release 1.2 has not been shown.
+- The grade's clock trees: the late product registers lift the lane trees' mean arrivals,
+  so the gaps to the free-running tree are 0.22 and 0.15 ns at slow and 0.13 and 0.08 ns at
+  fast, 167 hold endpoints lie under 0.1 ns at fast, and 336 register clock pins hang on
+  nets that also drive tree buffers, nearly all beside a skew buffer on a shared leaf (run
+  record 150 MHz grade, Routed and signed off).
+- In the flow's own mode the grade's `test_mode` fanout was left at sg13g2_buf_1 by power
+  recovery (-2.79 ns from `test_mode` to `scan_out[7]` in the flow's final report); sign-off
+  holds `test_mode` in both modes.
+- CI does not run `signoff run --early` on the grade: its synthesis alone takes about 10
+  minutes. It was run once on the grade's placed database (4 passed, `constrained`,
+  `exceptions` and `sdc`).
 - Revision D's setup slack (+0.0870 ns) is 0.3 ps below C's (+0.0873 ns), against the aim
   that D keep at least C's margins. The path is in lane 0's multiplier, untouched by ECO 3;
   its launch clock is 0.5 ps later because the router redrew a lane 0 clock net near the
