@@ -202,8 +202,9 @@ What is weak or was not run:
   ``test_mode`` to ``scan_out[7]`` and -2.44 ns to the lane clock gates: power recovery took
   its fanout buffers down to sg13g2_buf_1 driving up to 191 fF (1.2 ns of slew, within the
   limits). Sign-off holds ``test_mode`` in both modes, and the base's tree stayed sized.
-- The grade was signed off on its development build. The clean-checkout release run of A to
-  D and the grade (release 1.3) has not been run.
+- The grade was signed off on its development build, and again with ``--release``
+  (``SIGNOFF PASS frd_150: 31 passed``, the record check included). The clean-checkout
+  release run of A to D and the grade (release 1.3) has not been run.
 - The second build, with all 22 adders cut out, was routed once (its flow report gave E3
   -0.049, E5 -0.065 and E7 -0.093 ns at the end) but not signed off, since it breaks the
   sizing of the outline.

@@ -67,3 +67,4 @@ g150-slack-skew,87698f8,groute,-0.744,-82.63,0.051,0,,,grade-150-closure.rst
 g150-slack-skew-signoff,87698f8,signoff,-0.138,,-0.011,0,0,855660,grade-150-closure.rst
 g150-fix2-one-buffer,87698f8,signoff,-0.059,,0.032,0,,,grade-150-closure.rst
 g150-signoff,87698f8,signoff,0.059,,0.032,0,0,855852,grade-150-closure.rst
+g150-signoff-release,87698f8,signoff,0.059,,0.032,0,0,855852,grade-150-closure.rst

@@ -18,10 +18,11 @@ add tests, their CI steps and documents, and change no RTL, patch, constraint or
 script.
 
 **The 150 MHz grade** (`frd_150`, revision A's RTL with `clk` at 6.666 ns in A's outline and
-pins) gives SIGNOFF PASS on its development build (`make g150` at the scripts of commit
-`61b5a22`, run record runs/grade-150-closure.rst): setup +0.0588 ns, hold +0.0320 ns,
-96.89 mW against its goal of 98.0 mW. It is not released yet: release 1.3, one clean-checkout
-`make signoff RELEASE=1` of A to D and the grade, has not been run.
+pins) gives SIGNOFF PASS with the release bars on its development build (`make g150` at
+the scripts of commit `61b5a22`, 31 passed; run record runs/grade-150-closure.rst): setup
++0.0588 ns, hold +0.0320 ns, 96.89 mW against its goal of 98.0 mW. It is not released yet:
+release 1.3, one clean-checkout `make signoff RELEASE=1` of A to D and the grade, has not
+been run.
 
 **Release 1.1** stays buildable from commit `3c064c7` (run record runs/release-1.1.rst), and
 **release 1.0** from commit `23377bc` (runs/release-1.0.rst).
@@ -56,7 +57,7 @@ runs/grade-150-closure.rst); its limits are those of `signoff/frd_150.limits.tom
 
 | target | limit | A | B | C | D | grade (150 MHz, development build) |
 |---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS with the release bars | **SIGNOFF PASS**, 31 passed (pass) | **SIGNOFF PASS**, 32 passed (pass) | **SIGNOFF PASS**, 32 passed (pass) | **SIGNOFF PASS**, 32 passed | **SIGNOFF PASS**, 30 passed (not yet with the release bars) |
+| sign-off verdict | SIGNOFF PASS with the release bars | **SIGNOFF PASS**, 31 passed (pass) | **SIGNOFF PASS**, 32 passed (pass) | **SIGNOFF PASS**, 32 passed (pass) | **SIGNOFF PASS**, 32 passed | **SIGNOFF PASS**, 31 passed, with the release bars on the development build |
 | power, workload at typical | at most 90 mW | **84.69 mW** (84.53) | **85.56 mW** (85.42) | **85.69 mW** (85.58) | **85.69 mW** | **96.89 mW** (goal at most 98.0 mW) |
 | sample to tone word | at most 11 cycles | 10 (10) | 10 (10) | 10 (10) | 10 | 10 (66.7 ns) |
 | strobe to 512th result, ready held | at most 11,458 cycles | 9,487 (9,487) | 9,487 (9,487) | 9,487 (9,487) | 9,487 | 9,487 (goal at most 12,500) |
@@ -130,8 +131,10 @@ Open:
 - Release 1.3 has not been run: one clean-checkout `make signoff RELEASE=1` of A to D and
   the grade. The flow scripts shared with the base changed for the grade (the SDC takes the
   period from `FRD_CLK_PERIOD`, the grade's settings sit beside the base's), so every
-  stage of A reruns. The changes are meant to leave the base as released, but that A to D
-  rebuild byte for byte as release 1.2 has not been shown.
+  stage of A reruns. The changes are meant to leave the base as released. In CI's clean
+  clone at commit `b144a92`, A's floorplan and placed databases are byte for byte release
+  1.2's, and its synthesized netlist differs only in the source paths of its attributes;
+  the later stages, and B to D, were not rebuilt.
 - The grade's clock trees: the late product registers lift the lane trees' mean arrivals,
   so the gaps to the free-running tree are 0.22 and 0.15 ns at slow and 0.13 and 0.08 ns at
   fast, 167 hold endpoints lie under 0.1 ns at fast, and 336 register clock pins hang on
