@@ -376,9 +376,23 @@ line, which CI checks. A top that drops the grade in place of A changes the foll
   0.6 ns after the lane's mean at the slow corner). The latest ``clk`` arrival in the Liberty
   therefore lies well after the port registers, and the top balances its clock tree to the
   mean arrival of the port registers, from which the port budgets count, not to the latest.
-  The grade's clock figures are in its Liberty files and in the README.
-- The grade's power and clock figures are in the README's table, with the run that gave
-  them.
+  The grade's clock tree paths, from its Liberty files (rise edge), and sign-off's mean
+  ``clk`` arrival at slow, 2.149 ns (A: 2.105 ns):
+
+  =====  =========  ==============  ==============
+  clock  corner     earliest (ns)   latest (ns)
+  =====  =========  ==============  ==============
+  clk    slow       1.30            3.14
+  clk    typical    0.82            1.99
+  clk    fast       0.55            1.34
+  pclk   slow       0.46            0.65
+  pclk   typical    0.29            0.41
+  pclk   fast       0.20            0.27
+  =====  =========  ==============  ==============
+
+- The grade draws 96.89 mW on the workload at typical (sign-off of its development build,
+  run record 150 MHz grade: closure at 6.666 ns), about 81 mA at 1.2 V, and its static IR
+  drop is 0.12% of the block's 1.5%.
 - The grade is revision A only. ECO 1 and ECO 2 cannot be made on its layout as scripts, and
   a later revision at 150 MHz needs a layout of its own. Its spare cells stay in place.
 

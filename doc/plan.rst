@@ -914,7 +914,8 @@ Hold, power and what the top sees
 - Dynamic power scales with the clock: release 1.2's 84.69 mW becomes about 92.4 mW at
   150 MHz before any change, which leaves 5.6 mW under the 98 mW goal. The skew buffers take
   about 1.3 mW, the speed-mapped adders 0.6% more cell area, and the sizing at the grade's
-  period the rest.
+  period the rest. The grade's layout draws 96.89 mW (run record 150 MHz grade: closure at
+  6.666 ns).
 - The static IR drop scales the same way, from 0.12% to about 0.13%, against the block's
   1.5%.
 - The top sees the same LEF, pins and budgets in ns. The latency from sample to tone word is
