@@ -14,18 +14,18 @@ ABC's area script has no delay target: the netlist was byte for byte A's, and so
 synthesis with ABC's period set to 3.3 ns. Placement repair, which works harder at the shorter
 period, brought the worst slack to -0.166 ns, against +0.202 ns for A at 7.272 ns:
 
-============  =========  =========  ==========  ==================================
-group         placement  clock tree  global route  worst endpoint after the tree
-============  =========  =========  ==========  ==================================
-E3            +0.060     +0.041     -0.747      ``e3_rotation``
-E4            -0.106     -0.118     -0.629      ``e4_harmonic_gain/q[23]``
-E5            -0.037     -0.332     -0.896      ``e5_cos_delta[6]``
-E7            +0.145     -0.134     -0.734      ``e7_sin_term[44]``
-E8            +0.027     +0.086     -0.606      ``e8_sum[22]``
-sine tables   +0.139     +0.089     -0.125      ``u_prd_cos.magnitude[3]``
-CORDIC        +0.460     +0.155     -0.617      ``u_cordic.y[18]``
-whole block   -0.166     -0.932     -1.402
-============  =========  =========  ==========  ==================================
+===========  =========  ==========  ============  =============================
+group        placement  clock tree  global route  worst endpoint after the tree
+===========  =========  ==========  ============  =============================
+E3           +0.060     +0.041      -0.747        ``e3_rotation``
+E4           -0.106     -0.118      -0.629        ``e4_harmonic_gain/q[23]``
+E5           -0.037     -0.332      -0.896        ``e5_cos_delta[6]``
+E7           +0.145     -0.134      -0.734        ``e7_sin_term[44]``
+E8           +0.027     +0.086      -0.606        ``e8_sum[22]``
+sine tables  +0.139     +0.089      -0.125        ``u_prd_cos.magnitude[3]``
+CORDIC       +0.460     +0.155      -0.617        ``u_cordic.y[18]``
+whole block  -0.166     -0.932      -1.402
+===========  =========  ==========  ============  =============================
 
 Global route reads about 0.6 ns pessimistic on this kit (A went from -0.641 ns on E5 there to
 +0.140 ns at sign-off), so only the placement and the clock tree are read closely.
