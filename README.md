@@ -13,9 +13,10 @@ bars, the power goal of 90 mW included, in one clean-checkout `make -j3 signoff
 SIGNOFF_THREADS=4 RELEASE=1` of commit `91b9139` (run record runs/release-1.2.rst): 84.7,
 85.6, 85.7 and 85.7 mW. The base carries 32 groups of spare cells for metal-only changes, A,
 B and C are rebuilt on it, and revision D is made from C by ECO 3 in the metal alone
-(adaptation hold bits `HOLD0` and `HOLD1`, `ID` 0x46524432). The commits after `91b9139`
-add tests, their CI steps and documents, and change no RTL, patch, constraint or flow
-script.
+(adaptation hold bits `HOLD0` and `HOLD1`, `ID` 0x46524432). The commits from `91b9139` to
+`e912ded` add tests, their CI steps and documents only. The later ones add the 150 MHz
+grade, whose settings sit beside the base's in the constraints and flow scripts and are
+meant to leave the base as released (see Open).
 
 **The 150 MHz grade** (`frd_150`, revision A's RTL with `clk` at 6.666 ns in A's outline and
 pins) gives SIGNOFF PASS with the release bars on its development build (`make g150` at
@@ -28,6 +29,7 @@ been run.
 **release 1.0** from commit `23377bc` (runs/release-1.0.rst).
 
 <img src="runs/route.png" width="480" alt="routed frd: lane 0 in the northwest, lane 1 in the southwest, snapshots in the southeast, the notch in the northeast">
+<img src="runs/g150.png" width="480" alt="routed 150 MHz grade in the same outline and pins">
 
 ## Revisions
 
