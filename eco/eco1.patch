@@ -12,7 +12,7 @@ index 96d494c..e6dc421 100644
    },
    "spec": "doc/interface.rst",
 diff --git a/doc/verification.rst b/doc/verification.rst
-index 10e8264..d5319be 100644
+index 192b0cd..0d32554 100644
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
 @@ -28,7 +28,7 @@ Runs
@@ -122,10 +122,10 @@ index cc2dfdd..c0f817f 100644
      y = longint'(r.next.c0)
        + asr(longint'(r.next.a1) * ref_sin(phase_next, 1), 7)
 diff --git a/rtl/frd_lane.sv b/rtl/frd_lane.sv
-index 56a5774..6b0b24d 100644
+index 8018c27..a8f0192 100644
 --- a/rtl/frd_lane.sv
 +++ b/rtl/frd_lane.sv
-@@ -468,8 +468,9 @@ module frd_lane #(
+@@ -494,8 +494,9 @@ module frd_lane #(
    end
  
    // E5 OFFSET UPDATE
@@ -137,10 +137,10 @@ index 56a5774..6b0b24d 100644
    logic               e5_valid;
    logic [7:0]         e5_channel;
    logic               e5_suppressed;
-@@ -493,16 +494,17 @@ module frd_lane #(
+@@ -519,16 +520,17 @@ module frd_lane #(
      e5_suppressed <= e4_suppressed;
      e5_offset_delta <= e4_gain[23:4];
-     e5_offset <= e4_offset;
+     e5_offset <= e4_forward ? wb_offset_q : e4_offset;
 +    offset_round_guard <= offset_update_low[3];
 +    offset_round_sticky <= |offset_update_low[2:0];
    end
@@ -158,7 +158,7 @@ index 56a5774..6b0b24d 100644
  
    frd_coef_add #(
      .WIDTH(32)
-@@ -555,6 +557,10 @@ module frd_lane #(
+@@ -583,6 +585,10 @@ module frd_lane #(
      logic [11:0]        e5_cos_delta;
      logic               sin_carry_in;
      logic               cos_carry_in;
@@ -169,7 +169,7 @@ index 56a5774..6b0b24d 100644
      logic [15:0]        new_a;
      logic [15:0]        new_b;
      logic [31:0]        e6_pair;          // new pair for the prediction
-@@ -646,16 +652,22 @@ module frd_lane #(
+@@ -676,16 +682,22 @@ module frd_lane #(
      always_ff @(posedge lane_clk) begin
        e5_sin_delta <= update_sin_product[38:27];
        e5_cos_delta <= update_cos_product[38:27];

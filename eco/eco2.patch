@@ -1,5 +1,5 @@
 diff --git a/doc/verification.rst b/doc/verification.rst
-index d5319be..39541ab 100644
+index 0d32554..3e62d3a 100644
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
 @@ -43,7 +43,8 @@ Runs
@@ -296,7 +296,7 @@ index 270f10d..769f7c4 100644
  
  endmodule
 diff --git a/rtl/frd_lane.sv b/rtl/frd_lane.sv
-index 6b0b24d..88061da 100644
+index a8f0192..19627a0 100644
 --- a/rtl/frd_lane.sv
 +++ b/rtl/frd_lane.sv
 @@ -35,7 +35,8 @@ module frd_lane #(
@@ -309,7 +309,7 @@ index 6b0b24d..88061da 100644
  );
  
    logic lane_clk;
-@@ -540,6 +541,7 @@ module frd_lane #(
+@@ -566,6 +567,7 @@ module frd_lane #(
    // E7 PREDICTION TERMS
    logic [HARMONICS-1:0][23:0] e7_sin_term;
    logic [HARMONICS-1:0][23:0] e7_cos_term;
@@ -317,7 +317,7 @@ index 6b0b24d..88061da 100644
  
    // HARMONIC DATAPATH
    for (genvar k = 0; k < HARMONICS; k++) begin : harmonic
-@@ -689,6 +691,11 @@ module frd_lane #(
+@@ -719,6 +721,11 @@ module frd_lane #(
        .overflow(cos_overflow)
      );
  
@@ -329,7 +329,7 @@ index 6b0b24d..88061da 100644
      // The prediction takes its own copy of the new pair, so that the write-back register
      // drives only the macro and snapshot pins and each copy bit only its own multiplier.
      always_ff @(posedge lane_clk) begin
-@@ -844,6 +851,24 @@ module frd_lane #(
+@@ -874,6 +881,24 @@ module frd_lane #(
      end
    end
  
@@ -354,7 +354,7 @@ index 6b0b24d..88061da 100644
    frd_clock_gate lane_gate (
      .clk(clk),
      .enable(gate_enable_q | rst),
-@@ -865,5 +890,6 @@ module frd_lane #(
+@@ -895,5 +920,6 @@ module frd_lane #(
    assign cal_rdata = cal_rdata_q;
    assign locked = locked_q;
    assign sync_err = sync_err_q;

@@ -85,7 +85,7 @@ index 769f7c4..4a2ed2e 100644
        br_rdata <= phase_inc;
      else if (br_state == BR_DECODE)
 diff --git a/rtl/frd_lane.sv b/rtl/frd_lane.sv
-index 88061da..ee5758c 100644
+index 19627a0..8070601 100644
 --- a/rtl/frd_lane.sv
 +++ b/rtl/frd_lane.sv
 @@ -9,6 +9,7 @@ module frd_lane #(
@@ -115,7 +115,7 @@ index 88061da..ee5758c 100644
      e2_sample_digits[1] <= booth_digits(e1_sample[31:16]);
      e2_sample_digits[0] <= booth_digits(e1_sample[15:0]);
 diff --git a/doc/verification.rst b/doc/verification.rst
-index 39541ab..284e4d6 100644
+index 3e62d3a..ae18d86 100644
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
 @@ -48,6 +48,22 @@ Runs

@@ -266,8 +266,9 @@ module frd_lane #(
   end
 
   // CALIBRATION ACCESS ON PORT B
-  // A write to the entry that port A reads at the same edge is held for a cycle, and again
-  // while the conflict lasts (two reads of channel 0 in a row after a sync error).
+  // A write to the entry that port A reads at the same edge is held for one cycle and then
+  // issued. A read of that entry at the next edge can only come from a sync error, whose
+  // result is discarded.
   logic        cal_pending_q;
   logic        cal_port_enable_q;
   logic        cal_port_write_q;
@@ -277,15 +278,9 @@ module frd_lane #(
   logic        cal_done_q;
   logic [31:0] cal_rdata_q;
   logic [31:0] cal_port_rdata;
-  logic        cal_start;
-  logic        cal_start_write;
-  logic [7:0]  cal_start_addr;
   logic        cal_conflict;
 
-  assign cal_start = cal_req | cal_pending_q;
-  assign cal_start_write = cal_req ? cal_write : cal_port_write_q;
-  assign cal_start_addr = cal_req ? cal_addr : cal_port_addr_q;
-  assign cal_conflict = cal_start_write & accept & (cal_start_addr == channel_next);
+  assign cal_conflict = cal_req & cal_write & accept & (cal_addr == channel_next);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -294,8 +289,8 @@ module frd_lane #(
       cal_issued_q <= 1'b0;
       cal_done_q <= 1'b0;
     end else begin
-      cal_pending_q <= cal_start & cal_conflict;
-      cal_port_enable_q <= cal_start & ~cal_conflict;
+      cal_pending_q <= cal_conflict;
+      cal_port_enable_q <= (cal_req & ~cal_conflict) | cal_pending_q;
       cal_issued_q <= cal_port_enable_q;
       cal_done_q <= cal_issued_q;
     end
@@ -347,6 +342,23 @@ module frd_lane #(
   logic [HARMONICS-1:0][31:0] wb_pair_q;
   logic [31:0]                offset_word;
   logic [31:0]                e2_offset;
+
+  // A lane that locks again soon after it stopped reads an entry while the write-back of
+  // an earlier sample of the same channel is still on its way. The written word then
+  // replaces the new sample's model word at the stage where the write lands, up to E5.
+  // Writes that land by E2 are kept in bypass registers and replace the word at E3, so
+  // that E2 stays at the macro pins. The write landing in the cycle of the E6 add comes
+  // from the sample accepted one cycle earlier, which has the same channel only when this
+  // sample is a sync error.
+  logic                       read_collision;
+  logic                       e1_bypass_q;     // write landed at the edge of the read
+  logic [31:0]                e1_bypass_offset;
+  logic                       e2_bypass_q;
+  logic [31:0]                e2_bypass_offset;
+  logic                       e1_forward;
+  logic                       e2_forward;
+  logic                       e3_forward;
+  logic                       e4_forward;
 
   frd_sram_2p model0_memory (
     .a_clk(lane_clk),
@@ -423,7 +435,7 @@ module frd_lane #(
     e3_suppressed <= e2_suppressed;
     e3_rotation <= rotation_shifted;
     e3_mu_digits <= 15'(booth_digits(e2_zero_gain ? 16'd0 : {8'd0, e2_calibration[7:0]}));
-    e3_offset <= e2_offset;
+    e3_offset <= e2_forward ? wb_offset_q : (e2_bypass_q ? e2_bypass_offset : e2_offset);
   end
 
   // E4 ERROR AND GAIN
@@ -464,7 +476,21 @@ module frd_lane #(
     e4_channel <= e3_channel;
     e4_suppressed <= e3_suppressed;
     e4_gain <= gain_value;
-    e4_offset <= e3_offset;
+    e4_offset <= e3_forward ? wb_offset_q : e3_offset;
+  end
+
+  // WRITE-BACK FORWARDING
+  assign read_collision = wb_enable_q & (wb_channel_q == e0_channel);
+  assign e1_forward = wb_enable_q & (wb_channel_q == e1_channel);
+  assign e2_forward = wb_enable_q & (wb_channel_q == e2_channel);
+  assign e3_forward = wb_enable_q & (wb_channel_q == e3_channel);
+  assign e4_forward = wb_enable_q & (wb_channel_q == e4_channel);
+
+  always_ff @(posedge lane_clk) begin
+    e1_bypass_q <= read_collision;
+    e1_bypass_offset <= wb_offset_q;
+    e2_bypass_q <= e1_forward | e1_bypass_q;
+    e2_bypass_offset <= e1_forward ? wb_offset_q : e1_bypass_offset;
   end
 
   // E5 OFFSET UPDATE
@@ -492,7 +518,7 @@ module frd_lane #(
     e5_channel <= e4_channel;
     e5_suppressed <= e4_suppressed;
     e5_offset_delta <= e4_gain[23:4];
-    e5_offset <= e4_offset;
+    e5_offset <= e4_forward ? wb_offset_q : e4_offset;
   end
 
   // E6 OFFSET ADD
@@ -542,6 +568,8 @@ module frd_lane #(
   // HARMONIC DATAPATH
   for (genvar k = 0; k < HARMONICS; k++) begin : harmonic
     logic [31:0]        pair_word;
+    logic [31:0]        e1_bypass_pair;
+    logic [31:0]        e2_bypass_pair;
     logic [31:0]        e2_pair;
     logic [31:0]        e3_pair;
     logic [31:0]        e4_pair;
@@ -584,10 +612,12 @@ module frd_lane #(
 
     // model pair from E2 to E5
     always_ff @(posedge lane_clk) begin
+      e1_bypass_pair <= wb_pair_q[k];
+      e2_bypass_pair <= e1_forward ? wb_pair_q[k] : e1_bypass_pair;
       e2_pair <= pair_word;
-      e3_pair <= e2_pair;
-      e4_pair <= e3_pair;
-      e5_pair <= e4_pair;
+      e3_pair <= e2_forward ? wb_pair_q[k] : (e2_bypass_q ? e2_bypass_pair : e2_pair);
+      e4_pair <= e3_forward ? wb_pair_q[k] : e3_pair;
+      e5_pair <= e4_forward ? wb_pair_q[k] : e4_pair;
     end
 
     // references beside the multipliers
