@@ -5,7 +5,7 @@ The block ``frd`` demodulates two channelizer lanes of 256 channels each, tracks
 channel's tone against the flux-ramp phase, predicts the next tone-frequency word of every
 channel, and once per ramp streams the phase and amplitude of each channel's fundamental.
 This note specifies what is seen at the ports and registers, fully enough to verify the
-block from it. The plan (``doc/plan.rst``) gives the structure behind it.
+block from it. The plan gives the structure behind it.
 
 All times are in cycles of ``clk`` unless they name ``pclk``. A "cycle n" of a port is the
 clock period in which the value is on the pins, and it is captured at the rising edge that
@@ -184,7 +184,8 @@ ramp: the sample on the ``iq`` pins in cycle ``n >= s + 2`` has the phase
 until the next strobe, where ``INC`` is the value of ``PHASE_INC`` in cycle ``s`` (a later
 write to ``PHASE_INC`` acts at the next strobe). A sample in cycle ``s`` or ``s + 1`` still
 has the phase of the previous ramp. After a core reset the phase is 0 for every sample until
-the first strobe. The phase advances every cycle, with or without a sample.
+the first strobe, and ``INC`` is 0 until then too. ``ramp_strobe`` held at 1 across the end
+of a core reset is no strobe. The phase advances every cycle, with or without a sample.
 
 The sine table has 256 entries ``T[k] = round(32767 * sin(2*pi*(k + 0.5) / 1024))``,
 ``k = 0 .. 255`` (so ``T[0] = 101`` and ``T[255] = 32767``). For a 10-bit index ``p`` with
@@ -204,6 +205,10 @@ quadrant ``q = p[9:8]`` and ``k = p[7:0]``, ``sine(p)`` is ``T[k]``, ``T[255 - k
      - ``sine(f[30:21])``
    * - ``c2(f)``
      - ``sine(f[30:21] + 256 mod 1024)``
+
+These are the references of the fundamental and the second harmonic, the two harmonics that
+the block tracks. Only this configuration is offered (``HARMONICS`` = 2 in the RTL), and the
+block is built and verified with it alone.
 
 For a sample with phase ``f``, the update uses the reference at ``f`` and the prediction uses
 the reference at ``fp = f + 256 * INC mod 2^32``, the phase of the channel's next sample.
@@ -227,7 +232,8 @@ Each lane serves channels 0 to 255 in fixed rotation, one sample per cycle at mo
   any sample accepted in the 9 cycles after it writes back its model word or gives a tone
   word. They are processed otherwise, and rotation continues from 0.
 - Clearing ``CTRL.LANEn_EN`` acts at the next sample with ``iqN_chan_zero`` set, which is not
-  accepted. The lane is then off. Samples already accepted finish normally.
+  accepted and does not set ``STATUS.SYNC_ERRn``. The lane is then off. Samples already
+  accepted finish normally.
 - While a clear sweep is pending or running (see below), both lanes are waiting (or off, if
   their enable is clear) and ignore samples.
 
@@ -260,7 +266,7 @@ The new model is written back to the channel's entry, and the tone word is on ``
 with ``toneN_valid`` set in cycle ``n + 10`` for a sample accepted in cycle ``n`` (the
 latency, counted at the ports, is 10 cycles). ``toneN_valid`` is 0 in every other cycle, so it
 is 0 while a lane is off or waiting. ``toneN_freq`` holds its last word while
-``toneN_valid`` is 0.
+``toneN_valid`` is 0. A core reset sets it to 0.
 
 A sample is the first after a restart when it is the first sample that the lane accepts with
 a phase of the new ramp. The 256 samples from it on (counted while the lane stays locked, so the count ends if the
@@ -283,19 +289,22 @@ At an accepted strobe a frame begins, and each lane that is locked in cycle ``s 
 captured: the new model pair ``{a1', b1'}`` of each of its first 256 samples after the restart
 goes to the snapshot entry of its channel. A lane's capture ends early, and is *cut*, when the
 lane stops (disable, clear sweep request), when it has a sync error, or when 512 cycles have
-passed since cycle ``s + 2``. ``STATUS.CAPTURE_CUTn`` is then set. A channel whose pair was not
-captured in this frame, and every channel of a lane that was not locked in cycle ``s + 2``,
-gives a zero pair. A lane that the sample of cycle ``s + 2`` locks counts as locked in that
-cycle. A lane that is not captured does not set ``STATUS.CAPTURE_CUTn``.
+passed since cycle ``s + 2``. ``STATUS.CAPTURE_CUTn`` is then set. The sample with the sync
+error is not captured. A channel whose pair was not captured in this frame, and every channel
+of a lane that was not locked in cycle ``s + 2``, gives a zero pair. A lane that the sample of
+cycle ``s + 2`` locks counts as locked in that cycle. A lane that stops in cycle ``s + 2`` (at a
+marker with ``LANEn_EN`` clear, or held by a clear sweep that a ``CTRL`` write in cycle ``s``
+requested) is not captured. A lane that is not captured does not set ``STATUS.CAPTURE_CUTn``.
 
 When the capture of both lanes has ended, the frame converts the 512 pairs in the order
 lane 0 channels 0 to 255, then lane 1 channels 0 to 255. Each pair ``(a1, b1)`` gives one
 result word. ``res_valid`` stays set until the word is taken (``res_valid`` and
 ``res_ready``), and the words of one frame leave in that order. Bit 15 is 1 only for lane 0
-channel 0. The frame ends when its 512th word is taken. The words are converted one each 18
-cycles, so with ``res_ready`` held high and no bubble on a captured lane a frame takes fewer
-than 256 + 12 + 512 x 18 + 20 = 9,504 cycles from strobe to its last word. At a ramp rate of 12 kHz strobes come every
-11,458 cycles, and every frame leaves before the next strobe.
+channel 0. The frame ends when its 512th word is taken, and a strobe in the cycle in which
+that word is taken is dropped. The words are converted one each 18 cycles, so with
+``res_ready`` held high and no bubble on a captured lane a frame takes fewer than
+256 + 12 + 512 x 18 + 20 = 9,504 cycles from strobe to its last word. At a ramp rate of
+12 kHz strobes come every 11,458 cycles, and every frame leaves before the next strobe.
 
 A core reset ends a frame in progress: words not yet taken are lost. The first-word flag lets
 the receiver find the start of the next frame.
@@ -320,22 +329,60 @@ Clear sweep
 
 A clear sweep writes zero to every entry of the three model tables and the snapshot table of
 both lanes. One runs after every core reset, and firmware can request one by writing 1 to
-``CTRL.SWEEP``. From the request on, both lanes ignore samples and are waiting (or off). The
-sweep starts once the lanes' pipelines are empty and the frame in progress (if any) has read
-its last snapshot entry, and it takes 256 cycles. A strobe while a sweep is pending or running
-is dropped. A capture that a sweep request cuts short sets ``STATUS.CAPTURE_CUTn``.
-``STATUS.SWEEP_BUSY`` is 1 while a sweep is pending or running. The calibration tables are
-not swept. Firmware writes them before it enables a lane.
+``CTRL.SWEEP``. The calibration tables are not swept. Firmware writes them before it enables
+a lane.
+
+For a request whose ``CTRL`` write is in cycle ``w`` (the cycle of the write, see Lanes):
+
+- Both lanes take the samples of cycles ``w`` and ``w + 1`` as usual. From cycle ``w + 2`` on
+  they ignore samples and are waiting (or off). A capture that this cuts short sets
+  ``STATUS.CAPTURE_CUTn``.
+- A strobe in cycle ``w`` is accepted or dropped as usual. Strobes from cycle ``w + 1`` on are
+  dropped.
+- The sweep waits for the first cycle ``a``, from ``w + 5`` on, in which no accepted sample is
+  left in either lane (the last one was accepted in cycle ``a - 11`` or earlier) and the frame
+  in progress, if any, has read its last snapshot entry. It then runs for 256 cycles, from
+  ``a + 1`` to ``a + 256``.
+- From cycle ``a + 256`` on, strobes are accepted again unless a frame is still in progress.
+  From cycle ``a + 257`` on, a sample with ``iqN_chan_zero`` set locks a lane whose enable is
+  set, as in Lanes.
+
+With no frame in progress and no sample in flight, ``a`` is ``w + 5``, so strobes are
+accepted from cycle ``w + 261`` and markers lock from cycle ``w + 262``. If a locked lane
+accepts the sample of cycle ``w + 1`` and no frame is in progress, ``a`` is ``w + 12``.
+``STATUS.SWEEP_BUSY`` is 1 while a sweep is pending or running.
 
 Registers
 ---------
 
 The registers are on APB3 at 32 bits. Accesses to addresses not listed read 0, ignore the
-write and complete with no error. ``ID`` and ``STATUS`` reads complete without wait states, except in the first 2 ``pclk``
-cycles after ``presetn`` is released.
-Other accesses pass the register bridge to the core clock and complete when the bridge
-returns, typically after 4 to 6 ``pclk`` cycles. A ``STATUS`` write completes when the status
-round trip that carried its mask returns.
+write and complete with no error. ``ID`` and ``STATUS`` reads are answered on the APB side.
+Accesses to ``CTRL``, ``PHASE_INC``, ``CAL0`` and ``CAL1`` pass the register bridge to the
+core clock and complete when the bridge returns. A ``STATUS`` write completes when the status
+round trip that carries its mask returns, so it may first wait for the round trip in flight.
+The wait states (access-phase cycles with PREADY low) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - wait states
+   * - ``ID`` read or write, ``STATUS`` read, address not listed
+     - 0
+   * - ``CTRL``, ``PHASE_INC``
+     - 5 to 6
+   * - ``CAL0``, ``CAL1``
+     - 6 to 8
+   * - ``STATUS`` write
+     - 6 to 16
+   * - ``CTRL``, ``PHASE_INC``, ``CAL0``, ``CAL1`` or ``STATUS`` write while the APB side sees
+       the core in reset
+     - 0, with PSLVERR
+
+The ranges cover a bridge access that starts right after another one and a calibration
+write held one cycle by a lane read (see Where requests meet). In the first 2 ``pclk`` cycles
+after ``presetn`` is released an access can wait longer. Otherwise no access takes more than
+16 wait states, and one that does has hung.
 
 .. list-table::
    :header-rows: 1
@@ -460,8 +507,8 @@ Where requests meet
    * - strobe while a frame is in progress or a sweep is pending or running
      - dropped (see Frames); the frame in progress is unchanged
    * - clear sweep requested during a frame
-     - the lanes stop at once (a running capture is cut); the sweep waits for the frame's last
-       snapshot read
+     - the lanes stop from the second cycle after the write (a running capture is cut, see
+       Clear sweep); the sweep waits for the frame's last snapshot read
    * - ``CTRL.SWEEP`` written while a sweep is pending or running
      - one sweep serves both requests
 

@@ -205,9 +205,10 @@ stream of both lanes.
 
 A clear sweep writes zero to every model and snapshot entry over 256 cycles. One follows every
 core reset, because a reset clears flops but not the SRAM, and firmware can request one. At a
-request both lanes stop taking samples at once, and the sweep waits for the pipelines to drain
-and for the frame's last snapshot read, so it never meets a conversion read. Strobes while a
-sweep is pending or running are dropped and counted.
+request both lanes stop taking samples from the second cycle after the write (interface,
+Clear sweep), and the sweep waits for the pipelines to drain and for the frame's last
+snapshot read, so it never meets a conversion read. Strobes while a sweep is pending or
+running are dropped and counted.
 
 Memories and port use
 ---------------------
@@ -569,20 +570,23 @@ gates, in the south strip of the shared region.
 Power grid
 ----------
 
-The grid has Metal1 follow-pin rails, Metal5 horizontal straps and TopMetal1 vertical straps.
-The TopMetal1 straps are also the block's supply pins, and the chip connects to them with its
-TopMetal2, which the block does not use.
+The grid has Metal1 follow-pin rails and TopMetal1 vertical straps across the core, and
+Metal5 horizontal straps over the macros only. The TopMetal1 straps are also the block's
+supply pins, and the chip connects to them with its TopMetal2, which the block does not use.
 
 - TopMetal1 carries a VDD and a VSS strap, 2.2 um wide, every 75.6 um. Via stacks join them to
-  the Metal1 rails at every crossing.
-- Metal5 carries VDD and VSS pairs every 75.6 um over the standard-cell areas.
+  the Metal1 rails at every crossing. The standard-cell areas have no Metal5 straps.
 - The macro's supply pins are vertical Metal4 stripes, 17.7 um apart. VDD! covers the 47 um
-  next to the pin edge, VDDARRAY! the array beyond 53.4 um, and VSS! the full height. Each
-  macro therefore gets one Metal5 pair over its periphery and one over its array, which cross
-  every stripe, and both VDD! and VDDARRAY! connect to VDD. The platform's supply patterns
-  don't match these names, so the global connections name them.
-- Metal5 over the macros is also the only signal layer across a row, so the macro straps are
-  kept to the two pairs.
+  next to the pin edge, VDDARRAY! the array beyond 53.4 um, and VSS! the full height. Both
+  VDD! and VDDARRAY! connect to VDD. The platform's supply patterns don't match these names,
+  so the global connections name them.
+- Over each macro, Metal5 straps 2.0 um wide run at a pitch of 20 um from an offset of 5 um,
+  with a VDD and a VSS strap in every pitch. They cross every Metal4 stripe and are joined to
+  the TopMetal1 straps above them. The 136.97 um height of a macro takes about seven pairs, so
+  VDD straps cross both its periphery and its array.
+- Metal5 over the macros is also the only signal layer across a row. Per pitch the straps
+  take 2 x 2.0 of 20 um, which is 20% of Metal5 over the macro rows (about 14 x 2.0 = 28 of
+  the 136.97 um over one macro).
 
 The static IR-drop limit of 3% per rail covers the drop from the chip's supply to the cells,
 so it is shared with the top level. We take 1.5% (18 mV at 1.2 V) for the block, measured from
