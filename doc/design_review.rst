@@ -162,8 +162,8 @@ bench runs are repeated by CI at every landing, and the runs are recorded in ``r
 
 Recomputed and found sound: the frame budget, the macro read path into the E2 registers
 (about 1 ns of slack), the port budgets with the planned register placement, the fit of ten
-macros, the static IR drop, the read-after-write spacing on the model macros, and the
-one-cycle wait of a calibration write that meets the pipeline's read address.
+macros and the static IR drop. The spacing of reads and write-backs on the model macros and
+the wait of a calibration write that meets the pipeline's read are rows L1 and L2 below.
 
 Further cases
 -------------
@@ -471,3 +471,39 @@ those figures.
 
 The three-harmonic variant (twelve macros) gets a review of its own before its placement,
 and only if the first synthesis chooses it.
+
+Lane macro access
+-----------------
+
+Two faults were found in the laid-out lane, both with legal inputs. They concern every
+revision and the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 14 6
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - state
+   * - L1
+     - A lane stops at a marker one cycle after a channel-0 sample, is enabled again, and
+       locks at a marker three to six cycles later. Its sample reads the model macros before
+       the earlier sample's write-back lands, or at the same edge, so it computes from the
+       old word and its own write-back drops the earlier update.
+     - serious
+     - Each write-back that lands after a later sample of the same channel has read the
+       macros is forwarded into that sample's model registers, at E3 to E5 (plan, Lane
+       pipeline).
+     - ``relock_model`` test; sign-off of A to D and the grade in release 1.3
+     - open
+   * - L2
+     - A run of markers, each a sync error taken as channel 0, reads ``CAL0[0]`` in every
+       cycle. A calibration write to that entry was held again in each of those cycles, so
+       the APB transfer waited for the whole run and hung if the markers did not stop.
+     - serious
+     - The write is held for one cycle and then issued (plan, Memories and port use).
+     - ``cal_hold`` test; sign-off of A to D and the grade in release 1.3
+     - open

@@ -134,13 +134,22 @@ because ECO 1 changes the coefficient that the prediction uses.
   register's setup and the wire. That is why E2 stands at the pins with nothing in front.
 - The macro inputs need up to 0.34 ns of hold at the fast corner, so the address and control
   paths from E0 get hold buffers.
-- The write-back goes to port B of the same macros at the edge after E6. A channel is read
-  again only 256 cycles later, so there is no read-after-write hazard in normal operation.
-- After a sync error a new read can meet an old write-back of the same entry in one cycle,
-  which gives undefined read data. An old sample accepted in cycle a writes at the end of
-  a + 7 and a new one accepted in cycle b reads at the end of b + 1, so they can meet only for
-  b up to six cycles after the marker. The samples of the 9 cycles after the marker write
-  nothing back and give no tone word, which covers every such read.
+- The write-back goes to port B of the same macros at the edge after E6. A sample accepted
+  in cycle a writes at the end of a + 7, and one accepted in cycle b reads at the end of
+  b + 1. In rotation a channel comes again 256 cycles later.
+- Two samples of one channel come closer only at a sync error or when a lane that stopped
+  at a marker locks again. A lane stops at the earliest one cycle after its last sample and
+  waits at least one cycle with its enable set, so after a stop b - a is at least 3. The
+  write of sample a then lands at the edge of b's read (undefined read data) or after it,
+  before b's add at E6.
+- The lane forwards such writes. In every cycle the write-back's channel is compared with
+  the channels in E0 to E4. A write that lands at the edge of the read, or one edge later, is
+  kept in a bypass register and replaces the model word at E3, so that E2 stays at the macro
+  pins. A later one replaces the word at E3, E4 or E5 directly.
+- Only the write that lands in the cycle of the add is not forwarded. It comes from the
+  sample accepted one cycle before b, which has b's channel only when b is a sync error.
+  Neither that sample nor any sample of the 9 cycles after the marker writes back or gives a
+  tone word.
 - A cycle without valid is a bubble. The counter holds and nothing is read or written.
 - The first 256 samples that a lane accepts after each ramp restart update with ``g`` = 0.
   The tone word that a channel holds at the strobe was predicted for the old ramp, so its
@@ -228,7 +237,11 @@ The macros have no conflict handling, so every case where the two ports meet on 
 ruled out or resolved in the logic:
 
 - An APB write to a calibration entry waits one cycle when its address equals the pipeline's
-  read address in that cycle.
+  read address in that cycle, and is then issued. A read of the same entry at the next edge
+  can only come from a sync error, whose result is discarded, so the write never waits
+  longer.
+- A model write-back can land at the edge of a read of the same entry by the pipeline. The
+  read data is then undefined and replaced by the forwarded word (Lane pipeline).
 - The calibration port-B read data is registered at the macro pins and crosses the corridor
   one cycle later, because 5.85 ns of derated clock-to-output and a buffered wire of 1.4 to
   2.1 mm don't fit in one cycle.

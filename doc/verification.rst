@@ -23,8 +23,8 @@ Runs
        channel, an access in the first ``pclk`` cycle after it
    * - ``apb_reset``
      - APB reset alone in traffic, with the lanes and the stream unchanged, and 40 times a
-       calibration write that a run of markers holds in the core across an APB reset, with a
-       read of the other lane's table waiting behind it
+       calibration write that meets a run of markers, with an APB reset 4 to 8 ``pclk``
+       cycles into it and a read of the other lane's table waiting behind it
    * - ``reset_min``
      - both resets at 8 ``pclk`` cycles, alone and together, from random states and in every
        cycle of a bridge transfer and a status round trip
@@ -101,6 +101,10 @@ observable at the ports, and are listed so that they are not mistaken for tested
   with ``test_mode`` at 1, with a core reset shorter than its minimum, or with ``clk``
   slower than ``pclk``. A scratch copy of the RTL with the reset value inverted passed all
   twelve runs.
+- The ``apb_reset`` run's calibration writes meet a run of markers, which holds each of them
+  for one cycle only. Most of them complete before the APB reset asserts: in a probe of seed
+  12, 14 of the 40 writes were still inside the core at the reset, 19 had been acknowledged
+  by the core and 7 had completed. The bench is locked, so the run stays as it is.
 - The one-cycle hold of a calibration write that meets the pipeline's read cannot be seen
   with the kit's ideal SRAM model, which returns the old word on a read and write of one
   entry in one cycle.
@@ -154,6 +158,41 @@ lane switched with the sample of the cycle of the write, both lanes on the same 
 one write changed both, and every enable loaded with its hold. CI also runs it on a copy
 with ``tests/cases/hold_edge_late.patch``, where the hold reaches the lane one cycle late,
 and expects ``used the normal update where HOLD0 applies``.
+
+Two more directed tests drive the lane's macro accesses where the bench does not reach. They
+share ``tests/frd_lane_judge.svh``, a model of each lane at the ports built on the reference
+model's update, which checks every tone word and ``toneN_valid`` against the specification's
+lock, rotation, sync-error and restart rules. The only internal signal they read is the enable
+register, to find the load edge of each ``CTRL`` write.
+
+- The relock test (``tests/relock_model_tb.sv``, ``tools/run_relock_model.sh``) trains a
+  lane, clears its enable, stops it at a marker one cycle after the sample of channel 0, 1 or
+  2, sets the enable again and lets it lock at a marker 4 to 10 cycles after the channel-0
+  sample, with markers in every cycle and with the marker held back. Each of the 72 cases on
+  both lanes must give the tone words of the model that the earlier samples wrote (136 tone
+  words come right after such a write-back). CI also runs it on a copy with
+  ``tests/cases/relock_no_forwarding.patch``, where the lane forwards no write-back, and
+  expects ``used the model from before the update``.
+- The calibration hold test (``tests/cal_hold_tb.sv``, ``tools/run_cal_hold.sh``) measures
+  12 plain calibration writes on each lane (5 to 6 wait states), then sets up a write to entry
+  0 at the start of a run of markers, each a sync error read as channel 0. Every such write
+  must complete within one wait state more than the plain ones, read back its word, and the
+  first sample of channel 0 that gives a tone word afterwards must use it. A read of the entry
+  and a write to the other lane's table run during each run of markers. After 40 wait states
+  the test stops the markers and fails, so the bus never hangs. CI also runs it on a copy with
+  ``tests/cases/cal_hold_renewed.patch``, where the hold is renewed while the conflict lasts,
+  and expects the write to CAL0[0] to wait past the bound (148 wait states in its run).
+
+Both tests take about 30 s with their build. Their limits:
+
+- Relock distances under 4 cycles after the last sample are not produced, since they need
+  the enable written in the cycle of the stopping marker or the one before, which the
+  specification leaves free.
+- The calibration hold test cannot tell a one-cycle hold from one of two or three ``clk``
+  cycles, and it sees the old word only in the first sample of a run, since every later read
+  of the run is a suppressed sync error. Only entry 0 is written against a run.
+- The relock test has one strobe, so a relock inside the zero-gain window after a restart is
+  not driven.
 
 The four-state check (``tests/xcheck_tb.sv``, ``tools/run_xcheck.sh``) runs the RTL in
 Icarus from unknown state and fails if a control output is unknown once reset has acted. It

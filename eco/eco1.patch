@@ -12,7 +12,7 @@ index 96d494c..e6dc421 100644
    },
    "spec": "doc/interface.rst",
 diff --git a/doc/verification.rst b/doc/verification.rst
-index 192b0cd..0d32554 100644
+index a0b099f..f083dad 100644
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
 @@ -28,7 +28,7 @@ Runs

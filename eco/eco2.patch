@@ -1,5 +1,5 @@
 diff --git a/doc/verification.rst b/doc/verification.rst
-index 0d32554..3e62d3a 100644
+index f083dad..4af8787 100644
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
 @@ -43,7 +43,8 @@ Runs

@@ -115,7 +115,7 @@ index 19627a0..8070601 100644
      e2_sample_digits[1] <= booth_digits(e1_sample[31:16]);
      e2_sample_digits[0] <= booth_digits(e1_sample[15:0]);
 diff --git a/doc/verification.rst b/doc/verification.rst
-index 3e62d3a..ae18d86 100644
+index 4af8787..75a8b74 100644
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
 @@ -48,6 +48,22 @@ Runs

@@ -73,6 +73,12 @@ step xcheck tools/run_xcheck.sh "$out/xcheck"
 step enable_marker tools/run_enable_marker.sh "$out/enable-marker"
 step enable_marker_late expect_failure_with "^ENABLE_MARKER FAIL: lane 0 offset -?[0-9]+: locked one marker late" \
     env ENABLE_MARKER_PATCH=tests/cases/enable_marker_late.patch tools/run_enable_marker.sh "$out/enable-marker-late"
+step relock_model tools/run_relock_model.sh "$out/relock-model"
+step relock_model_stale expect_failure_with "^RELOCK_MODEL FAIL: lane 0, stop after channel [0-2], lock [4-6] cycles after channel 0: the sample of cycle [0-9]+ \(channel [0-2]\) used the model from before the update of cycle [0-9]+" \
+    env RELOCK_MODEL_PATCH=tests/cases/relock_no_forwarding.patch tools/run_relock_model.sh "$out/relock-model-stale"
+step cal_hold tools/run_cal_hold.sh "$out/cal-hold"
+step cal_hold_renewed expect_failure_with "^CAL_HOLD FAIL: lane 0: the write to CAL0\[0\] (took [0-9]+ wait states|was still waiting after [0-9]+ wait states) during a run of 400 markers" \
+    env CAL_HOLD_PATCH=tests/cases/cal_hold_renewed.patch tools/run_cal_hold.sh "$out/cal-hold-renewed"
 
 # ECO REVISIONS
 # The patched sources of revisions B, C and D, with their bench against their own model.
