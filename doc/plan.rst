@@ -436,6 +436,9 @@ notch (northeast)              912.96 x 653.94 um
 =============================  =====================================================
 
 The outline was fixed at RTL freeze, and the ECO revisions must sign off in it too. The
+lanes' write-back forwarding (Lane pipeline), added after the freeze, brings the synthesized
+cells to 713,992 um2, so A's utilization at sizing is 46.96% in the same outline (47.24%
+for the 150 MHz grade). The floorplan check holds it at 47% within half a point. The
 floorplan stage sets the box and the notch as fixed numbers of sites and rows. It still
 computes the derivation above for its log, but sizes nothing by it, and the floorplan check
 fails on any other outline.

@@ -132,9 +132,11 @@ set sized_macros [odb::dbDoubleProperty_find $block frd_sized_macro_area]
 if {$sized_cells eq "NULL" || $sized_macros eq "NULL"} {
   check utilization 0 "the database has no sizing properties"
 } else {
+  # The outline was sized at 46% for the frozen RTL. The lanes' write-back forwarding,
+  # added later in the same outline, takes the sizing to 47%.
   set sized [expr {([$sized_cells getValue] + [$sized_macros getValue]) / $l_area}]
-  check utilization [expr {abs($sized - 0.46) <= 0.005}] \
-    [format "%.2f%% of the %.0f um2 L core at sizing (46%%)" [expr {100 * $sized}] $l_area]
+  check utilization [expr {abs($sized - 0.47) <= 0.005}] \
+    [format "%.2f%% of the %.0f um2 L core at sizing (47%%)" [expr {100 * $sized}] $l_area]
 }
 set cell_area 0.0
 set macro_area 0.0
