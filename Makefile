@@ -13,6 +13,7 @@ FLOW_DIR ?= build/g150
 export FRD_GRADE := 150
 export FRD_CLK_PERIOD := 6.666
 GRADE_STAMP := "grade 150"
+GRADE_SYNTH := flow/synth_grade.tcl
 else ifeq ($(GRADE),base)
 FLOW_DIR ?= build/flow
 GRADE_STAMP :=
@@ -61,14 +62,15 @@ endef
 TOOL_VERSIONS := $(shell yosys -V; openroad -version)
 
 # SYNTHESIS
-SYNTH_INPUTS := $(VERILOG_FILES) flow/config.mk flow/synth_adders.tcl design.json
+# The grade's synthesis script runs the base's and then its own steps.
+SYNTH_INPUTS := $(VERILOG_FILES) flow/config.mk flow/synth_adders.tcl design.json $(GRADE_SYNTH)
 
 $(FLOW)/stamps/synth: FORCE
 	$(call stamp,$(SYNTH_INPUTS),"$(TOOL_VERSIONS)" $(GRADE_STAMP) "$(VERILOG_FILES)")
 
 $(FLOW)/results/1_synth.v: $(FLOW)/stamps/synth
 	rm -rf $(FLOW)/results/1_* $(FLOW)/logs/1_* $(FLOW)/reports/synth_*
-	$(ORFS) VERILOG_FILES="$(VERILOG_FILES)" synth
+	$(ORFS) VERILOG_FILES="$(VERILOG_FILES)" $(if $(GRADE_SYNTH),SYNTH_CANONICALIZE_TCL=$(ROOT)/$(GRADE_SYNTH)) synth
 	cp $(FLOW)/results/1_2_yosys.v $@
 
 synth: $(FLOW)/results/1_synth.v

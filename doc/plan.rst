@@ -785,10 +785,10 @@ flop to ``e1_zero_gain``.
 -------------------
 
 The grade ``frd_150`` is revision A's function at 150 MHz, so that a faster chip can drop the
-block into the same floorplan. Its RTL is A's (frozen at 87698f8), cycle for cycle at the
-ports: 10 cycles from sample to tone word and 9,487 cycles for a frame of 512 results. Its
-outline, pin sides, pins and pin order are A's, so its LEF footprint is A's. Its limits differ
-from the base's only in three places:
+block into the same floorplan. Its RTL is A's, cycle for cycle at the ports: 10 cycles from
+sample to tone word and 9,487 cycles for a frame of 512 results. Its outline, pin sides, pins
+and pin order are A's, so its LEF footprint is A's. Its limits differ from the base's only in
+three places:
 
 ========================  ===============  ===============
 limit                     base             grade
@@ -865,6 +865,12 @@ path cannot be met otherwise.
   unchanged. Cutting out the adders of all 16 update and prediction products as well took the
   synthesized cells from 45.9% to 47.7% of the core, past the 46% sizing of the fixed
   outline, so those products take clock skew instead.
+- Sine table negation. Each sine table's sign step negates the registered magnitude before
+  the reference registers, a 16-bit increment that the area script ripples through about 15
+  gate pairs (3 ns at the slow corner). The grade's synthesis script (``flow/synth_grade.tcl``,
+  which runs the base's first) cuts the eight negations out and maps them in the same way.
+  Without it, the first layout with the lanes' write-back forwarding missed by 1.6 ns after
+  the fix stage, on a prediction cosine whose chain the placer had spread over 340 um.
 - Useful skew. After the tree, the product registers of E3, E4, E5, E7 and E8 and the sine
   tables' magnitude registers are clocked late where the paths into them are shorter of time
   than the paths out of them. The registers of one class on one leaf form a group. A round
