@@ -36,7 +36,9 @@ set eco_cells [$eco_cells getValue]
 
 # FANOUT
 # A net of the previous revision that the change takes past the fanout limit of 8 keeps its
-# old loads, and the new ones move behind a buffer placed among them.
+# old loads, and the new ones move behind a buffer placed among them. Where that would still
+# leave more than 8 loads (one new load on a net that had 8), the old loads nearest to the
+# new ones move behind the buffer too.
 set fanout_count 0
 set fanout_master [[ord::get_db] findMaster sg13g2_buf_2]
 set fanout_nets {}
@@ -65,8 +67,22 @@ foreach net [lmap entry [lsort -integer -index 0 -unique $fanout_nets] {lindex $
       }
     }
   }
-  if {[llength $loads] <= 8 || [llength $new_loads] < 2 || [llength $loads] - [llength $new_loads] > 7} {
+  if {[llength $loads] <= 8 || [llength $new_loads] == 0} {
     continue
+  }
+  set old_moves [expr {max(0, [llength $loads] - [llength $new_loads] - 7, 2 - [llength $new_loads])}]
+  if {$old_moves > 0} {
+    lassign [[lindex $new_loads 0] getAvgXY] found new_x new_y
+    set nearest {}
+    foreach iterm $loads {
+      if {[lsearch -exact $new_loads $iterm] < 0} {
+        lassign [$iterm getAvgXY] found x y
+        lappend nearest [list [expr {abs($x - $new_x) + abs($y - $new_y)}] [$iterm getId] $iterm]
+      }
+    }
+    foreach entry [lrange [lsort -integer -index 1 [lsort -integer -index 0 $nearest]] 0 [expr {$old_moves - 1}]] {
+      lappend new_loads [lindex $entry 2]
+    }
   }
   incr fanout_count
   set buffer [odb::dbInst_create $block $fanout_master ${eco_name}_fanout_$fanout_count]
