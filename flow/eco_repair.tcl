@@ -36,9 +36,10 @@ set eco_cells [$eco_cells getValue]
 
 # FANOUT
 # A net of the previous revision that the change takes past the fanout limit of 8 keeps its
-# old loads, and the new ones move behind a buffer placed among them. Where that would still
-# leave more than 8 loads (one new load on a net that had 8), the old loads nearest to the
-# new ones move behind the buffer too.
+# old loads, and the new ones move behind a buffer placed among them. A net that this leaves
+# over the limit (one new load on a net that had 8) also moves the old loads nearest to the
+# new one behind the buffer, as many as the limit needs. Antenna diodes count as
+# capacitance, not as fanout, so that second rule leaves them out of its count and in place.
 set fanout_count 0
 set fanout_master [[ord::get_db] findMaster sg13g2_buf_2]
 set fanout_nets {}
@@ -59,28 +60,33 @@ foreach inst [$block getInsts] {
 foreach net [lmap entry [lsort -integer -index 0 -unique $fanout_nets] {lindex $entry 1}] {
   set loads {}
   set new_loads {}
+  set old_gates {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       lappend loads $iterm
       if {[lsearch -exact $eco_cells [[$iterm getInst] getName]] >= 0} {
         lappend new_loads $iterm
+      } elseif {![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+        lappend old_gates $iterm
       }
     }
   }
   if {[llength $loads] <= 8 || [llength $new_loads] == 0} {
     continue
   }
-  set old_moves [expr {max(0, [llength $loads] - [llength $new_loads] - 7, 2 - [llength $new_loads])}]
-  if {$old_moves > 0} {
+  if {[llength $new_loads] < 2 || [llength $loads] - [llength $new_loads] > 7} {
+    set fanout [expr {[llength $old_gates] + [llength $new_loads]}]
+    if {$fanout <= 8} {
+      continue
+    }
     lassign [[lindex $new_loads 0] getAvgXY] found new_x new_y
     set nearest {}
-    foreach iterm $loads {
-      if {[lsearch -exact $new_loads $iterm] < 0} {
-        lassign [$iterm getAvgXY] found x y
-        lappend nearest [list [expr {abs($x - $new_x) + abs($y - $new_y)}] [$iterm getId] $iterm]
-      }
+    foreach iterm $old_gates {
+      lassign [$iterm getAvgXY] found x y
+      lappend nearest [list [expr {abs($x - $new_x) + abs($y - $new_y)}] [$iterm getId] $iterm]
     }
-    foreach entry [lrange [lsort -integer -index 1 [lsort -integer -index 0 $nearest]] 0 [expr {$old_moves - 1}]] {
+    set moves [expr {max($fanout - [llength $new_loads] - 7, 2 - [llength $new_loads])}]
+    foreach entry [lrange [lsort -integer -index 0 [lsort -integer -index 1 $nearest]] 0 [expr {$moves - 1}]] {
       lappend new_loads [lindex $entry 2]
     }
   }
