@@ -40,6 +40,8 @@ set eco_cells [$eco_cells getValue]
 # over the limit (one new load on a net that had 8) also moves the old loads nearest to the
 # new one behind the buffer, as many as the limit needs. Antenna diodes count as
 # capacitance, not as fanout, so that second rule leaves them out of its count and in place.
+# Scan-enable and scan-data nets stay as the first rule leaves them, since sign-off passed B
+# with fifteen such nets of 9 and 10 loads.
 set fanout_count 0
 set fanout_master [[ord::get_db] findMaster sg13g2_buf_2]
 set fanout_nets {}
@@ -76,7 +78,8 @@ foreach net [lmap entry [lsort -integer -index 0 -unique $fanout_nets] {lindex $
   }
   if {[llength $new_loads] < 2 || [llength $loads] - [llength $new_loads] > 7} {
     set fanout [expr {[llength $old_gates] + [llength $new_loads]}]
-    if {$fanout <= 8} {
+    set scan_loads [lsearch -all -inline -regexp [lmap iterm $new_loads {[$iterm getMTerm] getName}] {^(SCE|SCD)$}]
+    if {$fanout <= 8 || [llength $scan_loads]} {
       continue
     }
     lassign [[lindex $new_loads 0] getAvgXY] found new_x new_y
