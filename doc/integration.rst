@@ -7,8 +7,11 @@ base A, the ECO revisions B and C, and revision D, made from C in the metal alon
 the same set of views, built from that revision's routed folder.
 
 From release 1.2 the base carries 32 groups of spare cells for metal-only changes (plan,
-section Spare cells). The GDS, netlist and timing views of A, B and C therefore change from
-release 1.1, while the pins, the LEF's pin shapes and the outline stay as they were.
+section Spare cells). Release 1.3 changes the lanes' RTL in two cases at the ports (a lane
+that locks again within six cycles of its last sample, and a calibration write that meets
+the lane's read of its entry; design review, rows L1 and L2). The GDS, netlists and timing
+views of A to D therefore change from release 1.2, while the LEF, the pins and the outline
+stay as they were.
 
 Views of each revision
 ----------------------
@@ -106,20 +109,22 @@ The earliest ``clk`` figures are set by the SRAM clock branches, which are tappe
 the registers (see the plan, Clock tree).
 
 =====  =========  ==============  ==============  ==============  ==============
-clock  corner     earliest (ns)   latest (ns)     release 1.1     release 1.0
+clock  corner     earliest (ns)   latest (ns)     release 1.2     release 1.1
 =====  =========  ==============  ==============  ==============  ==============
-clk    slow       1.23            2.17            1.21, 2.20      1.20, 2.31
-clk    typical    0.79            1.42            0.76, 1.47      0.78, 1.55
-clk    fast       0.54            0.97            0.52, 1.04      0.56, 1.09
-pclk   slow       0.47            0.66            0.47, 0.65      0.43, 0.47
-pclk   typical    0.30            0.42            0.30, 0.41      0.28, 0.32
-pclk   fast       0.20            0.28            0.20, 0.27      0.20, 0.23
+clk    slow       1.21            2.20            1.23, 2.17      1.21, 2.20
+clk    typical    0.77            1.43            0.79, 1.42      0.76, 1.47
+clk    fast       0.53            0.97            0.54, 0.97      0.52, 1.04
+pclk   slow       0.45            0.47            0.47, 0.66      0.47, 0.65
+pclk   typical    0.29            0.31            0.30, 0.42      0.30, 0.41
+pclk   fast       0.20            0.21            0.20, 0.28      0.20, 0.27
 =====  =========  ==============  ==============  ==============  ==============
 
-These are revision A's figures of release 1.2 (``views/A``, rise edge), which the release
-run's views equal byte for byte. The views of B, C and D give figures within 11 ps of these
-(latest ``clk`` at slow 2.18 ns in each), and sign-off's mean clock arrival at slow is
-2.105 ns in A, 2.112 ns in B and 2.113 ns in C and D. The ``pclk`` tree is built of sg13g2_buf_4 and sg13g2_buf_8
+These are revision A's figures of release 1.3 (``views/A``, rise edge). The views of B, C
+and D give @BCD_CLOCK@, and sign-off's mean clock arrival at slow is @MEAN_ARRIVALS@. The
+``pclk`` registers' own arrivals at slow lie from 0.689 to 0.710 ns (``tools/clock_trees.tcl``
+on A's final layout), later than the latest ``pclk`` path of the model. The model's figure
+is what write_timing_model gives, and ``make accept`` compares the ports' checks and
+clock-to-output times, not this figure. The ``pclk`` tree is built of sg13g2_buf_4 and sg13g2_buf_8
 where release 1.0 used sg13g2_buf_16, which took its latest arrival from 0.47 to 0.65 ns at
 the slow corner in 1.1; the top should take the figures from the Liberty, as before.
 

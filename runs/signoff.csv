@@ -3,19 +3,19 @@ frd,bench_frame_cycles,9487
 frd,bench_tone_latency_cycles,10
 frd,bench_traffic_from_ns,106572
 frd,bench_traffic_to_ns,342206
-frd,cell_area_um2,806187
+frd,cell_area_um2,851013
 frd,core_area_um2,4.16766e+06
 frd,die_area_um2,4.25928e+06
 frd,excepted_endpoints,446
 frd,exceptions,27
-frd,hold_slack_ns,0.050224
+frd,hold_slack_ns,0.054376
 frd,max_delays_ns,7.272
 frd,period_ns,7.272
-frd,power_mw,84.6945
-frd,setup_slack_ns,0.13983
-frd,synth_cells,52814
-frd,timed_endpoints,18069
-frd,wire_length_um,2.90541e+06
+frd,power_mw,88.4521
+frd,setup_slack_ns,0.075267
+frd,synth_cells,55625
+frd,timed_endpoints,19429
+frd,wire_length_um,3.05675e+06
 frd_150,bench_frame_cycles,9487
 frd_150,bench_tone_latency_cycles,10
 frd_150,bench_traffic_from_ns,95991
@@ -37,19 +37,19 @@ frd_eco1,bench_frame_cycles,9487
 frd_eco1,bench_tone_latency_cycles,10
 frd_eco1,bench_traffic_from_ns,106572
 frd_eco1,bench_traffic_to_ns,342206
-frd_eco1,cell_area_um2,809841
+frd_eco1,cell_area_um2,854748
 frd_eco1,core_area_um2,4.16766e+06
 frd_eco1,die_area_um2,4.25928e+06
 frd_eco1,excepted_endpoints,446
 frd_eco1,exceptions,27
-frd_eco1,hold_slack_ns,0.050228
+frd_eco1,hold_slack_ns,0.054447
 frd_eco1,max_delays_ns,7.272
 frd_eco1,period_ns,7.272
-frd_eco1,power_mw,85.5562
-frd_eco1,setup_slack_ns,0.087862
-frd_eco1,synth_cells,52972
-frd_eco1,timed_endpoints,18213
-frd_eco1,wire_length_um,2.93105e+06
+frd_eco1,power_mw,89.3101
+frd_eco1,setup_slack_ns,0.058757
+frd_eco1,synth_cells,55781
+frd_eco1,timed_endpoints,19573
+frd_eco1,wire_length_um,3.08112e+06
 frd_eco2,bench_frame_cycles,9487
 frd_eco2,bench_tone_latency_cycles,10
 frd_eco2,bench_traffic_from_ns,106572
