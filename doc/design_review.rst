@@ -476,7 +476,7 @@ Lane macro access
 -----------------
 
 Two faults were found in the laid-out lane, both with legal inputs. They concern every
-revision and the grade.
+revision and the grade. The grade is not yet signed off on the mended RTL (README, Open).
 
 .. list-table::
    :header-rows: 1
@@ -497,13 +497,13 @@ revision and the grade.
      - Each write-back that lands after a later sample of the same channel has read the
        macros is forwarded into that sample's model registers, at E3 to E5 (plan, Lane
        pipeline).
-     - ``relock_model`` test; sign-off of A to D and the grade in release 1.3
-     - open
+     - ``relock_model`` test; sign-off of A to D in release 1.3
+     - closed
    * - L2
      - A run of markers, each a sync error taken as channel 0, reads ``CAL0[0]`` in every
        cycle. A calibration write to that entry was held again in each of those cycles, so
        the APB transfer waited for the whole run and hung if the markers did not stop.
      - serious
      - The write is held for one cycle and then issued (plan, Memories and port use).
-     - ``cal_hold`` test; sign-off of A to D and the grade in release 1.3
-     - open
+     - ``cal_hold`` test; sign-off of A to D in release 1.3
+     - closed
