@@ -92,11 +92,10 @@ TopMetal2 shape of its own, and ``make views`` stops if one appears.
 The static IR-drop limit is shared with the chip. The block takes 1.5% measured from these
 pins and leaves 1.5% to the chip's grid down to them.
 
-On the workload at the typical corner, the block draws 84.7 mW in A, 85.6 mW in B, and
-85.7 mW in C and D (sign-off's power check in the clean-checkout run of release 1.2, run
-record Release 1.2 run, which also gives the split). Release 1.1's layouts drew 84.5, 85.4 and
-85.6 mW, and release 1.0's 103.6, 104.5 and 104.7 mW, before the clock tree was rebuilt of
-smaller buffers.
+On the workload at the typical corner, the block draws 88.5 mW in A, 89.3 mW in B, 89.45 mW in C, and D's sign-off had not ended
+(sign-off's power check, run record Release 1.3 run). Release 1.2's layouts drew 84.7, 85.6
+and 85.7 mW; the lanes' write-back forwarding adds 3.8 mW, most of it in bypass registers
+that load in every cycle (run record Lane macro access).
 
 Clocks
 ------
@@ -120,7 +119,7 @@ pclk   fast       0.20            0.21            0.20, 0.28      0.20, 0.27
 =====  =========  ==============  ==============  ==============  ==============
 
 These are revision A's figures of release 1.3 (``views/A``, rise edge). The views of B, C
-and D give @BCD_CLOCK@, and sign-off's mean clock arrival at slow is @MEAN_ARRIVALS@. The
+and D give the same figures to 10 ps (latest ``clk`` at slow 2.20 ns in each), and sign-off's mean clock arrival at slow is 2.080 ns in A and 2.082 ns in B. The
 ``pclk`` registers' own arrivals at slow lie from 0.689 to 0.710 ns (``tools/clock_trees.tcl``
 on A's final layout), later than the latest ``pclk`` path of the model. The model's figure
 is what write_timing_model gives, and ``make accept`` compares the ports' checks and
@@ -365,7 +364,9 @@ LEF and each Liberty file name their revision in their first line.
 -------------
 
 The grade ``frd_150`` is revision A's function with ``clk`` at 6.666 ns (150 MHz), laid out in
-A's outline with A's pins (plan, 150 MHz speed grade). Its views are committed under
+A's outline with A's pins (plan, 150 MHz speed grade). The figures and views below are those
+of the grade on release 1.2's RTL. On release 1.3's RTL the grade misses setup by 0.159 ns and
+its power goal by 2.6 mW, and it is not handed off (run record Lane macro access). Its views are committed under
 ``views/G150`` (``make views VIEWS_REV=G150 VIEWS_FLOW_DIR=build/g150 GRADE=150
 VIEWS_CONFIG=signoff/frd_150.toml``), and its LEF equals A's but for the revision in its first
 line, which CI checks. A top that drops the grade in place of A changes the following:
@@ -411,8 +412,8 @@ What is not covered
 - No top-level floorplan, power grid or route has read the LEF yet.
 - The views describe functional mode. Shift mode is given by ``frd_shift.sdc`` and the
   netlist with its SPEF.
-- The views of each revision were accepted by ``make accept`` on their own layouts in the
-  clean-checkout run of release 1.2 (run record Release 1.2 run, worst difference 0.5 ps).
+- The views of each revision were accepted by ``make accept`` on their own layouts of
+  release 1.3 (run record Release 1.3 run, worst difference 0.5 ps).
 - Sign-off times the functional and shift modes only, and checks clock-domain crossings in
   functional mode only. The capture cycle of a scan test (``scan_en`` at 0, ``test_mode`` at
   1) has no mode of its own.
