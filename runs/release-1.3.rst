@@ -62,7 +62,7 @@ Verdicts
 With them, ``make accept`` gave ACCEPT PASS on the abstract and at every corner for each
 revision that finished (worst difference 0.4 ps for A, 0.5 ps for B, C and D), and the
 four-state check, the scan-shift simulation and the floorplan and chain check passed
-wherever they ran (A: 4,545 flops, B: 4,581).
+wherever they ran (A: 4,545 flops, B: 4,581, C: 4,603).
 
 Figures
 -------

@@ -12,7 +12,7 @@ at 137.5 MHz, with ten two-port 256x32 SRAM macros in an L-shaped outline.
 that locks again within six cycles of its last sample now computes from the model that the
 earlier samples wrote, and a calibration write that meets the lane's read is held for one
 cycle only. Revisions A and B give SIGNOFF PASS with the release bars (88.45 and 89.31 mW
-against the power goal of 90 mW), and C and D were built again with the mended ECO repair: C gives SIGNOFF PASS on a run with `--record` (not repeated with the release bars), and D's run had not ended at this landing. A and B
+against the power goal of 90 mW), and C and D were built again with the mended ECO repair: C gives SIGNOFF PASS on a run with `--record` (not repeated with the release bars), and D's run had not ended at this landing. A, B and C
 pass the project's own checks. The layouts come from one fresh clone (run record runs/release-1.3.rst): `make -j3
 signoff SIGNOFF_THREADS=4 RELEASE=1` at commit `8803004` built them all, and after the ECO
 repair's fanout step was mended (commit `5071da3`) C and D were built again from B's routed
@@ -79,7 +79,7 @@ those of `signoff/frd_150.limits.toml` (clock 6.666 ns, frame goal 12,500 cycles
 | spare cells (not in the logic count), in use | plan: 32 groups of 13 spares and 5 ties | 416 and 160 ties, 0 in use | same | same | 18 in use (core registers 12, APB read 2, each lane's restart window 2) and one spare tie-high input | 416 and 160 ties, 0 in use |
 | bench, coverage, mutants | `signoff` bars | pass | pass | pass | not yet | pass |
 | views accepted (`make accept`) | 20 ps | 0.4 ps (0.5) | 0.5 ps (0.5) | 0.5 ps (0.5) | 0.5 ps (0.5) | 0.4 ps |
-| own checks: four-state, scan shift, floorplan and chains | pass | pass, 4,545 flops | pass, 4,581 flops | see release record | not yet | pass, 4,221 flops |
+| own checks: four-state, scan shift, floorplan and chains | pass | pass, 4,545 flops | pass, 4,581 flops | pass, 4,603 flops | not yet | pass, 4,221 flops |
 
 The cell row: the specification estimates about 33,000 cells, and `HARMONICS` is already at
 its lowest value. The eight multipliers of each lane take 12,802 cells, and the lanes'
