@@ -92,7 +92,7 @@ TopMetal2 shape of its own, and ``make views`` stops if one appears.
 The static IR-drop limit is shared with the chip. The block takes 1.5% measured from these
 pins and leaves 1.5% to the chip's grid down to them.
 
-On the workload at the typical corner, the block draws 88.5 mW in A, 89.3 mW in B, 89.45 mW in C, and D's sign-off had not ended
+On the workload at the typical corner, the block draws 88.5 mW in A, 89.3 mW in B, 89.45 mW in C and 89.45 mW in D
 (sign-off's power check, run record Release 1.3 run). Release 1.2's layouts drew 84.7, 85.6
 and 85.7 mW; the lanes' write-back forwarding adds 3.8 mW, most of it in bypass registers
 that load in every cycle (run record Lane macro access).

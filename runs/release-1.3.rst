@@ -57,12 +57,12 @@ Verdicts
 - A, ``signoff/frd.toml``, ``--release``: ``SIGNOFF PASS frd: 31 passed; not applicable: frozen, levels, faults``
 - B, ``signoff/frd_eco1.toml``, ``--release``: ``SIGNOFF PASS frd_eco1: 32 passed; not applicable: levels, faults``
 - C, ``signoff/frd_eco2.toml``, ``--record``: ``SIGNOFF PASS frd_eco2: 31 passed; not applicable: levels, faults, record``
-- D, ``signoff/frd_eco3.toml``, ``--record``: the run had not ended at this landing; every check it had finished passed.
+- D, ``signoff/frd_eco3.toml``, ``--record``: ``SIGNOFF PASS frd_eco3: 31 passed; not applicable: levels, faults, record``
 
 With them, ``make accept`` gave ACCEPT PASS on the abstract and at every corner for each
 revision that finished (worst difference 0.4 ps for A, 0.5 ps for B, C and D), and the
 four-state check, the scan-shift simulation and the floorplan and chain check passed
-wherever they ran (A: 4,545 flops, B: 4,581, C: 4,603).
+wherever they had ended (A: 4,545 flops, B: 4,581, C: 4,603); D's were still running at this landing.
 
 Figures
 -------
@@ -70,28 +70,28 @@ Figures
 From each revision's ``report.json``, with release 1.2's figures in parentheses. A column is
 given only for a run that had ended at this landing.
 
-=================================  ======================  ======================  ======================
-figure                             A                       B                       C                     
-=================================  ======================  ======================  ======================
-power, workload at typical         88.45 mW (84.69)        89.31 mW (85.56)        89.45 mW (85.69)
-  clock group                      11.65 mW                11.68 mW                11.71 mW
-  sequential                       28.68 mW                29.01 mW                29.10 mW
-  combinational                    18.87 mW                19.36 mW                19.38 mW
-  macros                           29.26 mW                29.25 mW                29.25 mW
-setup WNS, slow, func              +0.0753 ns (+0.1398)    +0.0588 ns (+0.0879)    +0.0567 ns (+0.0873)
-hold WNS, all corners and modes    +0.0544 ns (+0.0502)    +0.0544 ns (+0.0502)    +0.0544 ns (+0.0504)
-clock-pin slew at typical          90.01 ps (92.75)        90.01 ps (92.89)        90.04 ps (92.95)
-clk latency, slow (mean)           2.080 ns                2.082 ns                2.085 ns
-static IR drop                     0.083% (0.116%)         0.083% (0.116%)         0.084% (0.116%)
-logic cells                        52,699 (50,125)         52,865 (50,276)         52,989 (50,389)
-synthesized cells                  55,625                  55,781                  55,920
-cell area                          851,013 um2             854,748 um2             857,211 um2
-cells added / removed                                      180 / 10                109 / 2
-cells moved / resized                                      0 / 0                   0 / 1
-nets rerouted (frozen check)                               625                     272
-lines, branches covered            100%, 98.65%            100%, 98.65%            100%, 98.66%
-mutants, control mutants caught    100%, 95%               100%, 90%               100%, 95%
-=================================  ======================  ======================  ======================
+=================================  ======================  ======================  ======================  ======================
+figure                             A                       B                       C                       D                     
+=================================  ======================  ======================  ======================  ======================
+power, workload at typical         88.45 mW (84.69)        89.31 mW (85.56)        89.45 mW (85.69)        89.45 mW (85.69)
+  clock group                      11.65 mW                11.68 mW                11.71 mW                11.71 mW
+  sequential                       28.68 mW                29.01 mW                29.10 mW                29.10 mW
+  combinational                    18.87 mW                19.36 mW                19.38 mW                19.38 mW
+  macros                           29.26 mW                29.25 mW                29.25 mW                29.25 mW
+setup WNS, slow, func              +0.0753 ns (+0.1398)    +0.0588 ns (+0.0879)    +0.0567 ns (+0.0873)    +0.0567 ns (+0.0870)
+hold WNS, all corners and modes    +0.0544 ns (+0.0502)    +0.0544 ns (+0.0502)    +0.0544 ns (+0.0504)    +0.0544 ns (+0.0504)
+clock-pin slew at typical          90.01 ps (92.75)        90.01 ps (92.89)        90.04 ps (92.95)        90.04 ps (92.95)
+clk latency, slow (mean)           2.080 ns                2.082 ns                2.085 ns                2.085 ns
+static IR drop                     0.083% (0.116%)         0.083% (0.116%)         0.084% (0.116%)         0.084% (0.116%)
+logic cells                        52,699 (50,125)         52,865 (50,276)         52,989 (50,389)         53,010 (50,302)
+synthesized cells                  55,625                  55,781                  55,920                  55,940
+cell area                          851,013 um2             854,748 um2             857,211 um2             857,211 um2
+cells added / removed                                      180 / 10                109 / 2                 0 / 0
+cells moved / resized                                      0 / 0                   0 / 1                   0 / 0
+nets rerouted (frozen check)                               625                     272                     57
+lines, branches covered            100%, 98.65%            100%, 98.65%            100%, 98.66%            100%, 98.66%
+mutants, control mutants caught    100%, 95%               100%, 90%               100%, 95%               100%, 95%
+=================================  ======================  ======================  ======================  ======================
 
 What was not run
 ----------------

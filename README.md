@@ -12,7 +12,7 @@ at 137.5 MHz, with ten two-port 256x32 SRAM macros in an L-shaped outline.
 that locks again within six cycles of its last sample now computes from the model that the
 earlier samples wrote, and a calibration write that meets the lane's read is held for one
 cycle only. Revisions A and B give SIGNOFF PASS with the release bars (88.45 and 89.31 mW
-against the power goal of 90 mW), and C and D were built again with the mended ECO repair: C gives SIGNOFF PASS on a run with `--record` (not repeated with the release bars), and D's run had not ended at this landing. A, B and C
+against the power goal of 90 mW), and C and D were built again with the mended ECO repair: C and D give SIGNOFF PASS on runs with `--record`, not repeated with the release bars (89.45 and 89.45 mW). A, B and C
 pass the project's own checks. The layouts come from one fresh clone (run record runs/release-1.3.rst): `make -j3
 signoff SIGNOFF_THREADS=4 RELEASE=1` at commit `8803004` built them all, and after the ECO
 repair's fanout step was mended (commit `5071da3`) C and D were built again from B's routed
@@ -62,24 +62,24 @@ those of `signoff/frd_150.limits.toml` (clock 6.666 ns, frame goal 12,500 cycles
 
 | target | limit | A | B | C | D | grade (150 MHz, development build, release 1.2's RTL) |
 |---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS with the release bars | **SIGNOFF PASS**, 31 passed (pass) | **SIGNOFF PASS**, 32 passed (pass) | **SIGNOFF PASS**, 31 passed, with `--record` (not the release bars) | sign-off run (`--record`) not ended at this landing; every check it had finished passed | **SIGNOFF PASS**, 31 passed, with the release bars on the development build |
-| power, workload at typical | at most 90 mW | **88.45 mW** (84.69) | **89.31 mW** (85.56) | **89.45 mW** (85.69) | not yet (85.69) | **96.89 mW** (goal at most 98.0 mW) |
+| sign-off verdict | SIGNOFF PASS with the release bars | **SIGNOFF PASS**, 31 passed (pass) | **SIGNOFF PASS**, 32 passed (pass) | **SIGNOFF PASS**, 31 passed, with `--record` (not the release bars) | **SIGNOFF PASS**, 31 passed, with `--record` (not the release bars) | **SIGNOFF PASS**, 31 passed, with the release bars on the development build |
+| power, workload at typical | at most 90 mW | **88.45 mW** (84.69) | **89.31 mW** (85.56) | **89.45 mW** (85.69) | **89.45 mW** (85.69) | **96.89 mW** (goal at most 98.0 mW) |
 | sample to tone word | at most 11 cycles | 10 (10) | 10 (10) | 10 (10) | 10 (10) | 10 (66.7 ns) |
 | strobe to 512th result, ready held | at most 11,458 cycles | 9,487 (9,487) | 9,487 (9,487) | 9,487 (9,487) | 9,487 (9,487) | 9,487 (goal at most 12,500) |
-| setup, slow, routed and extracted, 5% OCV | 0 ns; at least 1.0's (A +0.057, B +0.024, C +0.025), D at least C's | +0.0753 ns (+0.1398) | +0.0588 ns (+0.0879) | +0.0567 ns (+0.0873) | not yet (+0.0870) | +0.0588 ns at 6.666 ns |
-| hold, all corners and modes | 0 ns; at least 1.0's (A +0.029, B +0.028, C +0.029), D at least C's | +0.0544 ns (+0.0502) | +0.0544 ns (+0.0502) | +0.0544 ns (+0.0504) | not yet (+0.0504) | +0.0320 ns (aim +0.03) |
-| clock-pin slew at typical | at most 150 ps; aim 140 | 90.0 ps (92.8) | 90.0 ps (92.9) | 90.0 ps (93.0) | not yet (93.0) | 84.2 ps |
-| slew, capacitance, fanout | Liberty and SDC | pass | pass | pass | not yet | pass |
-| DRC, LVS, antennas | clean | clean | clean | clean | not yet | clean |
-| static IR drop | 3% per rail (block budget 1.5%) | 0.08% (0.12%) | 0.08% (0.12%) | 0.08% (0.12%) | not yet (0.12%) | 0.12% |
-| cells added, removed, resized, moved (ECO) | at most 200 added and 300 moved; D none | | 180, 10, 0, 0 (176, 10, 0, 0) | 109, 2, 1, 0 (120, 2, 1, 1) | not yet (0, 0, 0, 0; 65 nets) | |
-| clock tree, macros, pins, outline | frozen | | kept | kept | not yet | A's pins; LEF equals A's but for its first line |
+| setup, slow, routed and extracted, 5% OCV | 0 ns; at least 1.0's (A +0.057, B +0.024, C +0.025), D at least C's | +0.0753 ns (+0.1398) | +0.0588 ns (+0.0879) | +0.0567 ns (+0.0873) | +0.0567 ns (+0.0870) | +0.0588 ns at 6.666 ns |
+| hold, all corners and modes | 0 ns; at least 1.0's (A +0.029, B +0.028, C +0.029), D at least C's | +0.0544 ns (+0.0502) | +0.0544 ns (+0.0502) | +0.0544 ns (+0.0504) | +0.0544 ns (+0.0504) | +0.0320 ns (aim +0.03) |
+| clock-pin slew at typical | at most 150 ps; aim 140 | 90.0 ps (92.8) | 90.0 ps (92.9) | 90.0 ps (93.0) | 90.0 ps (93.0) | 84.2 ps |
+| slew, capacitance, fanout | Liberty and SDC | pass | pass | pass | pass | pass |
+| DRC, LVS, antennas | clean | clean | clean | clean | clean | clean |
+| static IR drop | 3% per rail (block budget 1.5%) | 0.08% (0.12%) | 0.08% (0.12%) | 0.08% (0.12%) | 0.08% (0.12%) | 0.12% |
+| cells added, removed, resized, moved (ECO) | at most 200 added and 300 moved; D none | | 180, 10, 0, 0 (176, 10, 0, 0) | 109, 2, 1, 0 (120, 2, 1, 1) | 0, 0, 0, 0; 57 nets rerouted (0, 0, 0, 0; 65 nets) | |
+| clock tree, macros, pins, outline | frozen | | kept | kept | kept, with C's base layers | A's pins; LEF equals A's but for its first line |
 | outline box, notch | fixed | 2,608.32 x 1,632.96 um, notch 912.96 x 653.94 um | same | same | same | same |
-| logic cells | specification's estimate about 33,000; plan corrected to the synthesized figure | 52,699 (50,125) | 52,865 (50,276) | 52,989 (50,389) | not yet (50,302) | 50,910 |
+| logic cells | specification's estimate about 33,000; plan corrected to the synthesized figure | 52,699 (50,125) | 52,865 (50,276) | 52,989 (50,389) | 53,010 in its synthesis (50,302) | 50,910 |
 | spare cells (not in the logic count), in use | plan: 32 groups of 13 spares and 5 ties | 416 and 160 ties, 0 in use | same | same | 18 in use (core registers 12, APB read 2, each lane's restart window 2) and one spare tie-high input | 416 and 160 ties, 0 in use |
-| bench, coverage, mutants | `signoff` bars | pass | pass | pass | not yet | pass |
+| bench, coverage, mutants | `signoff` bars | pass | pass | pass | pass | pass |
 | views accepted (`make accept`) | 20 ps | 0.4 ps (0.5) | 0.5 ps (0.5) | 0.5 ps (0.5) | 0.5 ps (0.5) | 0.4 ps |
-| own checks: four-state, scan shift, floorplan and chains | pass | pass, 4,545 flops | pass, 4,581 flops | pass, 4,603 flops | not yet | pass, 4,221 flops |
+| own checks: four-state, scan shift, floorplan and chains | pass | pass, 4,545 flops | pass, 4,581 flops | pass, 4,603 flops | still running at this landing | pass, 4,221 flops |
 
 The cell row: the specification estimates about 33,000 cells, and `HARMONICS` is already at
 its lowest value. The eight multipliers of each lane take 12,802 cells, and the lanes'
@@ -122,7 +122,7 @@ Closed:
 - release 1.3 of A and B: SIGNOFF PASS with the release bars, and the own checks passed.
 
 Open:
-- C and D of release 1.3: C was signed off with `--record` on its layout built again at `5071da3` (SIGNOFF PASS, figures below) and passed `make accept` (0.5 ps); D's run with `--record` had not ended at this landing, after every check it had finished had passed. Neither was run with the release bars.
+- C and D of release 1.3: each was signed off with `--record` on its layout built again at `5071da3` (SIGNOFF PASS, figures below) and passed `make accept` (0.5 ps); neither run was repeated with the release bars, so C and D are not released with them. D's own checks (four-state, scan shift, floorplan) were still running at this landing.
 - The 150 MHz grade on release 1.3's RTL: its development build (commit `d3522b1`) misses
   setup by 0.159 ns on 4 E4 endpoints and its power goal by 2.6 mW (100.6 mW), and that build
   ran its second fix pass twice at once for 8 minutes, so it is to be built again. The sine
