@@ -24,8 +24,11 @@ steps:
    four-state check, the scan-shift simulation and the floorplan and chain check (with the
    check of commit 77b36e4) ran again there. C and D were signed off in step 2 with ``--record``, their new views put in the
    clone's ``views/`` before each sign-off began; their ``make accept``, four-state check,
-   scan-shift simulation and floorplan and chain check ran there too. They were not signed
-   off with ``--release``.
+   scan-shift simulation and floorplan and chain check ran there too.
+4. C and D were signed off with the release bars by ``signoff run CONFIG -j 4 --release``
+   in worktrees of commit ba4a0ee, which holds their views and recorded figures, with
+   ``build/`` linked to the clone's. D's scan-shift simulation and floorplan and chain check,
+   which the end of the step-2 session had stopped, ran there to their end.
 
 First step
 ----------
@@ -56,19 +59,21 @@ Verdicts
 
 - A, ``signoff/frd.toml``, ``--release``: ``SIGNOFF PASS frd: 31 passed; not applicable: frozen, levels, faults``
 - B, ``signoff/frd_eco1.toml``, ``--release``: ``SIGNOFF PASS frd_eco1: 32 passed; not applicable: levels, faults``
-- C, ``signoff/frd_eco2.toml``, ``--record``: ``SIGNOFF PASS frd_eco2: 31 passed; not applicable: levels, faults, record``
-- D, ``signoff/frd_eco3.toml``, ``--record``: ``SIGNOFF PASS frd_eco3: 31 passed; not applicable: levels, faults, record``
+- C, ``signoff/frd_eco2.toml``, ``--release``: ``SIGNOFF PASS frd_eco2: 32 passed; not applicable: levels, faults``
+- D, ``signoff/frd_eco3.toml``, ``--release``: ``SIGNOFF PASS frd_eco3: 32 passed; not applicable: levels, faults``
+
+The step-2 runs with ``--record`` gave ``SIGNOFF PASS`` with 31 passed for each (record not
+applicable), and the same figures.
 
 With them, ``make accept`` gave ACCEPT PASS on the abstract and at every corner for each
 revision that finished (worst difference 0.4 ps for A, 0.5 ps for B, C and D), and the
-four-state check, the scan-shift simulation and the floorplan and chain check passed
-wherever they had ended (A: 4,545 flops, B: 4,581, C: 4,603); D's were still running at this landing.
+four-state check, the scan-shift simulation and the floorplan and chain check passed for
+each (A: 4,545 flops, B: 4,581, C: 4,603, D: 4,603; D's chain check: 18 spares in use).
 
 Figures
 -------
 
-From each revision's ``report.json``, with release 1.2's figures in parentheses. A column is
-given only for a run that had ended at this landing.
+From each revision's ``report.json``, with release 1.2's figures in parentheses.
 
 =================================  ======================  ======================  ======================  ======================
 figure                             A                       B                       C                       D                     
