@@ -129,8 +129,13 @@ Open:
   fanout in the flow's own mode, no `--early` run in CI) are those of release 1.2's RTL.
 - The power of A to D rose by 3.8 mW with the forwarding's bypass registers, which load the
   write-back word in every cycle (2.16 mW in A's power run). A to D draw 88.5 to 89.5 mW
-  against the goal of 90 mW. Gating those registers' data or clock would take most of it
-  back; that RTL change is not made.
+  against the goal of 90 mW. A clock gate for those registers is made on the branch
+  `bypass-gate` (RTL at commit `1cc4c91`, with the flow changes after it) and is not in
+  release 1.3. In its first fresh-clone build, with sign-off run with `--record` (run record
+  runs/release-1.4.rst on that branch): the grade drew 97.78 mW against its goal of 98.0 mW
+  and missed setup by 0.062 ns on one E3 endpoint, with every other check passed; A missed
+  setup by 0.114 ns on two endpoints from the input `iq0_valid`. B to D were still being
+  built or signed off. The branch is merged once its revisions are signed off.
 - Review finding 2 of 1.0 stays partly open: 36 registers of A hang on nets of the tree that
   also drive tree buffers (36 in 1.2, 54 in 1.1), from `tools/clock_trees.tcl` on A's final
   layout of release 1.3.
