@@ -133,8 +133,9 @@ Open:
   `bypass-gate` (RTL at commit `1cc4c91`, with the flow changes after it) and is not in
   release 1.3. In its first fresh-clone build, with sign-off run with `--record` (run record
   runs/release-1.4.rst on that branch): the grade drew 97.78 mW against its goal of 98.0 mW
-  and missed setup by 0.062 ns on one E3 endpoint, with every other check passed; A missed
-  setup by 0.114 ns on two endpoints from the input `iq0_valid`. B to D were still being
+  and missed setup by 0.062 ns on one E3 endpoint, with every other check passed; A drew
+  86.58 mW (88.45 in release 1.3) and missed setup by 0.114 ns on two endpoints from the
+  input `iq0_valid`. B to D were still being
   built or signed off. The branch is merged once its revisions are signed off.
 - Review finding 2 of 1.0 stays partly open: 36 registers of A hang on nets of the tree that
   also drive tree buffers (36 in 1.2, 54 in 1.1), from `tools/clock_trees.tcl` on A's final
