@@ -210,8 +210,8 @@ These cases came from reading the plan against the requirements, after the fixes
      - A clear sweep requested by firmware collides with the conversion's snapshot reads.
      - minor
      - The lanes stop at the request, the sweep waits for the frame's last snapshot read,
-       and strobes during a pending or running sweep are dropped and counted (interface,
-       Clear sweep).
+       and strobes from the cycle after the request to the sweep's last cycle but one are
+       dropped and counted (interface, Clear sweep).
      - frames
      - closed
    * - F5

@@ -234,8 +234,8 @@ Each lane serves channels 0 to 255 in fixed rotation, one sample per cycle at mo
 - Clearing ``CTRL.LANEn_EN`` acts at the next sample with ``iqN_chan_zero`` set, which is not
   accepted and does not set ``STATUS.SYNC_ERRn``. The lane is then off. Samples already
   accepted finish normally.
-- While a clear sweep is pending or running (see below), both lanes are waiting (or off, if
-  their enable is clear) and ignore samples.
+- From cycle ``w + 2`` to cycle ``a + 256`` of a clear sweep (see Clear sweep), both lanes
+  are waiting (or off, if their enable is clear) and ignore samples.
 
 For each accepted sample of channel ``ch`` with ``I``, ``Q``, phase ``f``, calibration word
 ``{cr, ci, mu}`` and model ``{c0, a1, b1, a2, b2}`` of that channel, the lane computes:
@@ -281,9 +281,10 @@ the sum has the other: the result is then the largest or smallest value of its w
 Frames and the result stream
 ----------------------------
 
-A strobe is *accepted* when no frame is in progress and no clear sweep is pending or running.
-Otherwise it is *dropped*: ``STATUS.FRAME_DROP`` is set and ``STATUS.DROP_COUNT`` counts it
-(saturating at 255). Both kinds restart the ramp.
+A strobe is *accepted* when no frame is in progress and it is not in cycles ``w + 1`` to
+``a + 255`` of a clear sweep (see Clear sweep). Otherwise it is *dropped*:
+``STATUS.FRAME_DROP`` is set and ``STATUS.DROP_COUNT`` counts it (saturating at 255). Both
+kinds restart the ramp.
 
 At an accepted strobe a frame begins, and each lane that is locked in cycle ``s + 2`` is
 captured: the new model pair ``{a1', b1'}`` of each of its first 256 samples after the restart
@@ -504,7 +505,8 @@ Where requests meet
      - completes with PSLVERR and no effect; ``ID`` and ``STATUS`` reads complete normally
    * - enable written in the cycle of a channel-zero marker, or in the cycle before it
      - free: it acts at that marker or at the next
-   * - strobe while a frame is in progress or a sweep is pending or running
+   * - strobe while a frame is in progress, or in cycles ``w + 1`` to ``a + 255`` of a clear
+       sweep
      - dropped (see Frames); the frame in progress is unchanged
    * - clear sweep requested during a frame
      - the lanes stop from the second cycle after the write (a running capture is cut, see
