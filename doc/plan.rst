@@ -146,6 +146,11 @@ because ECO 1 changes the coefficient that the prediction uses.
   the channels in E0 to E4. A write that lands at the edge of the read, or one edge later, is
   kept in a bypass register and replaces the model word at E3, so that E2 stays at the macro
   pins. A later one replaces the word at E3, E4 or E5 directly.
+- The bypass registers (two offset words and four pair words a lane) are clocked through a
+  gate of their own, which opens only at an edge where a collision, an E1 forward or an E1
+  word to carry makes them load a word that is used. A word they would load at any other
+  edge is never read. Loading the write-back word at every edge drew 2.16 mW in A of
+  release 1.3, nearly all of it at their clock pins.
 - Only the write that lands in the cycle of the add is not forwarded. It comes from the
   sample accepted one cycle before b, which has b's channel only when b is a sync error.
   Neither that sample nor any sample of the 9 cycles after the marker writes back or gives a
@@ -158,7 +163,8 @@ because ECO 1 changes the coefficient that the prediction uses.
   converged model.
 - Each lane has its own clock gate. It is open while the lane is enabled or draining, during
   a clear sweep and during the core reset. The last of these is needed because the lane's
-  registers have a synchronous reset.
+  registers have a synchronous reset. The bypass gate's enable includes the lane gate's, so
+  the bypass registers see no edge that the lane's registers do not.
 
 Reference pipeline
 ------------------
@@ -539,7 +545,11 @@ Clock tree
 east into the shared region. Each lane's clock gate (``frd_clock_gate``, an sg13g2_slgcp_1)
 stands where the trunk meets the band, so a closed gate stops the band's whole subtree. The
 gated clock also has a branch to its lane's snapshot macro in the southeast for port A. The
-calibration and snapshot port-B clocks hang on the free-running tree.
+calibration and snapshot port-B clocks hang on the free-running tree. Each lane's bypass
+gate, a second sg13g2_slgcp_1, hangs on ``clk`` beside the lane's gate, and the tree step
+puts buffers after it until its registers' mean arrival is within 0.04 ns of the lane
+tree's, since those registers load from the lane's write-back registers and feed its E3
+registers.
 
 Note that sg13g2_slgcp_1 is on the platform's dont-use list. That only keeps the tools from
 inserting it, and the instance in the wrapper stays.

@@ -79,9 +79,16 @@ Known gaps
 The sign-off bars for coverage and mutants are met, but these points are not reached or not
 observable at the ports, and are listed so that they are not mistaken for tested:
 
-- The lane clock-gate enable stuck at 1, and the clock gates' test pins, change power only.
-  A mutant of the enable survived every run up to the RTL of commit 2eebdea. On the RTL of
-  commit 87698f8, where the reset opens the gate, it is caught.
+- The lane clock-gate enable stuck at 1, the bypass gate's enable stuck at 1, and the clock
+  gates' test pins, change power only. A mutant of the lane gate's enable survived every run
+  up to the RTL of commit 2eebdea. On the RTL of commit 87698f8, where the reset opens the
+  gate, it is caught.
+- The locked bench drives no lock within six cycles of a channel's last sample, so it does
+  not reach the write-back forwarding. In the sign-off command's mutant run on the RTL with
+  the bypass gate (``--only lock,design,bench,coverage,mutants``), the draw's control mutant
+  92, the collision compare of ``u_lane1.read_collision`` stuck at 0, survived it. The relock
+  test catches that change: a scratch copy with lane 0's compare stuck at 0 failed with ``the
+  sample of cycle 19851 (channel 0) used the model from before the update of cycle 19845``.
 - The mutant that the draw lists as "the value after 'br_ack <= 1'b0;' inverted" in
   ``frd_core_regs.sv`` (number 96) is not the reset value. It inverts the held acknowledge in
   ``BR_DONE``, so a request that an APB reset withdrew is acknowledged there, and the next
@@ -172,7 +179,11 @@ register, to find the load edge of each ``CTRL`` write.
   both lanes must give the tone words of the model that the earlier samples wrote (136 tone
   words come right after such a write-back). CI also runs it on a copy with
   ``tests/cases/relock_no_forwarding.patch``, where the lane forwards no write-back, and
-  expects ``used the model from before the update``.
+  expects ``used the model from before the update``, and on a copy with
+  ``tests/cases/bypass_gate_short.patch``, whose bypass clock gate leaves out the term that
+  carries an E1 bypass word into E2, and expects a wrong tone word (``gave tone0_freq ffffeb,
+  expected ffffe9`` at a lock 6 cycles after the channel-0 sample). Scratch copies whose gate
+  leaves out the collision term or the E1 forward term failed the same way.
 - The calibration hold test (``tests/cal_hold_tb.sv``, ``tools/run_cal_hold.sh``) measures
   12 plain calibration writes on each lane (5 to 6 wait states), then sets up a write to entry
   0 at the start of a run of markers, each a sync error read as channel 0. Every such write

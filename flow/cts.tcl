@@ -52,8 +52,15 @@ clock_tree_synthesis \
 # The builder can drive a net's leaf buffers from one buffer past the fanout limit of 8 (it
 # did so on pclk). Any tree buffer that drives more than 8 pins gets a level of buffers
 # below it, one for each group of up to 8 loads, grouped by place; the slew pass below sizes
-# them to their loads.
+# them to their loads. A group's buffer stands at the middle of its loads, kept inside the
+# core: the builder can leave its own buffers outside it (four pclk buffers up to 18 um
+# below the die, beside the south pins), and a buffer placed at their middle stopped the
+# insertion with RSZ-0086.
 set block [ord::get_db_block]
+set core_box [$block getCoreArea]
+proc inside_core {value low high} {
+  return [expr {min(max($value, $low), $high)}]
+}
 set split_nets 0
 foreach net [$block getNets] {
   set driver ""
@@ -89,8 +96,10 @@ foreach net [$block getNets] {
       }
       set count [llength $members]
       set name "[$driver getName]_split_$group"
+      set x [inside_core [expr {double($sum_x) / $count}] [$core_box xMin] [$core_box xMax]]
+      set y [inside_core [expr {double($sum_y) / $count}] [$core_box yMin] [$core_box yMax]]
       insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -buffer_name $name -net_name clknet_$name \
-        -location [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]]
+        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
       incr group
     }
   }
@@ -329,14 +338,24 @@ proc free_tree_net {block} {
     set net $next
   }
 }
-set lane_roots {}
+# Each lane has two gates on clk: the lane gate and the gate of its bypass words. The lane
+# trees are those of the lane gates, found by instance name.
+proc lane_gate_root {block lane kind} {
+  set inst [$block findInst "u_lane$lane.${kind}_gate.gate"]
+  if {$inst eq "NULL" || ![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    error "no clock gate u_lane$lane.${kind}_gate.gate"
+  }
+  return [[$inst findITerm GCLK] getNet]
+}
+set lane_roots [list [lane_gate_root $block 0 lane] [lane_gate_root $block 1 lane]]
+set gate_count 0
 foreach inst [$block getInsts] {
   if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
-    lappend lane_roots [[$inst findITerm GCLK] getNet]
+    incr gate_count
   }
 }
-if {[llength $lane_roots] != 2} {
-  error "expected two lane clock gates, found [llength $lane_roots]"
+if {$gate_count != 4} {
+  error "expected four clock gates (lane and bypass gate of each lane), found $gate_count"
 }
 for {set step 0} {$step <= 4} {incr step} {
   set free_arrival [mean_register_arrival [free_root $block]]
@@ -350,6 +369,37 @@ for {set step 0} {$step <= 4} {incr step} {
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name clkbuf_balance_$step -net_name clknet_balance_$step
   estimate_parasitics -placement
+}
+
+# BYPASS TREES BALANCED WITH THEIR LANE TREES
+# A lane's bypass words load from its write-back registers and feed its E3 registers, both on
+# the lane tree, so their tree should not run ahead of the lane tree: an early bypass clock
+# takes hold margin from the write-back paths into it. While a bypass tree's mean register
+# arrival is more than 0.04 ns ahead of its lane tree's, at the slow corner on placement
+# estimates, a buffer goes at the bypass tree's root, after its gate, at most four of them.
+# A bypass tree that arrives later than its lane tree is left: its words are read only in
+# the cycle after they load, and their paths into E3 are short.
+foreach lane {0 1} {
+  set lane_root [lindex $lane_roots $lane]
+  for {set step 0} {$step <= 4} {incr step} {
+    set bypass_net [lane_gate_root $block $lane bypass]
+    for {set below 0} {$below < $step} {incr below} {
+      set bypass_net [[[$block findInst clkbuf_bypass_balance_${lane}_$below] findITerm X] getNet]
+    }
+    set bypass_arrival [mean_register_arrival $bypass_net]
+    set lane_arrival [mean_register_arrival $lane_root]
+    puts [format "bypass tree balance u_lane%d %d: bypass registers at %.3f ns, lane registers at %.3f ns" \
+      $lane $step $bypass_arrival $lane_arrival]
+    if {$lane_arrival - $bypass_arrival <= 0.04 || $step == 4} {
+      break
+    }
+    set gate [$block findInst "u_lane$lane.bypass_gate.gate"]
+    lassign [[$gate findITerm GCLK] getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$bypass_net getName]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clkbuf_bypass_balance_${lane}_$step -net_name clknet_bypass_balance_${lane}_$step
+    estimate_parasitics -placement
+  }
 }
 
 # MACRO CLOCK BRANCHES

@@ -48,7 +48,7 @@ foreach {group patterns} $groups {
   if {$group eq "outputs"} {
     set endpoints [all_outputs]
   } elseif {$group eq "clock_gates"} {
-    set endpoints [get_pins -quiet u_lane*.lane_gate.gate/GATE]
+    set endpoints [get_pins -quiet {u_lane*.lane_gate.gate/GATE u_lane*.bypass_gate.gate/GATE}]
   } elseif {$group eq "macro_pins"} {
     set endpoints [get_pins -of_objects [get_cells -quiet u_lane*.*_memory.macro] -filter "direction == input"]
   } else {

@@ -39,6 +39,7 @@ module frd_lane #(
 );
 
   logic lane_clk;
+  logic bypass_clk;    // the write-back bypass words of the model (WRITE-BACK FORWARDING)
 
   // BOOTH DIGITS
   // Radix-4 digits {negative, two, one} of a 16-bit multiplier operand. A narrower operand is
@@ -488,8 +489,17 @@ module frd_lane #(
 
   always_ff @(posedge lane_clk) begin
     e1_bypass_q <= read_collision;
-    e1_bypass_offset <= wb_offset_q;
     e2_bypass_q <= e1_forward | e1_bypass_q;
+  end
+
+  // The bypass words are clocked only in the cycles that can load a word that is used: the
+  // E1 word is read at the next edge only if it loaded with a collision, and the E2 word
+  // only if it loaded with e1_forward or e1_bypass_q. Each loads in every such cycle, and a
+  // word loaded in other cycles would never be read, so holding it changes no result. The
+  // gate opens only at edges where the lane's gate is open, so these words see the same
+  // edges as the lane's registers.
+  always_ff @(posedge bypass_clk) begin
+    e1_bypass_offset <= wb_offset_q;
     e2_bypass_offset <= e1_forward ? wb_offset_q : e1_bypass_offset;
   end
 
@@ -610,10 +620,13 @@ module frd_lane #(
       .b_rdata()
     );
 
-    // model pair from E2 to E5
-    always_ff @(posedge lane_clk) begin
+    // model pair from E2 to E5, the bypass words on the bypass clock as the offset's
+    always_ff @(posedge bypass_clk) begin
       e1_bypass_pair <= wb_pair_q[k];
       e2_bypass_pair <= e1_forward ? wb_pair_q[k] : e1_bypass_pair;
+    end
+
+    always_ff @(posedge lane_clk) begin
       e2_pair <= pair_word;
       e3_pair <= e2_forward ? wb_pair_q[k] : (e2_bypass_q ? e2_bypass_pair : e2_pair);
       e4_pair <= e3_forward ? wb_pair_q[k] : e3_pair;
@@ -867,6 +880,16 @@ module frd_lane #(
     .enable(gate_enable_q | rst),
     .test_mode(test_mode),
     .gclk(lane_clk)
+  );
+
+  // The bypass words' gate hangs on clk beside the lane's gate, not behind it, so that the
+  // two trees start at the same level. Its enable is the lane gate's enable and the bypass
+  // load condition; both terms come from registers of clk or of the lane's clock.
+  frd_clock_gate bypass_gate (
+    .clk(clk),
+    .enable((gate_enable_q | rst) & (read_collision | e1_forward | e1_bypass_q)),
+    .test_mode(test_mode),
+    .gclk(bypass_clk)
   );
 
   // OUTPUTS

@@ -76,6 +76,8 @@ step enable_marker_late expect_failure_with "^ENABLE_MARKER FAIL: lane 0 offset 
 step relock_model tools/run_relock_model.sh "$out/relock-model"
 step relock_model_stale expect_failure_with "^RELOCK_MODEL FAIL: lane 0, stop after channel [0-2], lock [4-6] cycles after channel 0: the sample of cycle [0-9]+ \(channel [0-2]\) used the model from before the update of cycle [0-9]+" \
     env RELOCK_MODEL_PATCH=tests/cases/relock_no_forwarding.patch tools/run_relock_model.sh "$out/relock-model-stale"
+step relock_model_gate_short expect_failure_with "^RELOCK_MODEL FAIL: lane 0, stop after channel [0-2], lock [4-6] cycles after channel 0: the sample of cycle [0-9]+ \(channel [0-2]\) (gave tone0_freq [0-9a-f]+, expected [0-9a-f]+|used the model from before the update of cycle [0-9]+)" \
+    env RELOCK_MODEL_PATCH=tests/cases/bypass_gate_short.patch tools/run_relock_model.sh "$out/relock-model-gate-short"
 step cal_hold tools/run_cal_hold.sh "$out/cal-hold"
 step cal_hold_renewed expect_failure_with "^CAL_HOLD FAIL: lane 0: the write to CAL0\[0\] (took [0-9]+ wait states|was still waiting after [0-9]+ wait states) during a run of 400 markers" \
     env CAL_HOLD_PATCH=tests/cases/cal_hold_renewed.patch tools/run_cal_hold.sh "$out/cal-hold-renewed"
