@@ -131,7 +131,7 @@ $(FLOW)/cts.odb: $(FLOW)/stamps/cts
 cts: $(FLOW)/cts.odb
 
 $(FLOW)/stamps/route_global: $(FLOW)/cts.odb FORCE
-	$(call stamp,$(STAGE_COMMON) flow/route.tcl flow/layer_capacity.tcl flow/report_timing.tcl flow/report_clock.tcl $<,"$(TOOL_VERSIONS)" $(GRADE_STAMP))
+	$(call stamp,$(STAGE_COMMON) flow/route.tcl flow/corner_spef.tcl flow/layer_capacity.tcl flow/report_timing.tcl flow/report_clock.tcl $<,"$(TOOL_VERSIONS)" $(GRADE_STAMP))
 
 $(FLOW)/route_global.odb: $(FLOW)/stamps/route_global
 	$(call openroad_stage,flow/route.tcl,route_global)
@@ -177,8 +177,11 @@ $(FLOW)/fix.odb: $(FLOW)/stamps/fix
 
 fix: $(FLOW)/fix.odb
 
-# The 150 MHz grade's second pass of the fix stage, on the first pass's database with its own
-# extraction (flow/fix.tcl, section Second pass).
+# The second pass of the fix stage, on the first pass's database with its own extraction
+# (flow/fix.tcl, section Second pass). The grade adds late clocks and hold repair to it. The
+# base ends with it too from release 1.4: the first pass's own buffers and sizes have no
+# extracted wires while it decides (EST-0027), and in A's first build with the bypass gates
+# its result still had a driver at 340 fF against the limit of 300 fF.
 $(FLOW)/stamps/fix2: $(FLOW)/fix.odb FORCE
 	$(call stamp,$(STAGE_COMMON) flow/extract.tcl flow/corner_spef.tcl flow/fix.tcl flow/fix_late.tcl flow/electrical.tcl flow/antennas.tcl flow/detail_route.tcl $<,"$(TOOL_VERSIONS)" $(GRADE_STAMP) "fix2")
 
@@ -186,7 +189,7 @@ $(FLOW)/fix2.odb: $(FLOW)/stamps/fix2
 	$(call openroad_stage,flow/extract.tcl,extract4,REPAIR_IN=fix)
 	$(call openroad_stage,flow/fix.tcl,fix2,FIX_SETUP=$(FIX_SETUP) FIX_IN=fix FIX_OUT=fix2)
 
-FINAL_IN := $(if $(filter 150,$(GRADE)),fix2,fix)
+FINAL_IN := fix2
 
 $(FLOW)/stamps/final: $(FLOW)/$(FINAL_IN).odb FORCE
 	$(call stamp,$(STAGE_COMMON) flow/final.tcl flow/corner_spef.tcl flow/report_timing.tcl flow/report_clock.tcl flow/stream.py $<,"$(TOOL_VERSIONS)" $(GRADE_STAMP))

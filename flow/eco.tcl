@@ -16,6 +16,7 @@ set stage_name ${eco_name}_start
 source $::env(FRD_ROOT)/flow/check_constraints.tcl
 source $::env(FRD_ROOT)/flow/corner_spef.tcl
 read_corner_spefs $::env(ECO_SPEF)
+read_constraints_on_parasitics
 report_worst_slack -max
 report_worst_slack -min
 

@@ -23,6 +23,7 @@ write_spef $::env(FLOW_DIR)/final.spef
 source $::env(FRD_ROOT)/flow/corner_spef.tcl
 write_corner_spefs $::env(FLOW_DIR)/final.spef
 read_corner_spefs $::env(FLOW_DIR)/final.spef
+read_constraints_on_parasitics
 
 # REPORTS
 set stage_name final

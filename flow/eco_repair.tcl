@@ -14,6 +14,7 @@ set stage_name ${eco_name}_extracted
 source $::env(FRD_ROOT)/flow/check_constraints.tcl
 source $::env(FRD_ROOT)/flow/corner_spef.tcl
 read_corner_spefs $::env(FLOW_DIR)/$eco_name.spef
+read_constraints_on_parasitics
 report_worst_slack -max
 report_worst_slack -min
 

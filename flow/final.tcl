@@ -1,6 +1,6 @@
 source $::env(FRD_ROOT)/flow/setup.tcl
 
-# The 150 MHz grade ends with a second fix pass (FINAL_IN=fix2).
+# Every build ends with the fix stage's second pass (FINAL_IN=fix2).
 read_db $::env(FLOW_DIR)/[expr {[info exists ::env(FINAL_IN)] ? $::env(FINAL_IN) : "fix"}].odb
 set ::clock_tree_built 1
 read_sdc $::env(FRD_ROOT)/constraints/frd.sdc
@@ -36,6 +36,7 @@ write_spef $::env(FLOW_DIR)/final.spef
 source $::env(FRD_ROOT)/flow/corner_spef.tcl
 write_corner_spefs $::env(FLOW_DIR)/final.spef
 read_corner_spefs $::env(FLOW_DIR)/final.spef
+read_constraints_on_parasitics
 
 # REPORTS
 set stage_name final

@@ -21,12 +21,13 @@ source $::env(FRD_ROOT)/flow/setup.tcl
 # sign-off, in the trial; run record Setup sizing in the fix stage, a trial). FIX_SETUP=0
 # leaves the stage as release 1.1 had it.
 #
-# SECOND PASS, 150 MHZ GRADE (FIX_IN=fix, FIX_OUT=fix2)
-# The grade's first pass left 3 setup endpoints of E4 at -0.138 ns and one SRAM data input at
-# -0.011 ns of hold, at sign-off. Its second pass reads the first pass's database with its own
-# extraction, sizes again, clocks each register still under 0.1 ns of setup slack late by an
-# sg13g2_buf_4 at a time while the paths out of it keep 0.3 ns, splits clock wires that are
-# too long, and repairs hold.
+# SECOND PASS (FIX_IN=fix, FIX_OUT=fix2)
+# Every build ends with a second pass, which reads the first pass's database with its own
+# extraction, mends the electrical misses left and sizes again. The 150 MHz grade's first
+# pass left 3 setup endpoints of E4 at -0.138 ns and one SRAM data input at -0.011 ns of hold,
+# at sign-off, so its second pass also clocks each register still under 0.1 ns of setup
+# slack late by an sg13g2_buf_4 at a time while the paths out of it keep 0.3 ns, splits clock
+# wires that are too long, and repairs hold.
 set fix_setup [expr {[info exists ::env(FIX_SETUP)] && $::env(FIX_SETUP) eq "1"}]
 if {$fix_setup} {
   set ::FRD_MODE func
@@ -67,6 +68,7 @@ proc read_corner_spefs_margin {spef margin} {
 # With 2% more capacitance than the extraction gives, so that sign-off's own extraction of
 # the result still meets the limits.
 read_corner_spefs_margin $::env(FLOW_DIR)/$fix_in.spef 0.02
+read_constraints_on_parasitics
 source $::env(FRD_ROOT)/flow/electrical.tcl
 
 set block [ord::get_db_block]
@@ -78,6 +80,16 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# The functional mode's case analysis holds scan_en and test_mode at 0, and the timer then
+# leaves the slew and capacitance of their nets unchecked. Those nets still switch in the
+# shift mode, which sign-off checks too: the bypass gates' test enables take test_mode's tree
+# out to the lanes, and a buffer of it drove 340 fF against 300 in A's first build with
+# them, unseen by this stage. The violators are therefore judged with that case analysis
+# lifted, and it is set again for the setup sizing.
+if {$fix_setup} {
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
+}
 set violators [electrical_violators $::env(FLOW_DIR)/reports/$fix_out.electrical.txt]
 puts "fix: [llength $violators] pins miss a slew or capacitance limit on the extracted layout"
 # The violations are taken net by net. A net whose driver misses a limit is mended at the
@@ -149,7 +161,12 @@ dict for {net_name names} $by_net {
 }
 puts "fix: $count repairs on [dict size $by_net] nets"
 if {$fix_setup} {
-  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -sequence sizeup
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+  # The sizing move still swaps pins in its last phase (18 and 25 swaps in the grade's two
+  # passes of release 1.4's first build, whose second pass then read -0.024 ns where sign-off
+  # found -0.062 ns), so pin swaps are turned off.
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -sequence sizeup -skip_pin_swap
 }
 
 if {$second_pass} {

@@ -24,6 +24,7 @@ source $::env(FRD_ROOT)/flow/check_constraints.tcl
 # resized cells may move, and only the nets on their pins are routed again.
 source $::env(FRD_ROOT)/flow/corner_spef.tcl
 read_corner_spefs $::env(FLOW_DIR)/$repair_in.spef
+read_constraints_on_parasitics
 set stage_name ${repair_in}_extracted
 source $::env(FRD_ROOT)/flow/report_clock.tcl
 

@@ -15,6 +15,8 @@ source $::env(FRD_ROOT)/flow/layer_capacity.tcl
 # detailed router starts.
 global_route -verbose -congestion_report_file $::env(FLOW_DIR)/reports/route_global.congestion.rpt
 estimate_parasitics -global_routing
+source $::env(FRD_ROOT)/flow/corner_spef.tcl
+read_constraints_on_parasitics
 
 # REPAIR ON ROUTED WIRES
 # Slew and capacitance are repaired on the global-route parasitics, with 20% margin, so that
