@@ -8,6 +8,14 @@ next tone-frequency word. Once per ramp the block converts each channel's fundam
 phase and amplitude and streams the 512 results. It is one flat block, `frd`, in IHP SG13G2
 at 137.5 MHz, with ten two-port 256x32 SRAM macros in an L-shaped outline.
 
+**The head carries release 1.4 in progress**: a clock gate for each lane's write-back bypass
+words (commit `d7cdd80`, plan, Lane pipeline), which the 150 MHz grade needs for its power
+goal, and flow fixes (commit `9cad1e4`): the port budgets are now taken on the extracted
+wires, every build ends with the fix stage's second pass, and the fix stage checks the
+shift mode's nets and no longer swaps pins. Its build and sign-off are under way (run record
+runs/release-1.4.rst). Until they pass, the figures, views and verdicts below are release
+1.3's, which builds from commit `5045d07`.
+
 **Release 1.3** carries the mend of two lane faults (design review, rows L1 and L2): a lane
 that locks again within six cycles of its last sample now computes from the model that the
 earlier samples wrote, and a calibration write that meets the lane's read is held for one
@@ -35,7 +43,7 @@ which passed on its development build (runs/grade-150-closure.rst).
 
 | revision | content | built by | sign-off configuration |
 |---|---|---|---|
-| A | base, RTL frozen at commit `87698f8`, with the lane mend of `8803004` | `make gds` | `signoff/frd.toml` |
+| A | base, RTL frozen at commit `87698f8`, with the lane mend of `8803004` and, at the head (release 1.4 in progress), the bypass words' clock gate of `d7cdd80` | `make gds` | `signoff/frd.toml` |
 | B | A with ECO 1, convergent rounding of the ten coefficient updates | `make eco1`, on A's routed database | `signoff/frd_eco1.toml` |
 | C | B with ECO 2, sticky flags `COEF_SAT0` and `COEF_SAT1` in `STATUS` | `make eco2`, on B's routed database | `signoff/frd_eco2.toml` |
 | D | C with ECO 3, hold bits `HOLD0` and `HOLD1` in `CTRL`, `ID` 0x46524432; metal-only, from the spare cells | `make eco3`, on C's routed database | `signoff/frd_eco3.toml` |
@@ -89,7 +97,8 @@ they serve later metal-only changes (plan, Spare cells).
 
 ## Status
 
-Release 1.3 for A to D (runs/release-1.3.rst); release 1.2 from commit `91b9139`
+Release 1.3 for A to D (runs/release-1.3.rst), buildable from commit `5045d07`; release 1.4
+is in progress at the head (runs/release-1.4.rst); release 1.2 from commit `91b9139`
 (runs/release-1.2.rst), release 1.1 from commit `3c064c7` (runs/release-1.1.rst) and release
 1.0 from commit `23377bc` (runs/release-1.0.rst). The committed views of A to D are release
 1.3's. Those of the 150 MHz grade (`views/G150`) are from its development build on release
@@ -107,6 +116,8 @@ Closed:
   (`the sample of cycle 18778 (channel 0) used the model from before the update of cycle
   18774`; `took 148 wait states`) and passes after it, and CI runs each on a copy that
   re-creates its fault (run record runs/lane-macro-access.rst);
+- the clear sweep's general rules (lanes, frames, where requests meet) tied to the cycles of
+  Clear sweep in the interface;
 - the interface's open cases of release 1.2 closed in its text: wait states by access,
   `HARMONICS` = 2 only, the clear sweep's cycles, the ramp phase after a core reset, the
   frame's last strobe, the sync-error sample, the stopped lane and the tone word after a
@@ -127,16 +138,10 @@ Open:
   tables' negation, which the first layout missed by 1.6 ns, is now mapped for speed. The
   grade's column below, its views and its other open items (its clock trees, the `test_mode`
   fanout in the flow's own mode, no `--early` run in CI) are those of release 1.2's RTL.
-- The power of A to D rose by 3.8 mW with the forwarding's bypass registers, which load the
-  write-back word in every cycle (2.16 mW in A's power run). A to D draw 88.5 to 89.5 mW
-  against the goal of 90 mW. A clock gate for those registers is made on the branch
-  `bypass-gate` (RTL at commit `1cc4c91`, with the flow changes after it) and is not in
-  release 1.3. In its first fresh-clone build, with sign-off run with `--record` (run record
-  runs/release-1.4.rst on that branch): the grade drew 97.78 mW against its goal of 98.0 mW
-  and missed setup by 0.062 ns on one E3 endpoint, with every other check passed; A drew
-  86.58 mW (88.45 in release 1.3) and missed setup by 0.114 ns on two endpoints from the
-  input `iq0_valid`. B to D were still being
-  built or signed off. The branch is merged once its revisions are signed off.
+- The power of A to D rose by 3.8 mW in release 1.3 with the forwarding's bypass registers,
+  which load the write-back word in every cycle (2.16 mW in A's power run). A to D draw 88.5
+  to 89.5 mW against the goal of 90 mW. The head gates their clock (release 1.4 in progress,
+  runs/release-1.4.rst); none of its revisions is signed off yet.
 - Review finding 2 of 1.0 stays partly open: 36 registers of A hang on nets of the tree that
   also drive tree buffers (36 in 1.2, 54 in 1.1), from `tools/clock_trees.tcl` on A's final
   layout of release 1.3.
@@ -170,7 +175,8 @@ with read_slang, Verilator, Icarus Verilog and KLayout, and the IHP SG13G2 kit i
 - `make ci` is the test command: `signoff` on lock, design, bench, coverage and mutants for
   revision A and on lock, design and bench for the patched copies of B, C and D, a
   four-state Icarus check of the control outputs after reset, the enable test of a lane
-  enabled next to a channel-zero marker, the relock test, the calibration-hold test and
+  enabled next to a channel-zero marker, the relock test (also on a copy whose bypass gate
+  leaves out a term of its enable), the calibration-hold test and
   revision D's hold-edge test (and that each fails on a broken copy of the RTL), the 150 MHz grade's design file, bench and LEF against A's
   (and that the file and LEF checks fail on damaged copies), the flow through placement,
   the check of the ECO provisions in the synthesized netlist (and that it fails on a damaged
