@@ -163,10 +163,12 @@ puts "fix: $count repairs on [dict size $by_net] nets"
 if {$fix_setup} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
-  # The sizing move still swaps pins in its last phase (18 and 25 swaps in the grade's two
-  # passes of release 1.4's first build, whose second pass then read -0.024 ns where sign-off
-  # found -0.062 ns), so pin swaps are turned off.
-  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -sequence sizeup -skip_pin_swap
+  # The sizing move also swaps pins in its last phase. A swapped net has no extracted wires
+  # here (EST-0027), so the figure after a swap is optimistic: the grade's second pass in
+  # release 1.4's first build read -0.024 ns where sign-off found -0.062 ns. The swaps still
+  # gain: the same pass without them left -0.114 ns on its extraction (run record Release 1.4
+  # run). They are kept.
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -sequence sizeup
 }
 
 if {$second_pass} {
