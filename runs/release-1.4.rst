@@ -51,13 +51,27 @@ Causes and fixes found on that build
   (commit 9cad1e4).
 - The grade's setup miss: its second fix pass read -0.149 ns before sizing and -0.024 ns
   after, of which the last phase swapped pins on 18 instances. A swapped net has no
-  extracted wires (EST-0027), and sign-off found -0.062 ns. The fix stage's sizing no longer
-  swaps pins (commit 9cad1e4).
+  extracted wires (EST-0027), and sign-off found -0.062 ns. Two trials of that pass on the
+  first build's database, with the scripts of commit 9cad1e4, each followed by an extraction
+  and a timing run that reads the SPEF before the SDC:
+
+  - without pin swaps (``-skip_pin_swap``, as commit 9cad1e4 had it): sizing alone left the
+    worst path at -0.149 ns in the pass, and -0.114 ns on ``u_lane1.e3_rotation[17]`` on its
+    extraction. The swaps therefore gain about 0.05 ns on the layout and are kept (commit
+    21a69f1);
+  - with buffer and split moves as well: the repair stopped with RSZ-0074 (no tree from the
+    incremental global routes), so the routed database takes sizing and swaps only.
+
+  The path runs from ``e2_calibration[12]``, a multiplicand bit that fans out to every
+  partial product of the rotation, through ``sg13g2_o21ai_1``, ``sg13g2_nand3_1`` and
+  ``sg13g2_xnor2_1`` gates that have no larger size in the library, and its endpoint is
+  already clocked two buffers late with 0.053 ns left on its paths into E4.
 
 Second build
 ------------
 
-In a fresh clone of commit 9cad1e4 (``make -j3 signoff-A signoff-B signoff-C signoff-D
+In a fresh clone of commit 9cad1e4, brought to 21a69f1 by ``git pull`` before any stage
+after the clock tree ran (``make -j3 signoff-A signoff-B signoff-C signoff-D
 signoff-G150 THREADS=6 SIGNOFF_THREADS=4 SIGNOFF_FLAGS=--record``), with ``build/`` linked to
 the first build's folder. Synthesis ran again, since its stamp holds the source paths, and
 floorplan, placement and scan insertion were kept where their stamps (the content of every
