@@ -28,7 +28,19 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 0.05 -repair_tns 100
 detailed_placement
-global_route -end_incremental
+# The 150 MHz grade's incremental route of the repaired nets ended with congestion in
+# release 1.4 (GRT-0116, after about 35 minutes of extra iterations), since it reroutes the
+# changed nets alone among the others' fixed routes. A full global route of the same
+# repaired design had no overflow on any layer (21.9% of the resources used). The grade
+# therefore ends the incremental route allowing congestion and then routes the whole design
+# again, which stops the stage on any overflow as the first route does. The base keeps the
+# incremental route, which meets no congestion.
+if {$frd_grade eq "150"} {
+  global_route -end_incremental -allow_congestion
+  global_route -verbose -congestion_report_file $::env(FLOW_DIR)/reports/route_global.repaired_congestion.rpt
+} else {
+  global_route -end_incremental
+}
 estimate_parasitics -global_routing
 source $::env(FRD_ROOT)/flow/report_timing.tcl
 source $::env(FRD_ROOT)/flow/report_clock.tcl
