@@ -128,10 +128,10 @@ except = [
   "u_lane1.e6_harmonic_overflow[2]$_DFF_P_",
   "u_lane1.e6_harmonic_overflow[3]$_DFF_P_",
   "u_lane1.e6_offset_overflow$_DFF_P_",
-  "_16266_",
-  "_16268_",
+  "_16360_",
+  "_16362_",
 ]
-reason = "ECO 2 adds in each lane the overflow flop beside each coefficient adder and the event flop, their bits of the status flags, W1C mask and status word in clk, and of the mask and status shadow in pclk: the 22 flops named here, on existing clock leaves (scan flops, spliced into the chains); it removes _16266_ and _16268_, the read-data gates of bits 6 and 5 that selected only the bridge data, which the new read-data gates replace"
+reason = "ECO 2 adds in each lane the overflow flop beside each coefficient adder and the event flop, their bits of the status flags, W1C mask and status word in clk, and of the mask and status shadow in pclk: the 22 flops named here, on existing clock leaves (scan flops, spliced into the chains); it removes _16360_ and _16362_, the read-data gates of bits 6 and 5 that selected only the bridge data, which the new read-data gates replace"
 
 [[goal]]
 figure = "cells_added"
