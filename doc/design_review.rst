@@ -475,8 +475,9 @@ and only if the first synthesis chooses it.
 Lane macro access
 -----------------
 
-Two faults were found in the laid-out lane, both with legal inputs. They concern every
-revision and the grade. The grade is not yet signed off on the mended RTL (README, Open).
+Two faults were found in the laid-out lane, both with legal inputs (rows L1 and L2). They
+concern every revision and the grade. The grade is not yet signed off on the mended RTL
+(README, Open). Row L3 is the power that the mend of L1 costs.
 
 .. list-table::
    :header-rows: 1
@@ -507,3 +508,13 @@ revision and the grade. The grade is not yet signed off on the mended RTL (READM
      - The write is held for one cycle and then issued (plan, Memories and port use).
      - ``cal_hold`` test; sign-off of A to D in release 1.3
      - closed
+   * - L3
+     - The forwarding's bypass registers (two offset words and four pair words a lane) load
+       the write-back word at every lane-clock edge: 2.16 mW in A of release 1.3, and the
+       grade drew 100.6 mW against its goal of 98.0 mW on that RTL.
+     - major
+     - A clock gate of its own for each lane's bypass words, open only at the edges where
+       they load a word that is read (plan, Lane pipeline and Clock tree).
+     - ``relock_model`` test, and its run on a copy whose gate leaves out the E1 term;
+       sign-off power of A to D and the grade in release 1.4
+     - open
