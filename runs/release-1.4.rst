@@ -70,12 +70,51 @@ Causes and fixes found on that build
 Second build
 ------------
 
-In a fresh clone of commit 9cad1e4, brought to 21a69f1 by ``git pull`` before any stage
-after the clock tree ran (``make -j3 signoff-A signoff-B signoff-C signoff-D
-signoff-G150 THREADS=6 SIGNOFF_THREADS=4 SIGNOFF_FLAGS=--record``), with ``build/`` linked to
-the first build's folder. Synthesis ran again, since its stamp holds the source paths, and
-floorplan, placement and scan insertion were kept where their stamps (the content of every
-input) matched; every stage from the clock tree on ran again. The new views of each
-revision were put in the clone's ``views/`` before its sign-off began.
+In a fresh clone of commit 9cad1e4, with ``build/`` linked to the first build's folder:
+``make -j3 signoff-A signoff-B signoff-C signoff-D signoff-G150 THREADS=6 SIGNOFF_THREADS=4
+SIGNOFF_FLAGS=--record``. Synthesis ran again, since its stamp holds the source paths; it
+gave the same netlists, so floorplan, placement and scan insertion were kept by their stamps
+(the content of every input), and every stage from the clock tree on ran again. The clone
+was brought by ``git pull`` to commit 21a69f1 (pin swaps kept) before any fix stage ran, and
+to 7ba2b2f (C's frozen list) before C's stages. The new views of each revision were put in
+the clone's ``views/`` before its sign-off began.
 
-Results: under way.
+The tree step gave the first build's figures to the picosecond (tree balance 0 and 1, both
+bypass trees already 0.02 ns behind their lane trees, so no bypass balance buffer).
+
+- A (scripts of 21a69f1; the later commits c40da9c and 7ba2b2f change only the grade's
+  route stage and C's configuration): ``signoff run signoff/frd.toml --record``:
+  SIGNOFF PASS frd, 30 passed (frozen, levels, faults and record not applicable). Setup
+  +0.0704 ns at slow (worst of both modes), hold +0.0519 ns at fast, power 86.49 mW on the
+  workload at typical (88.45 in release 1.3), of which the bypass words and their gates
+  0.61 mW; static IR drop 0.11%; clock-pin slew 126.4 ps as sign-off reports it (limit 150);
+  55,801 synthesized and 52,858 logic cells. ``make accept`` worst 0.6 ps; XCHECK PASS (701
+  samples); SCAN PASS (4,609 flops, 8 chains); floorplan and chain check 0 failed. The port
+  paths that missed in the first build now pass: the flow's repair saw their budgets as
+  sign-off does.
+- B: the sign-off failed ``slack``: setup -0.4513 ns from
+  ``u_lane0.harmonic[1].e4_harmonic_gain/q[5]`` to ECO 1's
+  ``u_lane0.harmonic[1].cos_round_sticky[0]``. The path runs through 29 ``sg13g2_buf_1`` in a
+  row, ``u_lane0.harmonic[1].update_cos/rebuffer24283`` to ``rebuffer24310``, ahead of
+  ``_3946_``, the E5 low bit that ECO 1 extends. The tree step's repair made them (40
+  rebuffers inside that module in A's tree database), and the base's cleanup removed
+  top-level rebuffers only. The flow-only bound that keeps ECO 1's reserve there read
+  -0.197 ns in A's repair rounds and stopped nothing. ECO 1's repair may resize only its own
+  cells and took the path from -0.676 to -0.371 ns in its view. It also failed
+  ``electrical`` (``place22779/X`` at 300.43 fF against 300, a buffer of A's that ECO 1 gave
+  a load) and one item of ``frozen``.
+- C and D: their stages were ended, since B is to be built again.
+- Grade: its route stage stopped: the incremental global route after the repair on route
+  estimates ended with congestion (GRT-0116) after about 35 minutes. A full global route of
+  that repaired design, a trial on its database, had no overflow (21.9% of the resources
+  used). Commit c40da9c makes the grade route its repaired design again in full; the grade
+  was then run again from its route stage (``make signoff-G150`` in the same clone), and that
+  route had no overflow.
+
+Third build
+-----------
+
+Commit 04e0bcf removes the rebuffers inside modules in the base too, as the grade does, so
+A is built again from its placement. A fresh clone of that commit with an empty ``build/``
+runs ``make -k -j2 signoff-A signoff-B signoff-C signoff-D THREADS=6 SIGNOFF_THREADS=4
+SIGNOFF_FLAGS=--record``.
