@@ -10,10 +10,14 @@ at 137.5 MHz, with ten two-port 256x32 SRAM macros in an L-shaped outline.
 
 **The head carries release 1.4 in progress**: a clock gate for each lane's write-back bypass
 words (commit `d7cdd80`, plan, Lane pipeline), which the 150 MHz grade needs for its power
-goal, and flow fixes (commit `9cad1e4`): the port budgets are now taken on the extracted
-wires, every build ends with the fix stage's second pass, and the fix stage checks the
-shift mode's nets and no longer swaps pins. Its build and sign-off are under way (run record
-runs/release-1.4.rst). Until they pass, the figures, views and verdicts below are release
+goal, and flow fixes: the port budgets are taken on the extracted wires, every build ends
+with the fix stage's second pass, the fix stage checks the shift mode's nets (`9cad1e4`),
+the grade routes its repaired design again in full (`c40da9c`), and the base removes the
+rebuffers inside modules as the grade does (`04e0bcf`). In the second build (run record
+runs/release-1.4.rst) A gave SIGNOFF PASS with `--record` at 86.49 mW (88.45 mW in release
+1.3), but B missed setup by 0.451 ns behind a chain of 29 rebuffers that A's tree repair had
+left, which `04e0bcf` removes; A to D are being built again, and the grade is being built
+from its route stage. Until they pass, the figures, views and verdicts below are release
 1.3's, which builds from commit `5045d07`.
 
 **Release 1.3** carries the mend of two lane faults (design review, rows L1 and L2): a lane
@@ -141,7 +145,12 @@ Open:
 - The power of A to D rose by 3.8 mW in release 1.3 with the forwarding's bypass registers,
   which load the write-back word in every cycle (2.16 mW in A's power run). A to D draw 88.5
   to 89.5 mW against the goal of 90 mW. The head gates their clock (release 1.4 in progress,
-  runs/release-1.4.rst); none of its revisions is signed off yet.
+  runs/release-1.4.rst, review row L3): A of its second build drew 86.49 mW and passed
+  sign-off with `--record`, and no revision of the head is signed off with the release bars
+  yet.
+- The flow-only bounds that keep ECO 1's reserve (the E5 low bits) are not checked at the end
+  of A's flow: in release 1.4's second build they read -0.197 ns in A's repair rounds and
+  stopped nothing, and B then missed setup by 0.451 ns.
 - Review finding 2 of 1.0 stays partly open: 36 registers of A hang on nets of the tree that
   also drive tree buffers (36 in 1.2, 54 in 1.1), from `tools/clock_trees.tcl` on A's final
   layout of release 1.3.
