@@ -100,9 +100,13 @@ bypass trees already 0.02 ns behind their lane trees, so no bypass balance buffe
   rebuffers inside that module in A's tree database), and the base's cleanup removed
   top-level rebuffers only. The flow-only bound that keeps ECO 1's reserve there read
   -0.197 ns in A's repair rounds and stopped nothing. ECO 1's repair may resize only its own
-  cells and took the path from -0.676 to -0.371 ns in its view. It also failed
-  ``electrical`` (``place22779/X`` at 300.43 fF against 300, a buffer of A's that ECO 1 gave
-  a load) and one item of ``frozen``.
+  cells and took the path from -0.676 to -0.371 ns in its view. SIGNOFF FAIL frd_eco1: it
+  also failed ``electrical`` (``place22779/X`` at 300.4 fF against 300, a buffer of A's that
+  ECO 1 gave a load) and ``frozen`` (placement: four cells of A moved, ``fanout23435``,
+  ``scan_out_gate_7`` and ``u_lane0.harmonic[1].update_cos._2023_`` and ``._2028_``, beside
+  five cells that the ECO stage's own repair resized on the failing paths). Power 87.34 mW,
+  hold +0.0520 ns; 180 cells added, 10 removed, 5 resized, 4 moved. Every other check
+  passed.
 - C and D: their stages were ended, since B is to be built again.
 - Grade: its route stage stopped: the incremental global route after the repair on route
   estimates ended with congestion (GRT-0116) after about 35 minutes. A full global route of
