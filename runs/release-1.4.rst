@@ -113,7 +113,12 @@ bypass trees already 0.02 ns behind their lane trees, so no bypass balance buffe
   that repaired design, a trial on its database, had no overflow (21.9% of the resources
   used). Commit c40da9c makes the grade route its repaired design again in full; the grade
   was then run again from its route stage (``make signoff-G150`` in the same clone), and that
-  route had no overflow.
+  route had no overflow. Its fix passes, in their own view: the first from -0.437 to
+  +0.100 ns (96 cells sized, 19 pin swaps), the second from -0.019 to +0.081 ns (12 sized,
+  20 swaps, one late clock buffer); the first build's second pass had started at
+  -0.149 ns. Its final stage's timing, which reads the SDC after the extraction: E4 +0.004
+  ns and E3 +0.029 ns at slow in the functional groups. Its views and sign-off were running
+  when this record was written.
 
 Third build
 -----------
@@ -121,4 +126,6 @@ Third build
 Commit 04e0bcf removes the rebuffers inside modules in the base too, as the grade does, so
 A is built again from its placement. A fresh clone of that commit with an empty ``build/``
 runs ``make -k -j2 signoff-A signoff-B signoff-C signoff-D THREADS=6 SIGNOFF_THREADS=4
-SIGNOFF_FLAGS=--record``.
+SIGNOFF_FLAGS=--record`` (clone at ``/work/rel14b``, ``build/`` linked to
+``/var/cache/frd-1.4b``). Its A had reached detailed routing when this record was written;
+no figure of it is known yet.
