@@ -16,9 +16,10 @@ the grade routes its repaired design again in full (`c40da9c`), and the base rem
 rebuffers inside modules as the grade does (`04e0bcf`). In the second build (run record
 runs/release-1.4.rst) A gave SIGNOFF PASS with `--record` at 86.49 mW (88.45 mW in release
 1.3), but B missed setup by 0.451 ns behind a chain of 29 rebuffers that A's tree repair had
-left, which `04e0bcf` removes; A to D are being built again, and the grade is being built
-from its route stage. Until they pass, the figures, views and verdicts below are release
-1.3's, which builds from commit `5045d07`.
+left, which `04e0bcf` removes; A to D are being built again (third build). The grade, built
+again from its route stage at `c40da9c`, reads +0.004 ns of setup in the flow's final timing,
+and its sign-off had not ended at this commit. Until they pass, the figures, views and
+verdicts below are release 1.3's, which builds from commit `5045d07`.
 
 **Release 1.3** carries the mend of two lane faults (design review, rows L1 and L2): a lane
 that locks again within six cycles of its last sample now computes from the model that the
