@@ -549,8 +549,9 @@ calibration and snapshot port-B clocks hang on the free-running tree. Each lane'
 gate, a second sg13g2_slgcp_1, hangs on ``clk`` beside the lane's gate, and the tree step
 puts buffers after it while its registers' mean arrival is more than 0.04 ns ahead of the
 lane tree's, since those registers load from the lane's write-back registers and feed its
-E3 registers. In release 1.4's builds both bypass trees arrived about 0.02 ns after their
-lane trees, so no such buffer was needed.
+E3 registers. In release 1.4's second build the bypass trees' mean arrivals lay from
+0.003 ns ahead of to 0.043 ns after their lane trees' (A and the grade, slow corner,
+placement estimates), so no such buffer was needed.
 
 Note that sg13g2_slgcp_1 is on the platform's dont-use list. That only keeps the tools from
 inserting it, and the instance in the wrapper stays.
