@@ -347,10 +347,11 @@ RELEASE ?= 0
 SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release,)
 
 # $(1) revision, $(2) configuration, $(3) flow folder, $(4) what builds the layout, $(5) the
-# views' settings beyond the base's. The views come first, since the rebuilt check compares
-# the committed ones with them. Each revision runs every step and leaves its result in
-# build/signoff-REV.rc, so that `make -j3 signoff` judges A while the ECO layouts are built,
-# and the target fails at the end if anything did.
+# views' settings beyond the base's, $(6) a check of the revision's own (A checks the ECO 1
+# reserve that its flow keeps at the E5 low bits, plan, ECO provisions). The views come
+# first, since the rebuilt check compares the committed ones with them. Each revision runs
+# every step and leaves its result in build/signoff-REV.rc, so that `make -j3 signoff` judges
+# A while the ECO layouts are built, and the target fails at the end if anything did.
 define signoff_revision
 signoff-$(1): $(4)
 	@failed=0; \
@@ -359,10 +360,11 @@ signoff-$(1): $(4)
 	tools/run_xcheck.sh $(3)/xcheck $(3)/final.v || failed=1; \
 	tools/run_scan_shift.sh $(3)/final.v $(3)/scan_shift || failed=1; \
 	$$(MAKE) --no-print-directory check-floorplan CHECK_CHAINS=1 CHECK_DB=$(3)/final.odb || failed=1; \
+	$(if $(6),$(6) || failed=1;) \
 	echo $$$$failed > build/signoff-$(1).rc
 endef
 
-$(eval $(call signoff_revision,A,signoff/frd.toml,build/flow,$(FLOW)/final.gds))
+$(eval $(call signoff_revision,A,signoff/frd.toml,build/flow,$(FLOW)/final.gds,,tools/check_eco_reserve.py build/flow/reports/final.stages.csv))
 $(eval $(call signoff_revision,B,signoff/frd_eco1.toml,build/eco1/flow,eco1))
 $(eval $(call signoff_revision,C,signoff/frd_eco2.toml,build/eco2/flow,eco2))
 $(eval $(call signoff_revision,D,signoff/frd_eco3.toml,build/eco3/flow,eco3))

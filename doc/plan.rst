@@ -651,7 +651,9 @@ CI check looks for it in the synthesized netlist.
   no sign-off path covers either (the flow's bound above makes the low bits endpoints only
   while the flow repairs). The carry-in's depth through the lookahead is no greater than
   an operand's, so the operand paths stand in for it. The low-bit reserve is read from the
-  arrival time at each kept net against the E5 register's required time.
+  arrival time at each kept net against the E5 register's required time. The final stage's
+  timing table gives it as the row ``E5_low_bits``, and revision A's sign-off target fails
+  when that row is below 1.0 ns (``tools/check_eco_reserve.py``).
 - New flops must join existing clock leaves. ECO 1 adds 36 guard and sticky flops beside
   the E5 product registers, and ECO 2 adds six ``clk`` and four ``pclk`` flops beside the
   status synchronizer, and in each lane six flags beside the E6 coefficient adders. The

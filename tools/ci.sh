@@ -103,6 +103,15 @@ step grade_lef tools/check_grade_lef.sh views/A/frd.lef views/G150/frd.lef
 sed 's/RECT  1926.14 0 1926.34 0.72 ;/RECT  1926.62 0 1926.82 0.72 ;/' views/G150/frd.lef > "$out/grade_damaged.lef"
 step grade_lef_damaged expect_failure_with "^GRADE LEF FAIL: .* differs" tools/check_grade_lef.sh views/A/frd.lef "$out/grade_damaged.lef"
 
+# ECO 1 RESERVE
+# The check that A's signoff target runs on the final stage's table, here on tables written
+# for the test: one that keeps the reserve, one short of it, one without the row.
+step eco_reserve tools/check_eco_reserve.py tests/cases/stages_reserve_kept.csv
+step eco_reserve_short expect_failure_with "^ECO RESERVE FAIL: E5 low bits keep 0.413 ns, below the reserve of 1.000 ns" \
+    tools/check_eco_reserve.py tests/cases/stages_reserve_short.csv
+step eco_reserve_missing expect_failure_with "^ECO RESERVE FAIL: .* has 0 rows E5_low_bits" \
+    tools/check_eco_reserve.py tests/cases/stages_reserve_missing.csv
+
 # FLOW THROUGH PLACEMENT
 step flow make place THREADS=6
 step eco_provisions tclsh tools/check_eco_provisions.tcl build/flow/results/1_synth.v 2
