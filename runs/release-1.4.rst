@@ -117,8 +117,25 @@ bypass trees already 0.02 ns behind their lane trees, so no bypass balance buffe
   +0.100 ns (96 cells sized, 19 pin swaps), the second from -0.019 to +0.081 ns (12 sized,
   20 swaps, one late clock buffer); the first build's second pass had started at
   -0.149 ns. Its final stage's timing, which reads the SDC after the extraction: E4 +0.004
-  ns and E3 +0.029 ns at slow in the functional groups. Its views and sign-off were running
-  when this record was written.
+  ns and E3 +0.029 ns at slow in the functional groups. Its views and sign-off ran with
+  ``--record`` in the same clone (the session that started them ended during ``make accept``;
+  ``make signoff-G150`` then went on from there, the views unchanged):
+
+  - ``signoff run signoff/frd_150.toml --record``: SIGNOFF PASS frd_150, 30 passed (frozen,
+    levels, faults and record not applicable).
+  - Setup +0.0040 ns at slow, ``u_lane1.e3_rotation[15]`` to
+    ``u_lane1.harmonic[0].e4_harmonic_gain/q[18]`` (the grade's aim is +0.02 ns; the limit
+    is 0); hold +0.0519 ns at fast (aim +0.03).
+  - Power 97.58 mW on the workload at typical against the goal of 98.0 mW (100.6 mW on
+    release 1.3's RTL); static IR drop 0.111%; clock-pin slew 81.8 ps; 56,679 synthesized
+    and 53,649 logic cells; 45.03% utilization; sample to tone word 10 cycles, frame 9,487
+    cycles.
+  - ``make accept``: worst difference 0.5 ps (slow and typical), 0.4 ps (fast); XCHECK PASS
+    (701 samples); SCAN PASS (4,609 flops on 8 chains); floorplan and chain check 0 failed.
+  - The grade's views (``views/G150``) and its rows of ``runs/signoff.csv`` are this build's.
+    Its scripts are those of commit 7ba2b2f; the later commits change the base's rebuffer
+    pattern, which the grade already used, so its stages are the same at the head, but
+    their stamps, which hold the script's text, would run them again.
 
 Third build
 -----------

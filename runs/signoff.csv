@@ -20,19 +20,19 @@ frd_150,bench_frame_cycles,9487
 frd_150,bench_tone_latency_cycles,10
 frd_150,bench_traffic_from_ns,95991
 frd_150,bench_traffic_to_ns,311989
-frd_150,cell_area_um2,855852
+frd_150,cell_area_um2,913857
 frd_150,core_area_um2,4.16766e+06
 frd_150,die_area_um2,4.25928e+06
 frd_150,excepted_endpoints,446
 frd_150,exceptions,27
-frd_150,hold_slack_ns,0.03204
+frd_150,hold_slack_ns,0.051922
 frd_150,max_delays_ns,6.666
 frd_150,period_ns,6.666
-frd_150,power_mw,96.8931
-frd_150,setup_slack_ns,0.058794
-frd_150,synth_cells,53721
-frd_150,timed_endpoints,18133
-frd_150,wire_length_um,3.03655e+06
+frd_150,power_mw,97.5846
+frd_150,setup_slack_ns,0.004022
+frd_150,synth_cells,56679
+frd_150,timed_endpoints,19689
+frd_150,wire_length_um,3.12259e+06
 frd_eco1,bench_frame_cycles,9487
 frd_eco1,bench_tone_latency_cycles,10
 frd_eco1,bench_traffic_from_ns,106572
