@@ -16,10 +16,11 @@ the grade routes its repaired design again in full (`c40da9c`), and the base rem
 rebuffers inside modules as the grade does (`04e0bcf`). In the second build (run record
 runs/release-1.4.rst) A gave SIGNOFF PASS with `--record` at 86.49 mW (88.45 mW in release
 1.3), but B missed setup by 0.451 ns behind a chain of 29 rebuffers that A's tree repair had
-left, which `04e0bcf` removes; A to D are being built again (third build). The grade, built
-again from its route stage at `c40da9c`, reads +0.004 ns of setup in the flow's final timing,
-and its sign-off had not ended at this commit. Until they pass, the figures, views and
-verdicts below are release 1.3's, which builds from commit `5045d07`.
+left, which `04e0bcf` removes; A to D are being built again (third build), and until they
+pass, their figures, views and verdicts below are release 1.3's, which builds from commit
+`5045d07`. The grade on the head's RTL gives SIGNOFF PASS with `--record` (97.58 mW against
+its goal of 98.0 mW, setup +0.0040 ns); its run with the release bars had not ended at this
+commit.
 
 **Release 1.3** carries the mend of two lane faults (design review, rows L1 and L2): a lane
 that locks again within six cycles of its last sample now computes from the model that the
@@ -32,10 +33,12 @@ database in the same folder. The GDS, netlists and timing views of A to D change
 release 1.2; their LEF, pins and outline do not.
 
 **The 150 MHz grade** (`frd_150`, revision A's RTL with `clk` at 6.666 ns in A's outline and
-pins) is not signed off on release 1.3's RTL: its development build gives setup -0.159 ns on
-4 endpoints and 100.6 mW against its power goal of 98.0 mW (run record
-runs/lane-macro-access.rst). Its views and README column stay those of release 1.2's RTL,
-which passed on its development build (runs/grade-150-closure.rst).
+pins) missed on release 1.3's RTL (setup -0.159 ns, 100.6 mW against its power goal of 98.0
+mW; run record runs/lane-macro-access.rst). On the head's RTL, with the bypass words' clock
+gate, its build of release 1.4 (scripts of commit `7ba2b2f`, run record
+runs/release-1.4.rst) gives SIGNOFF PASS with `--record`, 30 passed, at 97.58 mW and setup
++0.0040 ns, and passes the own checks; its views, column and picture below are that
+build's.
 
 **Release 1.2** stays buildable from commit `91b9139` (run record runs/release-1.2.rst),
 **release 1.1** from commit `3c064c7` (runs/release-1.1.rst) and **release 1.0** from commit
@@ -66,32 +69,33 @@ their groups on A's layout.
 The figures of A to D come from their sign-off with the release bars in release 1.3 (run
 record runs/release-1.3.rst; C and D on their layouts built again at commit `5071da3`), with release 1.2's figures in
 parentheses (runs/release-1.2.rst). Earlier releases are in runs/release-1.1.rst and
-runs/release-1.0.rst. The grade's column comes from the sign-off of its development build on
-release 1.2's RTL (`make g150` at the scripts of commit `61b5a22`, run record
-runs/grade-150-closure.rst), since it misses on release 1.3's RTL (see Open). Its limits are
+runs/release-1.0.rst. The grade's column comes from its sign-off with `--record` on the
+head's RTL (release 1.4's build, scripts of commit `7ba2b2f`, run record
+runs/release-1.4.rst), with its figures on release 1.2's RTL in parentheses
+(runs/grade-150-closure.rst). Its limits are
 those of `signoff/frd_150.limits.toml` (clock 6.666 ns, frame goal 12,500 cycles, power
 98.0 mW), and everything else is the base's.
 
-| target | limit | A | B | C | D | grade (150 MHz, development build, release 1.2's RTL) |
+| target | limit | A | B | C | D | grade (150 MHz, release 1.4's build) |
 |---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS with the release bars | **SIGNOFF PASS**, 31 passed (pass) | **SIGNOFF PASS**, 32 passed (pass) | **SIGNOFF PASS**, 32 passed (pass) | **SIGNOFF PASS**, 32 passed (pass) | **SIGNOFF PASS**, 31 passed, with the release bars on the development build |
-| power, workload at typical | at most 90 mW | **88.45 mW** (84.69) | **89.31 mW** (85.56) | **89.45 mW** (85.69) | **89.45 mW** (85.69) | **96.89 mW** (goal at most 98.0 mW) |
+| sign-off verdict | SIGNOFF PASS with the release bars | **SIGNOFF PASS**, 31 passed (pass) | **SIGNOFF PASS**, 32 passed (pass) | **SIGNOFF PASS**, 32 passed (pass) | **SIGNOFF PASS**, 32 passed (pass) | **SIGNOFF PASS**, 30 passed, with `--record`; the release bars not yet run |
+| power, workload at typical | at most 90 mW | **88.45 mW** (84.69) | **89.31 mW** (85.56) | **89.45 mW** (85.69) | **89.45 mW** (85.69) | **97.58 mW** (96.89; goal at most 98.0 mW) |
 | sample to tone word | at most 11 cycles | 10 (10) | 10 (10) | 10 (10) | 10 (10) | 10 (66.7 ns) |
 | strobe to 512th result, ready held | at most 11,458 cycles | 9,487 (9,487) | 9,487 (9,487) | 9,487 (9,487) | 9,487 (9,487) | 9,487 (goal at most 12,500) |
-| setup, slow, routed and extracted, 5% OCV | 0 ns; at least 1.0's (A +0.057, B +0.024, C +0.025), D at least C's | +0.0753 ns (+0.1398) | +0.0588 ns (+0.0879) | +0.0567 ns (+0.0873) | +0.0567 ns (+0.0870) | +0.0588 ns at 6.666 ns |
-| hold, all corners and modes | 0 ns; at least 1.0's (A +0.029, B +0.028, C +0.029), D at least C's | +0.0544 ns (+0.0502) | +0.0544 ns (+0.0502) | +0.0544 ns (+0.0504) | +0.0544 ns (+0.0504) | +0.0320 ns (aim +0.03) |
-| clock-pin slew at typical | at most 150 ps; aim 140 | 90.0 ps (92.8) | 90.0 ps (92.9) | 90.0 ps (93.0) | 90.0 ps (93.0) | 84.2 ps |
+| setup, slow, routed and extracted, 5% OCV | 0 ns; at least 1.0's (A +0.057, B +0.024, C +0.025), D at least C's | +0.0753 ns (+0.1398) | +0.0588 ns (+0.0879) | +0.0567 ns (+0.0873) | +0.0567 ns (+0.0870) | +0.0040 ns at 6.666 ns (+0.0588; aim +0.02) |
+| hold, all corners and modes | 0 ns; at least 1.0's (A +0.029, B +0.028, C +0.029), D at least C's | +0.0544 ns (+0.0502) | +0.0544 ns (+0.0502) | +0.0544 ns (+0.0504) | +0.0544 ns (+0.0504) | +0.0519 ns (+0.0320; aim +0.03) |
+| clock-pin slew at typical | at most 150 ps; aim 140 | 90.0 ps (92.8) | 90.0 ps (92.9) | 90.0 ps (93.0) | 90.0 ps (93.0) | 81.8 ps (84.2) |
 | slew, capacitance, fanout | Liberty and SDC | pass | pass | pass | pass | pass |
 | DRC, LVS, antennas | clean | clean | clean | clean | clean | clean |
-| static IR drop | 3% per rail (block budget 1.5%) | 0.08% (0.12%) | 0.08% (0.12%) | 0.08% (0.12%) | 0.08% (0.12%) | 0.12% |
+| static IR drop | 3% per rail (block budget 1.5%) | 0.08% (0.12%) | 0.08% (0.12%) | 0.08% (0.12%) | 0.08% (0.12%) | 0.11% (0.12%) |
 | cells added, removed, resized, moved (ECO) | at most 200 added and 300 moved; D none | | 180, 10, 0, 0 (176, 10, 0, 0) | 109, 2, 1, 0 (120, 2, 1, 1) | 0, 0, 0, 0; 57 nets rerouted (0, 0, 0, 0; 65 nets) | |
 | clock tree, macros, pins, outline | frozen | | kept | kept | kept, with C's base layers | A's pins; LEF equals A's but for its first line |
 | outline box, notch | fixed | 2,608.32 x 1,632.96 um, notch 912.96 x 653.94 um | same | same | same | same |
-| logic cells | specification's estimate about 33,000; plan corrected to the synthesized figure | 52,699 (50,125) | 52,865 (50,276) | 52,989 (50,389) | 53,010 in its synthesis (50,302) | 50,910 |
+| logic cells | specification's estimate about 33,000; plan corrected to the synthesized figure | 52,699 (50,125) | 52,865 (50,276) | 52,989 (50,389) | 53,010 in its synthesis (50,302) | 53,649 (50,910) |
 | spare cells (not in the logic count), in use | plan: 32 groups of 13 spares and 5 ties | 416 and 160 ties, 0 in use | same | same | 18 in use (core registers 12, APB read 2, each lane's restart window 2) and one spare tie-high input | 416 and 160 ties, 0 in use |
 | bench, coverage, mutants | `signoff` bars | pass | pass | pass | pass | pass |
-| views accepted (`make accept`) | 20 ps | 0.4 ps (0.5) | 0.5 ps (0.5) | 0.5 ps (0.5) | 0.5 ps (0.5) | 0.4 ps |
-| own checks: four-state, scan shift, floorplan and chains | pass | pass, 4,545 flops | pass, 4,581 flops | pass, 4,603 flops | pass, 4,603 flops | pass, 4,221 flops |
+| views accepted (`make accept`) | 20 ps | 0.4 ps (0.5) | 0.5 ps (0.5) | 0.5 ps (0.5) | 0.5 ps (0.5) | 0.5 ps (0.4) |
+| own checks: four-state, scan shift, floorplan and chains | pass | pass, 4,545 flops | pass, 4,581 flops | pass, 4,603 flops | pass, 4,603 flops | pass, 4,609 flops (4,221) |
 
 The cell row: the specification estimates about 33,000 cells, and `HARMONICS` is already at
 its lowest value. The eight multipliers of each lane take 12,802 cells, and the lanes'
@@ -106,8 +110,8 @@ Release 1.3 for A to D (runs/release-1.3.rst), buildable from commit `5045d07`; 
 is in progress at the head (runs/release-1.4.rst); release 1.2 from commit `91b9139`
 (runs/release-1.2.rst), release 1.1 from commit `3c064c7` (runs/release-1.1.rst) and release
 1.0 from commit `23377bc` (runs/release-1.0.rst). The committed views of A to D are release
-1.3's. Those of the 150 MHz grade (`views/G150`) are from its development build on release
-1.2's RTL.
+1.3's. Those of the 150 MHz grade (`views/G150`) are from its release 1.4 build on the
+head's RTL.
 
 Closed:
 - specification, plan (sizes corrected to the synthesized netlist) and the review tables
@@ -137,12 +141,11 @@ Closed:
 - release 1.3 of A to D: SIGNOFF PASS with the release bars, and the own checks passed.
 
 Open:
-- The 150 MHz grade on release 1.3's RTL: its development build (commit `d3522b1`) misses
-  setup by 0.159 ns on 4 E4 endpoints and its power goal by 2.6 mW (100.6 mW), and that build
-  ran its second fix pass twice at once for 8 minutes, so it is to be built again. The sine
-  tables' negation, which the first layout missed by 1.6 ns, is now mapped for speed. The
-  grade's column below, its views and its other open items (its clock trees, the `test_mode`
-  fanout in the flow's own mode, no `--early` run in CI) are those of release 1.2's RTL.
+- The 150 MHz grade: on the head's RTL it gives SIGNOFF PASS with `--record`, but its run
+  with the release bars had not ended at this commit, and its setup margin (+0.0040 ns) is
+  below its aim of +0.02 ns. Its other open items were not measured again on this build and
+  stand as release 1.2's build gave them: its clock trees (grade-150-closure run record), the
+  `test_mode` fanout in the flow's own mode, and no `--early` run in CI.
 - The power of A to D rose by 3.8 mW in release 1.3 with the forwarding's bypass registers,
   which load the write-back word in every cycle (2.16 mW in A's power run). A to D draw 88.5
   to 89.5 mW against the goal of 90 mW. The head gates their clock (release 1.4 in progress,
