@@ -365,8 +365,8 @@ LEF and each Liberty file name their revision in their first line.
 
 The grade ``frd_150`` is revision A's function with ``clk`` at 6.666 ns (150 MHz), laid out in
 A's outline with A's pins (plan, 150 MHz speed grade). The figures and views below are those
-of the grade on release 1.2's RTL. On release 1.3's RTL the grade misses setup by 0.159 ns and
-its power goal by 2.6 mW, and it is not handed off (run record Lane macro access). Its views are committed under
+of the grade's build in release 1.4, on the RTL with the bypass words' clock gate (run record
+Release 1.4 run; signed off with ``--record``, the release bars not yet run). Its views are committed under
 ``views/G150`` (``make views VIEWS_REV=G150 VIEWS_FLOW_DIR=build/g150 GRADE=150
 VIEWS_CONFIG=signoff/frd_150.toml``), and its LEF equals A's but for the revision in its first
 line, which CI checks. A top that drops the grade in place of A changes the following:
@@ -383,22 +383,21 @@ line, which CI checks. A top that drops the grade in place of A changes the foll
   therefore lies well after the port registers, and the top balances its clock tree to the
   mean arrival of the port registers, from which the port budgets count, not to the latest.
   The grade's clock tree paths, from its Liberty files (rise edge), and sign-off's mean
-  ``clk`` arrival at slow, 2.149 ns (A: 2.105 ns):
+  ``clk`` arrival at slow, 2.348 ns (A of release 1.3: 2.080 ns):
 
   =====  =========  ==============  ==============
   clock  corner     earliest (ns)   latest (ns)
   =====  =========  ==============  ==============
-  clk    slow       1.30            3.14
-  clk    typical    0.82            1.99
-  clk    fast       0.55            1.34
-  pclk   slow       0.46            0.65
-  pclk   typical    0.29            0.41
+  clk    slow       1.51            3.27
+  clk    typical    0.97            2.11
+  clk    fast       0.66            1.44
+  pclk   slow       0.47            0.64
+  pclk   typical    0.30            0.41
   pclk   fast       0.20            0.27
   =====  =========  ==============  ==============
 
-- The grade draws 96.89 mW on the workload at typical (sign-off of its development build,
-  run record 150 MHz grade: closure at 6.666 ns), about 81 mA at 1.2 V, and its static IR
-  drop is 0.12% of the block's 1.5%.
+- The grade draws 97.58 mW on the workload at typical (its sign-off in release 1.4's build),
+  about 81 mA at 1.2 V, and its static IR drop is 0.11% of the block's 1.5%.
 - The grade is revision A only. ECO 1 and ECO 2 cannot be made on its layout as scripts, and
   a later revision at 150 MHz needs a layout of its own. Its spare cells stay in place.
 
