@@ -190,6 +190,87 @@ repair_timing -hold -hold_margin 0.02 -repair_tns 100
 foreach inst $held {
   $inst setDoNotTouch 0
 }
+
+# LONG WIRES ON PATHS THAT STILL MISS
+# The change's routing moves wires of the previous revision around its new cells, so a path
+# of the previous revision that kept little slack can miss by picoseconds with no cell on it
+# that the repair may size. In B of release 1.4 the worst such path ended in an
+# sg13g2_xnor2_1, which has no larger size, driving 37.7 fF of wire to an E5 register 210 um
+# away. Each endpoint that still misses has its worst path walked, and the net on it with the
+# most wire capacitance, when that is above 20 fF and its driver is a gate (no register,
+# clock cell or macro), gets a buffer beside the driver: the gate then drives a short wire
+# and the buffer the long one. One buffer per endpoint, endpoints in the order of their
+# names, so that the result repeats.
+set wire_scene [sta::find_scene slow]
+if {$wire_scene eq "NULL" || $wire_scene eq ""} {
+  error "eco: no slow scene for the wire capacitance"
+}
+set wire_count 0
+set wire_master [[ord::get_db] findMaster sg13g2_buf_4]
+set long_wires [dict create]
+set missing {}
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+  lappend missing [list [get_full_name [get_property $path endpoint]] $path]
+}
+foreach entry [lsort -index 0 $missing] {
+  set path [lindex $entry 1]
+  set best_cap 0
+  set best_pin {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {$inst eq "NULL" || [$inst findITerm CLK] ne "NULL" || [$inst findITerm GATE] ne "NULL"
+        || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set cap [sta::Net_wire_capacitance $net $wire_scene max]
+    if {$cap > $best_cap} {
+      set best_cap $cap
+      set best_pin $pin
+    }
+  }
+  if {$best_pin eq {} || $best_cap <= 20e-15} {
+    continue
+  }
+  set net_name [[sta::sta_to_db_net [get_nets -of_objects $best_pin]] getName]
+  if {![dict exists $long_wires $net_name]} {
+    dict set long_wires $net_name [list [sta::sta_to_db_inst [get_cells -of_objects $best_pin]] \
+      $best_cap [lindex $entry 0]]
+  }
+}
+# The netlist changes only once every path is read.
+dict for {net_name choice} $long_wires {
+  lassign $choice driver best_cap endpoint
+  set net [$block findNet $net_name]
+  incr wire_count
+  # The net keeps its name, its driver and its dont_touch (the base keeps some nets by name
+  # for the ECOs), and its loads move to a new net behind the buffer.
+  set buffer [odb::dbInst_create $block $wire_master ${eco_name}_wire_$wire_count]
+  set buffered [odb::dbNet_create $block ${eco_name}_wire_net_$wire_count]
+  set loads [lsearch -all -inline -not -exact [lmap iterm [$net getITerms] {
+    expr {[$iterm isInputSignal] ? $iterm : ""}}] ""]
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  $net setDoNotTouch $kept
+  lassign [$driver getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend eco_cells [$buffer getName]
+  puts [format "%s: buffer on %s, %.1f fF of wire, on the path to %s" $eco_name $net_name \
+    [expr {$best_cap * 1e15}] $endpoint]
+}
+puts "$eco_name: $wire_count buffers on long wires of paths that still miss"
+
 report_worst_slack -max
 report_worst_slack -min
 

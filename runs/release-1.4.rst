@@ -144,5 +144,29 @@ Commit 04e0bcf removes the rebuffers inside modules in the base too, as the grad
 A is built again from its placement. A fresh clone of that commit with an empty ``build/``
 runs ``make -k -j2 signoff-A signoff-B signoff-C signoff-D THREADS=6 SIGNOFF_THREADS=4
 SIGNOFF_FLAGS=--record`` (clone at ``/work/rel14b``, ``build/`` linked to
-``/var/cache/frd-1.4b``). Its A had reached detailed routing when this record was written;
-no figure of it is known yet.
+``/var/cache/frd-1.4b``). The session that started it ended during A's repair stage; the
+same command in the same clone then went on from there, and the new views of each revision
+were put in the clone's ``views/`` before its sign-off began.
+
+- A: ``signoff run signoff/frd.toml --record``: SIGNOFF PASS frd, 30 passed. Setup
+  +0.0722 ns, hold +0.0455 ns, power 86.47 mW. XCHECK PASS (701 samples), SCAN PASS (4,609
+  flops on 8 chains), floorplan and chain check 0 failed. The final stage's timing table
+  gives the E5 low bits 0.939 ns against the 1.0 ns that the plan keeps for ECO 1 (release
+  1.3's A: 0.886 ns; the second build's: 0.413 ns). The check that A's sign-off target now
+  runs on that table (commit 1b30a3b, ``tools/check_eco_reserve.py``) fails on it.
+- B: SIGNOFF FAIL frd_eco1, 30 passed, failed ``slack`` only: setup -0.0186 ns,
+  ``u_lane0.harmonic[1].e4_harmonic_gain/q[5]`` to ``u_lane0.harmonic[1].e5_cos_delta[10]``,
+  1 of 9,763 endpoints. The same path keeps +0.125 ns in A. No cell of ECO 1 is on it: ECO
+  1's registers joined the launching register's clock leaf (+0.019 ns), the rerouted wires
+  around ECO 1's cells raised the capacitance of several nets on it (+0.08 ns), and its last
+  gate, an sg13g2_xnor2_1, which has no larger size, drives 37.7 fF of wire to the E5
+  register 210 um away (35.1 fF in A; +0.03 ns, and +0.014 ns of setup time on the slower
+  edge). ECO 1's repair sized nothing: the path's cells are A's and drive no new load.
+- Fix (``flow/eco_repair.tcl``, section Long wires on paths that still miss): an endpoint
+  that still misses after the ECO repair has the net of its worst path with the most wire
+  capacitance buffered beside its driver, when that is above 20 fF and driven by a gate. A
+  trial of it on B's ECO database (scratch folder, four threads) put one sg13g2_buf_4 on
+  ``u_lane0.harmonic[1].update_cos_product[37]``, and the final stage's timing read E5
+  +0.022 ns (worst now ``u_lane1.harmonic[1].e5_cos_delta[10]``), against -0.019 ns before.
+- C's and D's stages were stopped, and B, C and D are built again from B's repair stage with
+  the fix.
