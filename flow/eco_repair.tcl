@@ -191,16 +191,17 @@ foreach inst $held {
   $inst setDoNotTouch 0
 }
 
-# LONG WIRES ON PATHS THAT STILL MISS
+# LONG WIRES ON PATHS SHORT OF THE MARGIN
 # The change's routing moves wires of the previous revision around its new cells, so a path
 # of the previous revision that kept little slack can miss by picoseconds with no cell on it
 # that the repair may size. In B of release 1.4 the worst such path ended in an
 # sg13g2_xnor2_1, which has no larger size, driving 37.7 fF of wire to an E5 register 210 um
-# away. Each endpoint that still misses has its worst path walked, and the net on it with the
-# most wire capacitance, when that is above 20 fF and its driver is a gate (no register,
-# clock cell or macro), gets a buffer beside the driver: the gate then drives a short wire
-# and the buffer the long one. One buffer per endpoint, endpoints in the order of their
-# names, so that the result repeats.
+# away, with a slew of 0.51 ns. Each endpoint still below the repair's setup margin has its
+# worst path walked, and the gate output on it with the slowest slew, when that is above
+# 0.3 ns at the slow corner and its net carries more than 20 fF of wire, gets a buffer
+# beside the driver: the weak gate then drives a short wire and the buffer the long one.
+# Registers, clock cells and macros are left alone. One buffer per net, endpoints in the
+# order of their names, so that the result repeats.
 set wire_scene [sta::find_scene slow]
 if {$wire_scene eq "NULL" || $wire_scene eq ""} {
   error "eco: no slow scene for the wire capacitance"
@@ -209,12 +210,13 @@ set wire_count 0
 set wire_master [[ord::get_db] findMaster sg13g2_buf_4]
 set long_wires [dict create]
 set missing {}
-foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $setup_margin] {
   lappend missing [list [get_full_name [get_property $path endpoint]] $path]
 }
 foreach entry [lsort -index 0 $missing] {
   set path [lindex $entry 1]
-  set best_cap 0
+  set best_slew 0.3
   set best_pin {}
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
@@ -226,25 +228,29 @@ foreach entry [lsort -index 0 $missing] {
         || [[$inst getMaster] isBlock]} {
       continue
     }
-    set net [get_nets -of_objects $pin]
-    set cap [sta::Net_wire_capacitance $net $wire_scene max]
-    if {$cap > $best_cap} {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew eq "INF"} {
+      continue
+    }
+    set cap [sta::Net_wire_capacitance [get_nets -of_objects $pin] $wire_scene max]
+    if {$slew > $best_slew && $cap > 20e-15} {
+      set best_slew $slew
       set best_cap $cap
       set best_pin $pin
     }
   }
-  if {$best_pin eq {} || $best_cap <= 20e-15} {
+  if {$best_pin eq {}} {
     continue
   }
   set net_name [[sta::sta_to_db_net [get_nets -of_objects $best_pin]] getName]
   if {![dict exists $long_wires $net_name]} {
     dict set long_wires $net_name [list [sta::sta_to_db_inst [get_cells -of_objects $best_pin]] \
-      $best_cap [lindex $entry 0]]
+      $best_cap $best_slew [lindex $entry 0]]
   }
 }
 # The netlist changes only once every path is read.
 dict for {net_name choice} $long_wires {
-  lassign $choice driver best_cap endpoint
+  lassign $choice driver best_cap best_slew endpoint
   set net [$block findNet $net_name]
   incr wire_count
   # The net keeps its name, its driver and its dont_touch (the base keeps some nets by name
@@ -266,10 +272,10 @@ dict for {net_name choice} $long_wires {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   lappend eco_cells [$buffer getName]
-  puts [format "%s: buffer on %s, %.1f fF of wire, on the path to %s" $eco_name $net_name \
-    [expr {$best_cap * 1e15}] $endpoint]
+  puts [format "%s: buffer on %s, %.1f fF of wire, slew %.3f ns, on the path to %s" $eco_name \
+    $net_name [expr {$best_cap * 1e15}] $best_slew $endpoint]
 }
-puts "$eco_name: $wire_count buffers on long wires of paths that still miss"
+puts "$eco_name: $wire_count buffers on long wires of paths short of the margin"
 
 report_worst_slack -max
 report_worst_slack -min
