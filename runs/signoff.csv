@@ -3,19 +3,19 @@ frd,bench_frame_cycles,9487
 frd,bench_tone_latency_cycles,10
 frd,bench_traffic_from_ns,106572
 frd,bench_traffic_to_ns,342206
-frd,cell_area_um2,851013
+frd,cell_area_um2,872198
 frd,core_area_um2,4.16766e+06
 frd,die_area_um2,4.25928e+06
 frd,excepted_endpoints,446
 frd,exceptions,27
-frd,hold_slack_ns,0.054376
+frd,hold_slack_ns,0.045516
 frd,max_delays_ns,7.272
 frd,period_ns,7.272
-frd,power_mw,88.4521
-frd,setup_slack_ns,0.075267
-frd,synth_cells,55625
-frd,timed_endpoints,19429
-frd,wire_length_um,3.05675e+06
+frd,power_mw,86.474
+frd,setup_slack_ns,0.072212
+frd,synth_cells,55801
+frd,timed_endpoints,19689
+frd,wire_length_um,3.07145e+06
 frd_150,bench_frame_cycles,9487
 frd_150,bench_tone_latency_cycles,10
 frd_150,bench_traffic_from_ns,95991
