@@ -366,7 +366,7 @@ LEF and each Liberty file name their revision in their first line.
 The grade ``frd_150`` is revision A's function with ``clk`` at 6.666 ns (150 MHz), laid out in
 A's outline with A's pins (plan, 150 MHz speed grade). The figures and views below are those
 of the grade's build in release 1.4, on the RTL with the bypass words' clock gate (run record
-Release 1.4 run; signed off with ``--record``, the release bars not yet run). Its views are committed under
+Release 1.4 run; signed off with the release bars). Its views are committed under
 ``views/G150`` (``make views VIEWS_REV=G150 VIEWS_FLOW_DIR=build/g150 GRADE=150
 VIEWS_CONFIG=signoff/frd_150.toml``), and its LEF equals A's but for the revision in its first
 line, which CI checks. A top that drops the grade in place of A changes the following:

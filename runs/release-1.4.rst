@@ -132,6 +132,9 @@ bypass trees already 0.02 ns behind their lane trees, so no bypass balance buffe
     cycles.
   - ``make accept``: worst difference 0.5 ps (slow and typical), 0.4 ps (fast); XCHECK PASS
     (701 samples); SCAN PASS (4,609 flops on 8 chains); floorplan and chain check 0 failed.
+  - ``signoff run signoff/frd_150.toml --release`` in a worktree of commit fb9be91 (its views
+    and rows committed) on this build: SIGNOFF PASS frd_150, 31 passed, the record check
+    included.
   - The grade's views (``views/G150``) and its rows of ``runs/signoff.csv`` are this build's.
     Its scripts are those of commit 7ba2b2f; the later commits change the base's rebuffer
     pattern, which the grade already used, so its stages are the same at the head, but

@@ -13,14 +13,15 @@ words (commit `d7cdd80`, plan, Lane pipeline), which the 150 MHz grade needs for
 goal, and flow fixes: the port budgets are taken on the extracted wires, every build ends
 with the fix stage's second pass, the fix stage checks the shift mode's nets (`9cad1e4`),
 the grade routes its repaired design again in full (`c40da9c`), and the base removes the
-rebuffers inside modules as the grade does (`04e0bcf`). In the second build (run record
-runs/release-1.4.rst) A gave SIGNOFF PASS with `--record` at 86.49 mW (88.45 mW in release
-1.3), but B missed setup by 0.451 ns behind a chain of 29 rebuffers that A's tree repair had
-left, which `04e0bcf` removes; A to D are being built again (third build), and until they
-pass, their figures, views and verdicts below are release 1.3's, which builds from commit
-`5045d07`. The grade on the head's RTL gives SIGNOFF PASS with `--record` (97.58 mW against
-its goal of 98.0 mW, setup +0.0040 ns); its run with the release bars had not ended at this
-commit.
+rebuffers inside modules as the grade does (`04e0bcf`), and the ECO stage's repair buffers
+a weak gate on a long wire of a path short of its margin (`c11115c`). In the third build
+(run record runs/release-1.4.rst) A gives SIGNOFF PASS with `--record` at 86.47 mW (88.45 mW
+in release 1.3), setup +0.0722 ns and hold +0.0455 ns; its views in `views/A` are that
+build's, and its run with the release bars had not ended at this commit. B missed setup by
+0.0186 ns in that build before the repair's new step, and B to D were being built again
+with it. Until they pass, the figures and verdicts below are release 1.3's, which builds from
+commit `5045d07`, and so are the views of B to D. The grade on the head's RTL gives SIGNOFF
+PASS with the release bars (97.58 mW against its goal of 98.0 mW, setup +0.0040 ns).
 
 **Release 1.3** carries the mend of two lane faults (design review, rows L1 and L2): a lane
 that locks again within six cycles of its last sample now computes from the model that the
@@ -36,8 +37,8 @@ release 1.2; their LEF, pins and outline do not.
 pins) missed on release 1.3's RTL (setup -0.159 ns, 100.6 mW against its power goal of 98.0
 mW; run record runs/lane-macro-access.rst). On the head's RTL, with the bypass words' clock
 gate, its build of release 1.4 (scripts of commit `7ba2b2f`, run record
-runs/release-1.4.rst) gives SIGNOFF PASS with `--record`, 30 passed, at 97.58 mW and setup
-+0.0040 ns, and passes the own checks; its views, column and picture below are that
+runs/release-1.4.rst) gives SIGNOFF PASS with the release bars, 31 passed, at 97.58 mW and
+setup +0.0040 ns, and passes the own checks; its views, column and picture below are that
 build's.
 
 **Release 1.2** stays buildable from commit `91b9139` (run record runs/release-1.2.rst),
@@ -69,7 +70,7 @@ their groups on A's layout.
 The figures of A to D come from their sign-off with the release bars in release 1.3 (run
 record runs/release-1.3.rst; C and D on their layouts built again at commit `5071da3`), with release 1.2's figures in
 parentheses (runs/release-1.2.rst). Earlier releases are in runs/release-1.1.rst and
-runs/release-1.0.rst. The grade's column comes from its sign-off with `--record` on the
+runs/release-1.0.rst. The grade's column comes from its sign-off with the release bars on the
 head's RTL (release 1.4's build, scripts of commit `7ba2b2f`, run record
 runs/release-1.4.rst), with its figures on release 1.2's RTL in parentheses
 (runs/grade-150-closure.rst). Its limits are
@@ -78,7 +79,7 @@ those of `signoff/frd_150.limits.toml` (clock 6.666 ns, frame goal 12,500 cycles
 
 | target | limit | A | B | C | D | grade (150 MHz, release 1.4's build) |
 |---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS with the release bars | **SIGNOFF PASS**, 31 passed (pass) | **SIGNOFF PASS**, 32 passed (pass) | **SIGNOFF PASS**, 32 passed (pass) | **SIGNOFF PASS**, 32 passed (pass) | **SIGNOFF PASS**, 30 passed, with `--record`; the release bars not yet run |
+| sign-off verdict | SIGNOFF PASS with the release bars | **SIGNOFF PASS**, 31 passed (pass) | **SIGNOFF PASS**, 32 passed (pass) | **SIGNOFF PASS**, 32 passed (pass) | **SIGNOFF PASS**, 32 passed (pass) | **SIGNOFF PASS**, 31 passed (pass) |
 | power, workload at typical | at most 90 mW | **88.45 mW** (84.69) | **89.31 mW** (85.56) | **89.45 mW** (85.69) | **89.45 mW** (85.69) | **97.58 mW** (96.89; goal at most 98.0 mW) |
 | sample to tone word | at most 11 cycles | 10 (10) | 10 (10) | 10 (10) | 10 (10) | 10 (66.7 ns) |
 | strobe to 512th result, ready held | at most 11,458 cycles | 9,487 (9,487) | 9,487 (9,487) | 9,487 (9,487) | 9,487 (9,487) | 9,487 (goal at most 12,500) |
@@ -109,8 +110,8 @@ they serve later metal-only changes (plan, Spare cells).
 Release 1.3 for A to D (runs/release-1.3.rst), buildable from commit `5045d07`; release 1.4
 is in progress at the head (runs/release-1.4.rst); release 1.2 from commit `91b9139`
 (runs/release-1.2.rst), release 1.1 from commit `3c064c7` (runs/release-1.1.rst) and release
-1.0 from commit `23377bc` (runs/release-1.0.rst). The committed views of A to D are release
-1.3's. Those of the 150 MHz grade (`views/G150`) are from its release 1.4 build on the
+1.0 from commit `23377bc` (runs/release-1.0.rst). The committed views of A are release 1.4's
+third build, those of B to D release 1.3's. Those of the 150 MHz grade (`views/G150`) are from its release 1.4 build on the
 head's RTL.
 
 Closed:
@@ -141,20 +142,19 @@ Closed:
 - release 1.3 of A to D: SIGNOFF PASS with the release bars, and the own checks passed.
 
 Open:
-- The 150 MHz grade: on the head's RTL it gives SIGNOFF PASS with `--record`, but its run
-  with the release bars had not ended at this commit, and its setup margin (+0.0040 ns) is
-  below its aim of +0.02 ns. Its other open items were not measured again on this build and
+- The 150 MHz grade: on the head's RTL it gives SIGNOFF PASS with the release bars, but its
+  setup margin (+0.0040 ns) is below its aim of +0.02 ns. Its other open items were not measured again on this build and
   stand as release 1.2's build gave them: its clock trees (grade-150-closure run record), the
   `test_mode` fanout in the flow's own mode, and no `--early` run in CI.
 - The power of A to D rose by 3.8 mW in release 1.3 with the forwarding's bypass registers,
   which load the write-back word in every cycle (2.16 mW in A's power run). A to D draw 88.5
   to 89.5 mW against the goal of 90 mW. The head gates their clock (release 1.4 in progress,
-  runs/release-1.4.rst, review row L3): A of its second build drew 86.49 mW and passed
-  sign-off with `--record`, and no revision of the head is signed off with the release bars
-  yet.
-- The flow-only bounds that keep ECO 1's reserve (the E5 low bits) are not checked at the end
-  of A's flow: in release 1.4's second build they read -0.197 ns in A's repair rounds and
-  stopped nothing, and B then missed setup by 0.451 ns.
+  runs/release-1.4.rst, review row L3): A of its third build draws 86.47 mW and passes
+  sign-off with `--record`; B to D are being built again.
+- ECO 1's reserve at the E5 low bits: the plan keeps 1.0 ns, and A's sign-off target now
+  checks it on the final stage's timing table (`tools/check_eco_reserve.py`). A of release
+  1.4's third build keeps 0.939 ns, so that check fails (listed miss; release 1.3's A kept
+  0.886 ns, and its B passed).
 - Review finding 2 of 1.0 stays partly open: 36 registers of A hang on nets of the tree that
   also drive tree buffers (36 in 1.2, 54 in 1.1), from `tools/clock_trees.tcl` on A's final
   layout of release 1.3.
