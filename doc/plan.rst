@@ -667,10 +667,11 @@ CI check looks for it in the synthesized netlist.
 Both ECOs are scripts on the routed database with the clock tree and macros frozen, each
 within 200 added and 300 moved cells, proved equivalent to the changed RTL and signed off
 again. The ECO stage's repair (``flow/eco_repair.tcl``) sizes only the change's cells and
-the old gates that drive its new loads. Where an endpoint still misses after that, a path
-of the previous revision lost its slack to the new wires around it, and the net on its
-worst path with the most wire capacitance (above 20 fF, driven by a gate) takes a buffer
-beside its driver; the net keeps its name and driver, so no old cell is resized or moved. The CI check of the synthesized netlist counts the ``frd_coef_add`` instances, checks
+the old gates that drive its new loads. Where an endpoint stays below the repair's setup
+margin (0.1 ns) after that, a path of the previous revision lost its slack to the new wires
+around it: the gate output on its worst path with the slowest slew, above 0.3 ns at slow on
+more than 20 fF of wire, takes a buffer beside its driver. The net keeps its name and
+driver, so no old cell is resized or moved. The CI check of the synthesized netlist counts the ``frd_coef_add`` instances, checks
 that each carry-in is driven by a tie-low cell that drives nothing else, and checks that every
 kept product net is present at full width.
 

@@ -165,11 +165,20 @@ were put in the clone's ``views/`` before its sign-off began.
   gate, an sg13g2_xnor2_1, which has no larger size, drives 37.7 fF of wire to the E5
   register 210 um away (35.1 fF in A; +0.03 ns, and +0.014 ns of setup time on the slower
   edge). ECO 1's repair sized nothing: the path's cells are A's and drive no new load.
-- Fix (``flow/eco_repair.tcl``, section Long wires on paths that still miss): an endpoint
-  that still misses after the ECO repair has the net of its worst path with the most wire
-  capacitance buffered beside its driver, when that is above 20 fF and driven by a gate. A
-  trial of it on B's ECO database (scratch folder, four threads) put one sg13g2_buf_4 on
-  ``u_lane0.harmonic[1].update_cos_product[37]``, and the final stage's timing read E5
+- Fix, first form (commit ece2771): an endpoint that still misses after the ECO repair has
+  the net of its worst path with the most wire capacitance buffered beside its driver, when
+  that is above 20 fF and driven by a gate. A trial on B's ECO database (scratch folder,
+  four threads), and then B's repair stage in the clone, put one sg13g2_buf_4 on
+  ``u_lane0.harmonic[1].update_cos_product[37]``; the final stage's timing read E5
   +0.022 ns (worst now ``u_lane1.harmonic[1].e5_cos_delta[10]``), against -0.019 ns before.
-- C's and D's stages were stopped, and B, C and D are built again from B's repair stage with
-  the fix.
+  That is below release 1.0's B figure (+0.024 ns), which each revision is to keep.
+- Read on that layout, the worst remaining path's net with the most wire is driven by an
+  sg13g2_inv_8 (45 fF), where a buffer only adds a stage. The rule now (commit c11115c)
+  takes every endpoint below the repair's setup margin (0.1 ns) and buffers the gate output
+  on its worst path with the slowest slew, above 0.3 ns at slow, on more than 20 fF of wire.
+  Run as a script on that layout it picked ``u_lane0.error_value[0]`` (21.7 fF, slew
+  0.960 ns, path to ``u_lane0.e4_gain[23]``, +0.079 ns) and
+  ``u_lane1.harmonic[1].update_cos/_1466_`` (42.1 fF, 0.637 ns, the lane 1 E5 path).
+- C's and D's stages were stopped both times, and B, C and D are built again from B's
+  repair stage with the rule of c11115c (``make -k -j3 signoff-B signoff-C signoff-D`` in the
+  same clone, brought to that commit).
