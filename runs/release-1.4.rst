@@ -157,6 +157,11 @@ were put in the clone's ``views/`` before its sign-off began.
   gives the E5 low bits 0.939 ns against the 1.0 ns that the plan keeps for ECO 1 (release
   1.3's A: 0.886 ns; the second build's: 0.413 ns). The check that A's sign-off target now
   runs on that table (commit 1b30a3b, ``tools/check_eco_reserve.py``) fails on it.
+  ``signoff run signoff/frd.toml --release`` in a worktree of commit f9b4ef5 (A's views and
+  rows committed) on this build: SIGNOFF PASS frd, 31 passed, the record check included.
+  ``make accept``: worst difference 0.6 ps (slow, typical), 0.5 ps (fast). Clock-pin slew
+  93.4 ps; mean ``clk`` arrival at slow 2.367 ns (release 1.3: 2.080 ns); 52,858 logic
+  cells.
 - B: SIGNOFF FAIL frd_eco1, 30 passed, failed ``slack`` only: setup -0.0186 ns,
   ``u_lane0.harmonic[1].e4_harmonic_gain/q[5]`` to ``u_lane0.harmonic[1].e5_cos_delta[10]``,
   1 of 9,763 endpoints. The same path keeps +0.125 ns in A. No cell of ECO 1 is on it: ECO

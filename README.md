@@ -15,9 +15,9 @@ with the fix stage's second pass, the fix stage checks the shift mode's nets (`9
 the grade routes its repaired design again in full (`c40da9c`), and the base removes the
 rebuffers inside modules as the grade does (`04e0bcf`), and the ECO stage's repair buffers
 a weak gate on a long wire of a path short of its margin (`c11115c`). In the third build
-(run record runs/release-1.4.rst) A gives SIGNOFF PASS with `--record` at 86.47 mW (88.45 mW
-in release 1.3), setup +0.0722 ns and hold +0.0455 ns; its views in `views/A` are that
-build's, and its run with the release bars had not ended at this commit. B missed setup by
+(run record runs/release-1.4.rst) A gives SIGNOFF PASS with the release bars, 31 passed, at
+86.47 mW (88.45 mW in release 1.3), setup +0.0722 ns and hold +0.0455 ns; its views in
+`views/A` are that build's. B missed setup by
 0.0186 ns in that build before the repair's new step, and B to D were being built again
 with it. Until they pass, the figures and verdicts below are release 1.3's, which builds from
 commit `5045d07`, and so are the views of B to D. The grade on the head's RTL gives SIGNOFF
@@ -150,7 +150,7 @@ Open:
   which load the write-back word in every cycle (2.16 mW in A's power run). A to D draw 88.5
   to 89.5 mW against the goal of 90 mW. The head gates their clock (release 1.4 in progress,
   runs/release-1.4.rst, review row L3): A of its third build draws 86.47 mW and passes
-  sign-off with `--record`; B to D are being built again.
+  sign-off with the release bars; B to D are being built again.
 - ECO 1's reserve at the E5 low bits: the plan keeps 1.0 ns, and A's sign-off target now
   checks it on the final stage's timing table (`tools/check_eco_reserve.py`). A of release
   1.4's third build keeps 0.939 ns, so that check fails (listed miss; release 1.3's A kept
