@@ -476,8 +476,9 @@ Lane macro access
 -----------------
 
 Two faults were found in the laid-out lane, both with legal inputs (rows L1 and L2). They
-concern every revision and the grade. The grade is not yet signed off on the mended RTL
-(README, Open). Row L3 is the power that the mend of L1 costs.
+concern every revision and the grade. The grade is signed off on the mended RTL, with the
+bypass words' clock gate, in release 1.4 (run record Release 1.4 run). Row L3 is the power
+that the mend of L1 costs.
 
 .. list-table::
    :header-rows: 1
