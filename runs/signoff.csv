@@ -37,19 +37,19 @@ frd_eco1,bench_frame_cycles,9487
 frd_eco1,bench_tone_latency_cycles,10
 frd_eco1,bench_traffic_from_ns,106572
 frd_eco1,bench_traffic_to_ns,342206
-frd_eco1,cell_area_um2,854748
+frd_eco1,cell_area_um2,875998
 frd_eco1,core_area_um2,4.16766e+06
 frd_eco1,die_area_um2,4.25928e+06
 frd_eco1,excepted_endpoints,446
 frd_eco1,exceptions,27
-frd_eco1,hold_slack_ns,0.054447
+frd_eco1,hold_slack_ns,0.045538
 frd_eco1,max_delays_ns,7.272
 frd_eco1,period_ns,7.272
-frd_eco1,power_mw,89.3101
-frd_eco1,setup_slack_ns,0.058757
-frd_eco1,synth_cells,55781
-frd_eco1,timed_endpoints,19573
-frd_eco1,wire_length_um,3.08112e+06
+frd_eco1,power_mw,87.3271
+frd_eco1,setup_slack_ns,0.101291
+frd_eco1,synth_cells,55923
+frd_eco1,timed_endpoints,19833
+frd_eco1,wire_length_um,3.096e+06
 frd_eco2,bench_frame_cycles,9487
 frd_eco2,bench_tone_latency_cycles,10
 frd_eco2,bench_traffic_from_ns,106572
