@@ -187,3 +187,14 @@ were put in the clone's ``views/`` before its sign-off began.
 - C's and D's stages were stopped both times, and B, C and D are built again from B's
   repair stage with the rule of c11115c (``make -k -j3 signoff-B signoff-C signoff-D`` in the
   same clone, brought to that commit).
+- B with that rule: its repair buffered ``u_lane0.error_value[0]`` (21.7 fF, slew 0.960 ns),
+  ``u_lane0.harmonic[1].update_cos_product[37]`` (35.1 fF, 0.513 ns) and
+  ``u_lane1.harmonic[1].update_cos/_1466_`` (42.1 fF, 0.637 ns). The final stage read E5
+  +0.101 ns and E4 +0.127 ns. ``signoff run signoff/frd_eco1.toml --record``: SIGNOFF PASS
+  frd_eco1, 31 passed. Setup +0.1013 ns (``u_lane0.harmonic[1].upd_sin_digits[0]`` to
+  ``u_lane0.harmonic[1].e5_sin_delta[6]``), hold +0.0455 ns, 87.33 mW, clock-pin slew
+  93.4 ps, IR drop 0.115%, 53,015 logic cells; 182 cells added, 10 removed, 0 resized, 0
+  moved, 617 nets rerouted. ``make accept`` 0.6 ps; XCHECK PASS (701 samples); SCAN PASS
+  (4,645 flops on 8 chains); floorplan and chain check 0 failed.
+- C: its repair buffered ``u_lane1.harmonic[1].update_cos/_1509_`` (25.6 fF, 0.505 ns); its
+  final stage read E5 +0.090 ns and E4 +0.127 ns.
