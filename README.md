@@ -155,13 +155,15 @@ Open:
   checks it on the final stage's timing table (`tools/check_eco_reserve.py`). A of release
   1.4's third build keeps 0.939 ns, so that check fails (listed miss; release 1.3's A kept
   0.886 ns, and its B passed).
-- Review finding 2 of 1.0 stays partly open: 36 registers of A hang on nets of the tree that
-  also drive tree buffers (36 in 1.2, 54 in 1.1), from `tools/clock_trees.tcl` on A's final
-  layout of release 1.3.
-- Review finding 3 of 1.0 is improved, not removed: hold rests on the skew between the
-  free-running and the lane trees, whose mean arrivals differ by 0.17 and 0.14 ns at slow and
-  0.09 and 0.06 ns at fast (1.2: 0.16, 0.19 and 0.09, 0.09), and 73 endpoints of A stay under
-  0.1 ns of hold at fast (100 in 1.2). A's worst hold is +0.0544 ns.
+- Review finding 2 of 1.0 stays partly open: 44 registers of A of release 1.4 hang on nets
+  of the tree that also drive tree buffers (36 in 1.3 and 1.2, 54 in 1.1), from
+  `tools/clock_trees.tcl` on A's final layout of release 1.4's third build.
+- Review finding 3 of 1.0 is not removed, and release 1.4 is worse on it than 1.3: hold
+  rests on the skew between the free-running and the lane trees. In A of release 1.4 the
+  lane trees' mean arrivals lie 0.04 and 0.25 ns after the free-running tree's at slow and
+  0.02 and 0.17 ns at fast (1.3: 0.17, 0.14 and 0.09, 0.06), and 176 endpoints stay under
+  0.1 ns of hold at fast (73 in 1.3). A's worst hold is +0.0455 ns (1.3: +0.0544 ns). The
+  bypass words' trees lie 0.07 and 0.13 ns after the free-running tree at slow.
 - Revision D's bench cannot see the edge at which `CTRL` loads (the hold-edge test checks
   it, reading the `CTRL` registers), and a frame captures only samples whose gain is 0 either
   way, so the held-lane snapshot check stays weak (listed in the copy's
@@ -170,9 +172,10 @@ Open:
   only some of its 40 cases now that the hold lasts one cycle (verification notes).
 - The relock test drives relocks 4 to 10 cycles after the last sample; 3 cycles needs an
   enable written in the stopping marker's cycle, which the specification leaves free.
-- The pclk clock tree path in the Liberty of A (latest 0.47 ns at slow) lies below the pclk
-  registers' arrivals in the flat timing (0.69 to 0.71 ns); `make accept` compares the
-  ports' checks, not that figure (integration notes, Clocks).
+- The pclk clock tree path in the Liberty of A of release 1.4 (0.45 to 0.74 ns at slow)
+  does not cover the pclk registers' arrivals in the flat timing (0.68 to 0.98 ns, mean
+  0.73 ns, `tools/clock_trees.tcl`); `make accept` compares the ports' checks, not that
+  figure (integration notes, Clocks).
 - The repair rounds decide on nets they make without extracted wires (EST-0027); the fix
   stage mends what the second round leaves, with a 2% capacitance margin.
 - Not run by the project, since they belong to the top level: the stricter antenna deck on
