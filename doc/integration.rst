@@ -92,10 +92,12 @@ TopMetal2 shape of its own, and ``make views`` stops if one appears.
 The static IR-drop limit is shared with the chip. The block takes 1.5% measured from these
 pins and leaves 1.5% to the chip's grid down to them.
 
-On the workload at the typical corner, the block draws 88.5 mW in A, 89.3 mW in B, 89.45 mW in C and 89.45 mW in D
-(sign-off's power check, run record Release 1.3 run). Release 1.2's layouts drew 84.7, 85.6
-and 85.7 mW; the lanes' write-back forwarding adds 3.8 mW, most of it in bypass registers
-that load in every cycle (run record Lane macro access).
+On the workload at the typical corner, the block draws 86.47 mW in A and 87.33 mW in B of
+release 1.4 (sign-off's power check, run record Release 1.4 run). Release 1.3's layouts drew
+88.5 mW in A, 89.3 mW in B, 89.45 mW in C and 89.45 mW in D, and release 1.2's 84.7, 85.6 and
+85.7 mW: the lanes' write-back forwarding of release 1.3 added 3.8 mW, most of it in bypass
+registers that loaded in every cycle (run record Lane macro access), and release 1.4 gives
+those registers a clock gate of their own, which saves about 2 mW.
 
 Clocks
 ------
@@ -108,20 +110,23 @@ The earliest ``clk`` figures are set by the SRAM clock branches, which are tappe
 the registers (see the plan, Clock tree).
 
 =====  =========  ==============  ==============  ==============  ==============
-clock  corner     earliest (ns)   latest (ns)     release 1.2     release 1.1
+clock  corner     earliest (ns)   latest (ns)     release 1.3     release 1.2
 =====  =========  ==============  ==============  ==============  ==============
-clk    slow       1.21            2.20            1.23, 2.17      1.21, 2.20
-clk    typical    0.77            1.43            0.79, 1.42      0.76, 1.47
-clk    fast       0.53            0.97            0.54, 0.97      0.52, 1.04
-pclk   slow       0.45            0.47            0.47, 0.66      0.47, 0.65
-pclk   typical    0.29            0.31            0.30, 0.42      0.30, 0.41
-pclk   fast       0.20            0.21            0.20, 0.28      0.20, 0.27
+clk    slow       1.55            2.63            1.21, 2.20      1.23, 2.17
+clk    typical    0.98            1.71            0.77, 1.43      0.79, 1.42
+clk    fast       0.66            1.17            0.53, 0.97      0.54, 0.97
+pclk   slow       0.45            0.74            0.45, 0.47      0.47, 0.66
+pclk   typical    0.29            0.47            0.29, 0.31      0.30, 0.42
+pclk   fast       0.20            0.32            0.20, 0.21      0.20, 0.28
 =====  =========  ==============  ==============  ==============  ==============
 
-These are revision A's figures of release 1.3 (``views/A``, rise edge). The views of B, C
-and D give the same figures to 10 ps (latest ``clk`` at slow 2.20 ns in each), and sign-off's mean clock arrival at slow is 2.080 ns in A and 2.082 ns in B. The
-``pclk`` registers' own arrivals at slow lie from 0.689 to 0.710 ns (``tools/clock_trees.tcl``
-on A's final layout), later than the latest ``pclk`` path of the model. The model's figure
+These are revision A's figures of release 1.4 (``views/A``, rise edge). The views of B give
+the same figures to 1 ps, and sign-off's mean clock arrival at slow is 2.367 ns in A and
+2.368 ns in B (release 1.3: 2.080 ns in A). The tree of release 1.4 is later by about
+0.3 ns: its builder balances the lane trees, behind their clock gates, against the
+free-running tree with delay buffers. The ``pclk`` registers' own arrivals at slow lie from
+0.681 to 0.983 ns, mean 0.729 ns (``tools/clock_trees.tcl`` on A's final layout), partly
+later than the latest ``pclk`` path of the model. The model's figure
 is what write_timing_model gives, and ``make accept`` compares the ports' checks and
 clock-to-output times, not this figure. The ``pclk`` tree is built of sg13g2_buf_4 and sg13g2_buf_8
 where release 1.0 used sg13g2_buf_16, which took its latest arrival from 0.47 to 0.65 ns at
