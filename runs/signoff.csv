@@ -54,19 +54,19 @@ frd_eco2,bench_frame_cycles,9487
 frd_eco2,bench_tone_latency_cycles,10
 frd_eco2,bench_traffic_from_ns,106572
 frd_eco2,bench_traffic_to_ns,342206
-frd_eco2,cell_area_um2,857211
+frd_eco2,cell_area_um2,878636
 frd_eco2,core_area_um2,4.16766e+06
 frd_eco2,die_area_um2,4.25928e+06
 frd_eco2,excepted_endpoints,462
 frd_eco2,exceptions,27
-frd_eco2,hold_slack_ns,0.05445
+frd_eco2,hold_slack_ns,0.04553
 frd_eco2,max_delays_ns,7.272
 frd_eco2,period_ns,7.272
-frd_eco2,power_mw,89.4468
-frd_eco2,setup_slack_ns,0.056702
-frd_eco2,synth_cells,55920
-frd_eco2,timed_endpoints,19663
-frd_eco2,wire_length_um,3.09954e+06
+frd_eco2,power_mw,87.4641
+frd_eco2,setup_slack_ns,0.089567
+frd_eco2,synth_cells,55949
+frd_eco2,timed_endpoints,19923
+frd_eco2,wire_length_um,3.11576e+06
 frd_eco2a,bench_frame_cycles,9487
 frd_eco2a,bench_tone_latency_cycles,10
 frd_eco2a,bench_traffic_from_ns,106572
