@@ -399,7 +399,8 @@ foreach n {0 1} {
 
 # 2. CTRL READ-BACK
 # The CTRL read term is the partner, on one gate, of the lane enable in the read data of bit
-# 0 or 1.
+# 0 or 1. A gate without the partner pin (an inverter of the enable, as C of release 1.4
+# has in that cone) is passed through, not taken.
 proc read_term {bit} {
   set data_reg [find_register "u_core_regs.br_rdata\[$bit\]"]
   set own [root_net [[[find_register "u_core_regs.lane_en\[$bit\]"] findITerm Q] getNet]]
@@ -409,7 +410,7 @@ proc read_term {bit} {
     set next {}
     foreach gate $queue {
       set pin [pin_of_root $gate $own]
-      if {$pin ne "" && [dict exists $partners $pin]} {
+      if {$pin ne "" && [dict exists $partners $pin] && [$gate findITerm [dict get $partners $pin]] ne "NULL"} {
         return [root_net [pin_net $gate [dict get $partners $pin]]]
       }
       foreach iterm [$gate getITerms] {
