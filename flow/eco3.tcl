@@ -399,11 +399,22 @@ foreach n {0 1} {
 
 # 2. CTRL READ-BACK
 # The CTRL read term is the partner, on one gate, of the lane enable in the read data of bit
-# 0 or 1. A gate without the partner pin (an inverter of the enable, as C of release 1.4
-# has in that cone) is passed through, not taken.
+# 0 or 1. Synthesis may take the enable in through an inverter instead, as C of release 1.4
+# has it: there the gate ORs the inverted enable with the inverted read term, so the read
+# term is the input of the inverter that drives the partner pin. A gate without the partner
+# pin is passed through, not taken.
 proc read_term {bit} {
   set data_reg [find_register "u_core_regs.br_rdata\[$bit\]"]
   set own [root_net [[[find_register "u_core_regs.lane_en\[$bit\]"] findITerm Q] getNet]]
+  set own_inverted {}
+  foreach copy [net_copies $own] {
+    foreach iterm [$copy getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+        lappend own_inverted [root_net [[$inst findITerm Y] getNet]]
+      }
+    }
+  }
   set partners {A1 A2 A2 A1 B1 B2 B2 B1 A B B A}
   set queue [list [logic_driver [pin_net $data_reg D]]]
   for {set depth 0} {$depth < 4 && [llength $queue]} {incr depth} {
@@ -412,6 +423,14 @@ proc read_term {bit} {
       set pin [pin_of_root $gate $own]
       if {$pin ne "" && [dict exists $partners $pin] && [$gate findITerm [dict get $partners $pin]] ne "NULL"} {
         return [root_net [pin_net $gate [dict get $partners $pin]]]
+      }
+      foreach inverted $own_inverted {
+        set pin [pin_of_root $gate $inverted]
+        if {$pin ne "" && [dict exists $partners $pin] && [$gate findITerm [dict get $partners $pin]] ne "NULL"} {
+          set partner [logic_driver [pin_net $gate [dict get $partners $pin]]]
+          expect_master $partner sg13g2_inv_* "the driver of the inverted CTRL read term"
+          return [root_net [pin_net $partner A]]
+        }
       }
       foreach iterm [$gate getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [driver_of [root_net [$iterm getNet]]] ne ""} {
