@@ -12,16 +12,23 @@ at 137.5 MHz, with ten two-port 256x32 SRAM macros in an L-shaped outline.
 words (commit `d7cdd80`, plan, Lane pipeline), which the 150 MHz grade needs for its power
 goal, and flow fixes: the port budgets are taken on the extracted wires, every build ends
 with the fix stage's second pass, the fix stage checks the shift mode's nets (`9cad1e4`),
-the grade routes its repaired design again in full (`c40da9c`), and the base removes the
-rebuffers inside modules as the grade does (`04e0bcf`), and the ECO stage's repair buffers
-a weak gate on a long wire of a path short of its margin (`c11115c`). In the third build
-(run record runs/release-1.4.rst) A gives SIGNOFF PASS with the release bars, 31 passed, at
-86.47 mW (88.45 mW in release 1.3), setup +0.0722 ns and hold +0.0455 ns; its views in
-`views/A` are that build's. B missed setup by
-0.0186 ns in that build before the repair's new step, and B to D were being built again
-with it. Until they pass, the figures and verdicts below are release 1.3's, which builds from
-commit `5045d07`, and so are the views of B to D. The grade on the head's RTL gives SIGNOFF
-PASS with the release bars (97.58 mW against its goal of 98.0 mW, setup +0.0040 ns).
+the grade routes its repaired design again in full (`c40da9c`), the base removes the
+rebuffers inside modules as the grade does (`04e0bcf`), the ECO stage's repair buffers a
+weak gate on a long wire of a path short of its margin (`c11115c`), and ECO 3 finds the
+CTRL read term behind an inverted lane enable (`f09eebf`). Release 1.4's third build (run
+record runs/release-1.4.rst) gives, in the table below:
+
+- A: SIGNOFF PASS with the release bars, 31 passed, 86.47 mW (88.45 mW in release 1.3);
+- B: SIGNOFF PASS with the release bars, 32 passed, 87.33 mW;
+- C: SIGNOFF PASS with `--record`, 31 passed, 87.46 mW; its run with the release bars had
+  not ended at this commit;
+- D: its ECO 3 stage ran (19 spares) after two mends of its CTRL read-term search, and its
+  sign-off had not run at this commit, so D's column and views stay release 1.3's;
+- the 150 MHz grade: SIGNOFF PASS with the release bars, 31 passed, 97.58 mW against its
+  goal of 98.0 mW, setup +0.0040 ns.
+
+Release 1.3, which builds from commit `5045d07`, stays the signed-off release of D and the
+set of all four.
 
 **Release 1.3** carries the mend of two lane faults (design review, rows L1 and L2): a lane
 that locks again within six cycles of its last sample now computes from the model that the
@@ -67,36 +74,39 @@ their groups on A's layout.
 
 ## Targets and results
 
-The figures of A to D come from their sign-off with the release bars in release 1.3 (run
-record runs/release-1.3.rst; C and D on their layouts built again at commit `5071da3`), with release 1.2's figures in
-parentheses (runs/release-1.2.rst). Earlier releases are in runs/release-1.1.rst and
-runs/release-1.0.rst. The grade's column comes from its sign-off with the release bars on the
-head's RTL (release 1.4's build, scripts of commit `7ba2b2f`, run record
-runs/release-1.4.rst), with its figures on release 1.2's RTL in parentheses
-(runs/grade-150-closure.rst). Its limits are
-those of `signoff/frd_150.limits.toml` (clock 6.666 ns, frame goal 12,500 cycles, power
-98.0 mW), and everything else is the base's.
+The figures of A, B and C come from release 1.4's third build (run record
+runs/release-1.4.rst; A and B signed off with the release bars, C with `--record`, its run
+with the release bars not ended at this commit), with release 1.3's figures in parentheses
+(runs/release-1.3.rst). D's column is still release 1.3's (C and D of 1.3 on their layouts
+built again at commit `5071da3`), with release 1.2's figures in parentheses
+(runs/release-1.2.rst): D of release 1.4 is being built. Earlier releases are in
+runs/release-1.1.rst and runs/release-1.0.rst. The grade's column comes from its sign-off
+with the release bars on the head's RTL (release 1.4's build, scripts of commit `7ba2b2f`,
+run record runs/release-1.4.rst), with its figures on release 1.2's RTL in parentheses
+(runs/grade-150-closure.rst). Its limits are those of `signoff/frd_150.limits.toml` (clock
+6.666 ns, frame goal 12,500 cycles, power 98.0 mW), and everything else is the base's.
 
-| target | limit | A | B | C | D | grade (150 MHz, release 1.4's build) |
+| target | limit | A (release 1.4) | B (release 1.4) | C (release 1.4) | D (release 1.3) | grade (150 MHz, release 1.4's build) |
 |---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS with the release bars | **SIGNOFF PASS**, 31 passed (pass) | **SIGNOFF PASS**, 32 passed (pass) | **SIGNOFF PASS**, 32 passed (pass) | **SIGNOFF PASS**, 32 passed (pass) | **SIGNOFF PASS**, 31 passed (pass) |
-| power, workload at typical | at most 90 mW | **88.45 mW** (84.69) | **89.31 mW** (85.56) | **89.45 mW** (85.69) | **89.45 mW** (85.69) | **97.58 mW** (96.89; goal at most 98.0 mW) |
+| sign-off verdict | SIGNOFF PASS with the release bars | **SIGNOFF PASS**, 31 passed (pass) | **SIGNOFF PASS**, 32 passed (pass) | **SIGNOFF PASS** with `--record`, 31 passed; the release bars' run not ended (pass) | **SIGNOFF PASS**, 32 passed | **SIGNOFF PASS**, 31 passed (pass) |
+| power, workload at typical | at most 90 mW | **86.47 mW** (88.45) | **87.33 mW** (89.31) | **87.46 mW** (89.45) | **89.45 mW** (85.69) | **97.58 mW** (96.89; goal at most 98.0 mW) |
 | sample to tone word | at most 11 cycles | 10 (10) | 10 (10) | 10 (10) | 10 (10) | 10 (66.7 ns) |
 | strobe to 512th result, ready held | at most 11,458 cycles | 9,487 (9,487) | 9,487 (9,487) | 9,487 (9,487) | 9,487 (9,487) | 9,487 (goal at most 12,500) |
-| setup, slow, routed and extracted, 5% OCV | 0 ns; at least 1.0's (A +0.057, B +0.024, C +0.025), D at least C's | +0.0753 ns (+0.1398) | +0.0588 ns (+0.0879) | +0.0567 ns (+0.0873) | +0.0567 ns (+0.0870) | +0.0040 ns at 6.666 ns (+0.0588; aim +0.02) |
-| hold, all corners and modes | 0 ns; at least 1.0's (A +0.029, B +0.028, C +0.029), D at least C's | +0.0544 ns (+0.0502) | +0.0544 ns (+0.0502) | +0.0544 ns (+0.0504) | +0.0544 ns (+0.0504) | +0.0519 ns (+0.0320; aim +0.03) |
-| clock-pin slew at typical | at most 150 ps; aim 140 | 90.0 ps (92.8) | 90.0 ps (92.9) | 90.0 ps (93.0) | 90.0 ps (93.0) | 81.8 ps (84.2) |
+| setup, slow, routed and extracted, 5% OCV | 0 ns; at least 1.0's (A +0.057, B +0.024, C +0.025), D at least C's | +0.0722 ns (+0.0753) | +0.1013 ns (+0.0588) | +0.0896 ns (+0.0567) | +0.0567 ns (+0.0870) | +0.0040 ns at 6.666 ns (+0.0588; aim +0.02) |
+| hold, all corners and modes | 0 ns; at least 1.0's (A +0.029, B +0.028, C +0.029), D at least C's | +0.0455 ns (+0.0544) | +0.0455 ns (+0.0544) | +0.0455 ns (+0.0544) | +0.0544 ns (+0.0504) | +0.0519 ns (+0.0320; aim +0.03) |
+| clock-pin slew at typical | at most 150 ps; aim 140 | 93.4 ps (90.0) | 93.4 ps (90.0) | 93.5 ps (90.0) | 90.0 ps (93.0) | 81.8 ps (84.2) |
 | slew, capacitance, fanout | Liberty and SDC | pass | pass | pass | pass | pass |
 | DRC, LVS, antennas | clean | clean | clean | clean | clean | clean |
-| static IR drop | 3% per rail (block budget 1.5%) | 0.08% (0.12%) | 0.08% (0.12%) | 0.08% (0.12%) | 0.08% (0.12%) | 0.11% (0.12%) |
-| cells added, removed, resized, moved (ECO) | at most 200 added and 300 moved; D none | | 180, 10, 0, 0 (176, 10, 0, 0) | 109, 2, 1, 0 (120, 2, 1, 1) | 0, 0, 0, 0; 57 nets rerouted (0, 0, 0, 0; 65 nets) | |
+| static IR drop | 3% per rail (block budget 1.5%) | 0.11% (0.08%) | 0.11% (0.08%) | 0.11% (0.08%) | 0.08% (0.12%) | 0.11% (0.12%) |
+| cells added, removed, resized, moved (ECO) | at most 200 added and 300 moved; D none | | 182, 10, 0, 0 (180, 10, 0, 0) | 134, 2, 0, 0 (109, 2, 1, 0) | 0, 0, 0, 0; 57 nets rerouted (0, 0, 0, 0; 65 nets) | |
 | clock tree, macros, pins, outline | frozen | | kept | kept | kept, with C's base layers | A's pins; LEF equals A's but for its first line |
 | outline box, notch | fixed | 2,608.32 x 1,632.96 um, notch 912.96 x 653.94 um | same | same | same | same |
-| logic cells | specification's estimate about 33,000; plan corrected to the synthesized figure | 52,699 (50,125) | 52,865 (50,276) | 52,989 (50,389) | 53,010 in its synthesis (50,302) | 53,649 (50,910) |
+| logic cells | specification's estimate about 33,000; plan corrected to the synthesized figure | 52,858 (52,699) | 53,015 (52,865) | 53,032 (52,989) | 53,010 in its synthesis (50,302) | 53,649 (50,910) |
 | spare cells (not in the logic count), in use | plan: 32 groups of 13 spares and 5 ties | 416 and 160 ties, 0 in use | same | same | 18 in use (core registers 12, APB read 2, each lane's restart window 2) and one spare tie-high input | 416 and 160 ties, 0 in use |
 | bench, coverage, mutants | `signoff` bars | pass | pass | pass | pass | pass |
-| views accepted (`make accept`) | 20 ps | 0.4 ps (0.5) | 0.5 ps (0.5) | 0.5 ps (0.5) | 0.5 ps (0.5) | 0.5 ps (0.4) |
-| own checks: four-state, scan shift, floorplan and chains | pass | pass, 4,545 flops | pass, 4,581 flops | pass, 4,603 flops | pass, 4,603 flops | pass, 4,609 flops (4,221) |
+| views accepted (`make accept`) | 20 ps | 0.6 ps (0.4) | 0.6 ps (0.5) | 0.6 ps (0.5) | 0.5 ps (0.5) | 0.5 ps (0.4) |
+| own checks: four-state, scan shift, floorplan and chains | pass | pass, 4,609 flops (4,545) | pass, 4,645 flops (4,581) | pass, 4,667 flops (4,603) | pass, 4,603 flops | pass, 4,609 flops (4,221) |
+| own check: ECO 1 reserve at the E5 low bits (plan, ECO provisions) | 1.0 ns | **FAIL**, 0.939 ns (0.886, not checked in 1.3) | | | | no reserve kept (plan) |
 
 The cell row: the specification estimates about 33,000 cells, and `HARMONICS` is already at
 its lowest value. The eight multipliers of each lane take 12,802 cells, and the lanes'
@@ -110,8 +120,8 @@ they serve later metal-only changes (plan, Spare cells).
 Release 1.3 for A to D (runs/release-1.3.rst), buildable from commit `5045d07`; release 1.4
 is in progress at the head (runs/release-1.4.rst); release 1.2 from commit `91b9139`
 (runs/release-1.2.rst), release 1.1 from commit `3c064c7` (runs/release-1.1.rst) and release
-1.0 from commit `23377bc` (runs/release-1.0.rst). The committed views of A are release 1.4's
-third build, those of B to D release 1.3's. Those of the 150 MHz grade (`views/G150`) are from its release 1.4 build on the
+1.0 from commit `23377bc` (runs/release-1.0.rst). The committed views of A, B and C are
+release 1.4's third build, those of D release 1.3's. Those of the 150 MHz grade (`views/G150`) are from its release 1.4 build on the
 head's RTL.
 
 Closed:
@@ -149,8 +159,12 @@ Open:
 - The power of A to D rose by 3.8 mW in release 1.3 with the forwarding's bypass registers,
   which load the write-back word in every cycle (2.16 mW in A's power run). A to D draw 88.5
   to 89.5 mW against the goal of 90 mW. The head gates their clock (release 1.4 in progress,
-  runs/release-1.4.rst, review row L3): A of its third build draws 86.47 mW and passes
-  sign-off with the release bars; B to D are being built again.
+  runs/release-1.4.rst, review row L3): in its third build A draws 86.47 mW, B 87.33 mW and
+  C 87.46 mW; A and B pass sign-off with the release bars, C with `--record` (its run with
+  the release bars had not ended at this commit), and D's sign-off has not run yet.
+- Release 1.4's clock tree is about 0.3 ns later than release 1.3's (mean `clk` arrival at
+  slow 2.367 ns in A against 2.080 ns; integration notes, Clocks), since the tree step
+  balances the gated lane and bypass trees with delay buffers.
 - ECO 1's reserve at the E5 low bits: the plan keeps 1.0 ns, and A's sign-off target now
   checks it on the final stage's timing table (`tools/check_eco_reserve.py`). A of release
   1.4's third build keeps 0.939 ns, so that check fails (listed miss; release 1.3's A kept
