@@ -196,5 +196,34 @@ were put in the clone's ``views/`` before its sign-off began.
   93.4 ps, IR drop 0.115%, 53,015 logic cells; 182 cells added, 10 removed, 0 resized, 0
   moved, 617 nets rerouted. ``make accept`` 0.6 ps; XCHECK PASS (701 samples); SCAN PASS
   (4,645 flops on 8 chains); floorplan and chain check 0 failed.
+- B with the release bars: ``signoff run signoff/frd_eco1.toml --release`` in a worktree of
+  commit 2fa3293 (B's views and rows committed) on this build: SIGNOFF PASS frd_eco1, 32
+  passed, the record check included.
 - C: its repair buffered ``u_lane1.harmonic[1].update_cos/_1509_`` (25.6 fF, 0.505 ns); its
-  final stage read E5 +0.090 ns and E4 +0.127 ns.
+  final stage read E5 +0.090 ns and E4 +0.127 ns. ``signoff run signoff/frd_eco2.toml
+  --record``: SIGNOFF PASS frd_eco2, 31 passed. Setup +0.0896 ns (the same E5 path as B's),
+  hold +0.0455 ns, 87.46 mW, clock-pin slew 93.5 ps, IR drop 0.115%, 53,032 logic cells;
+  134 cells added, 2 removed, 0 resized, 0 moved, 344 nets rerouted. ``make accept`` 0.6 ps;
+  XCHECK PASS (701 samples); SCAN PASS (4,667 flops on 8 chains); floorplan and chain check
+  0 failed. Its run with the release bars (worktree of commit 963cda1) had not ended when
+  this record was written.
+- D: ``flow/eco3.tcl`` stopped on C's layout with "_27210_/B is not connected". In C of this
+  build the bridge read data of bit 0 takes ``u_lane0.lane_en`` through an sg13g2_inv_1
+  (``_27210_``) into an sg13g2_o21ai_1, whose partner pin carries the inverted CTRL read
+  term from another sg13g2_inv_1; the search took the inverter's A pin and asked for a B
+  pin. Commit d66b15c passed such gates through, and the search then found no pairing gate;
+  commit f09eebf matches inputs fed by an inverter of the enable and takes the input of the
+  inverter on the partner pin as the read term. ECO 3 then ran: CTRL read term ``_08636_``,
+  19 spares used (release 1.3: 18; a buffer copy of the enable term is new), 29 nets routed
+  again. D's final stage and sign-off had not ended when this record was written.
+
+Clock trees of A (``tools/clock_trees.tcl`` on A's final layout, each corner in a session
+of its own):
+
+- mean arrivals at slow: free-running ``clk`` tree 2.384 ns (1,204 registers), lane 0's
+  gated tree 2.428 ns, lane 1's 2.630 ns, the bypass trees 2.458 and 2.500 ns, ``pclk``
+  0.729 ns (0.681 to 0.983 ns); at fast 0.984, 1.005, 1.149, 1.055, 1.109 and 0.291 ns;
+- hold endpoints under 0.1 ns: 2 at slow, 176 at fast (73 at fast in release 1.3);
+- register clock pins on nets that drive tree buffers: 44 (36 in release 1.3); on macro
+  branch taps: 0;
+- worst register clock-pin slew at slow 160.3 ps (sign-off's figure at typical: 93.4 ps).
