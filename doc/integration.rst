@@ -92,8 +92,9 @@ TopMetal2 shape of its own, and ``make views`` stops if one appears.
 The static IR-drop limit is shared with the chip. The block takes 1.5% measured from these
 pins and leaves 1.5% to the chip's grid down to them.
 
-On the workload at the typical corner, the block draws 86.47 mW in A and 87.33 mW in B of
-release 1.4 (sign-off's power check, run record Release 1.4 run). Release 1.3's layouts drew
+On the workload at the typical corner, the block draws 86.47 mW in A, 87.33 mW in B and
+87.46 mW in C of release 1.4 (sign-off's power check, run record Release 1.4 run); D of
+release 1.4 is not yet signed off. Release 1.3's layouts drew
 88.5 mW in A, 89.3 mW in B, 89.45 mW in C and 89.45 mW in D, and release 1.2's 84.7, 85.6 and
 85.7 mW: the lanes' write-back forwarding of release 1.3 added 3.8 mW, most of it in bypass
 registers that loaded in every cycle (run record Lane macro access), and release 1.4 gives
@@ -120,8 +121,8 @@ pclk   typical    0.29            0.47            0.29, 0.31      0.30, 0.42
 pclk   fast       0.20            0.32            0.20, 0.21      0.20, 0.28
 =====  =========  ==============  ==============  ==============  ==============
 
-These are revision A's figures of release 1.4 (``views/A``, rise edge). The views of B give
-the same figures to 1 ps, and sign-off's mean clock arrival at slow is 2.367 ns in A and
+These are revision A's figures of release 1.4 (``views/A``, rise edge). The views of B and
+C give the same figures to 3 ps, and sign-off's mean clock arrival at slow is 2.367 ns in A and
 2.368 ns in B (release 1.3: 2.080 ns in A). The tree of release 1.4 is later by about
 0.3 ns: its builder balances the lane trees, behind their clock gates, against the
 free-running tree with delay buffers. The ``pclk`` registers' own arrivals at slow lie from
@@ -416,8 +417,9 @@ What is not covered
 - No top-level floorplan, power grid or route has read the LEF yet.
 - The views describe functional mode. Shift mode is given by ``frd_shift.sdc`` and the
   netlist with its SPEF.
-- The views of each revision were accepted by ``make accept`` on their own layouts of
-  release 1.3 (run record Release 1.3 run, worst difference 0.5 ps).
+- The views of A, B and C were accepted by ``make accept`` on their own layouts of release
+  1.4 (run record Release 1.4 run, worst difference 0.6 ps), and those of D, still release
+  1.3's, on D's layout of release 1.3 (worst difference 0.5 ps).
 - Sign-off times the functional and shift modes only, and checks clock-domain crossings in
   functional mode only. The capture cycle of a scan test (``scan_en`` at 0, ``test_mode`` at
   1) has no mode of its own.
