@@ -223,7 +223,8 @@ with read_slang, Verilator, Icarus Verilog and KLayout, and the IHP SG13G2 kit i
   `make accept` with the same settings checks them as the top level would.
 - `make signoff` builds every revision (A to D) and the 150 MHz grade to GDS and runs, for each, its views and acceptance,
   `signoff run` on its configuration, the four-state check and the scan-shift simulation on
-  its final netlist, and the floorplan and chain check on its final database. `make -j3
+  its final netlist, and the floorplan and chain check on its final database; for A also the
+  ECO 1 reserve check on its final stage's timing table. `make -j3
   signoff SIGNOFF_THREADS=4` judges A while the ECOs are built, at most 14 threads at once,
   and took 216.9 minutes from a clean checkout for release 1.3 with four revisions and the
   grade, beside another build (122.0 for 1.2 with four, 143.7 for 1.1 with three). `RELEASE=1`
