@@ -205,8 +205,9 @@ were put in the clone's ``views/`` before its sign-off began.
   hold +0.0455 ns, 87.46 mW, clock-pin slew 93.5 ps, IR drop 0.115%, 53,032 logic cells;
   134 cells added, 2 removed, 0 resized, 0 moved, 344 nets rerouted. ``make accept`` 0.6 ps;
   XCHECK PASS (701 samples); SCAN PASS (4,667 flops on 8 chains); floorplan and chain check
-  0 failed. Its run with the release bars (worktree of commit 963cda1) had not ended when
-  this record was written.
+  0 failed. ``signoff run signoff/frd_eco2.toml --release`` in a worktree of commit 963cda1
+  (C's views and rows committed) on this build: SIGNOFF PASS frd_eco2, 32 passed, the record
+  check included.
 - D: ``flow/eco3.tcl`` stopped on C's layout with "_27210_/B is not connected". In C of this
   build the bridge read data of bit 0 takes ``u_lane0.lane_en`` through an sg13g2_inv_1
   (``_27210_``) into an sg13g2_o21ai_1, whose partner pin carries the inverted CTRL read

@@ -20,8 +20,7 @@ record runs/release-1.4.rst) gives, in the table below:
 
 - A: SIGNOFF PASS with the release bars, 31 passed, 86.47 mW (88.45 mW in release 1.3);
 - B: SIGNOFF PASS with the release bars, 32 passed, 87.33 mW;
-- C: SIGNOFF PASS with `--record`, 31 passed, 87.46 mW; its run with the release bars had
-  not ended at this commit;
+- C: SIGNOFF PASS with the release bars, 32 passed, 87.46 mW;
 - D: its ECO 3 stage ran (19 spares) after two mends of its CTRL read-term search, and its
   sign-off had not run at this commit, so D's column and views stay release 1.3's;
 - the 150 MHz grade: SIGNOFF PASS with the release bars, 31 passed, 97.58 mW against its
@@ -75,8 +74,8 @@ their groups on A's layout.
 ## Targets and results
 
 The figures of A, B and C come from release 1.4's third build (run record
-runs/release-1.4.rst; A and B signed off with the release bars, C with `--record`, its run
-with the release bars not ended at this commit), with release 1.3's figures in parentheses
+runs/release-1.4.rst; each signed off with the release bars), with release 1.3's figures in
+parentheses
 (runs/release-1.3.rst). D's column is still release 1.3's (C and D of 1.3 on their layouts
 built again at commit `5071da3`), with release 1.2's figures in parentheses
 (runs/release-1.2.rst): D of release 1.4 is being built. Earlier releases are in
@@ -88,7 +87,7 @@ run record runs/release-1.4.rst), with its figures on release 1.2's RTL in paren
 
 | target | limit | A (release 1.4) | B (release 1.4) | C (release 1.4) | D (release 1.3) | grade (150 MHz, release 1.4's build) |
 |---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS with the release bars | **SIGNOFF PASS**, 31 passed (pass) | **SIGNOFF PASS**, 32 passed (pass) | **SIGNOFF PASS** with `--record`, 31 passed; the release bars' run not ended (pass) | **SIGNOFF PASS**, 32 passed | **SIGNOFF PASS**, 31 passed (pass) |
+| sign-off verdict | SIGNOFF PASS with the release bars | **SIGNOFF PASS**, 31 passed (pass) | **SIGNOFF PASS**, 32 passed (pass) | **SIGNOFF PASS**, 32 passed (pass) | **SIGNOFF PASS**, 32 passed | **SIGNOFF PASS**, 31 passed (pass) |
 | power, workload at typical | at most 90 mW | **86.47 mW** (88.45) | **87.33 mW** (89.31) | **87.46 mW** (89.45) | **89.45 mW** (85.69) | **97.58 mW** (96.89; goal at most 98.0 mW) |
 | sample to tone word | at most 11 cycles | 10 (10) | 10 (10) | 10 (10) | 10 (10) | 10 (66.7 ns) |
 | strobe to 512th result, ready held | at most 11,458 cycles | 9,487 (9,487) | 9,487 (9,487) | 9,487 (9,487) | 9,487 (9,487) | 9,487 (goal at most 12,500) |
@@ -160,8 +159,8 @@ Open:
   which load the write-back word in every cycle (2.16 mW in A's power run). A to D draw 88.5
   to 89.5 mW against the goal of 90 mW. The head gates their clock (release 1.4 in progress,
   runs/release-1.4.rst, review row L3): in its third build A draws 86.47 mW, B 87.33 mW and
-  C 87.46 mW; A and B pass sign-off with the release bars, C with `--record` (its run with
-  the release bars had not ended at this commit), and D's sign-off has not run yet.
+  C 87.46 mW; A, B and C pass sign-off with the release bars, and D's sign-off has not run
+  yet.
 - Release 1.4's clock tree is about 0.3 ns later than release 1.3's (mean `clk` arrival at
   slow 2.367 ns in A against 2.080 ns; integration notes, Clocks), since the tree step
   balances the gated lane and bypass trees with delay buffers.
