@@ -216,7 +216,9 @@ were put in the clone's ``views/`` before its sign-off began.
   commit f09eebf matches inputs fed by an inverter of the enable and takes the input of the
   inverter on the partner pin as the read term. ECO 3 then ran: CTRL read term ``_08636_``,
   19 spares used (release 1.3: 18; a buffer copy of the enable term is new), 29 nets routed
-  again. D's final stage and sign-off had not ended when this record was written.
+  again. D's final stage ended; its views and sign-off (``make -k signoff-D THREADS=6
+  SIGNOFF_THREADS=4 SIGNOFF_FLAGS=--record`` in the same clone, at commit f09eebf) were
+  running when this record was written.
 
 Clock trees of A (``tools/clock_trees.tcl`` on A's final layout, each corner in a session
 of its own):
