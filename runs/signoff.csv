@@ -88,16 +88,16 @@ frd_eco3,bench_frame_cycles,9487
 frd_eco3,bench_tone_latency_cycles,10
 frd_eco3,bench_traffic_from_ns,106572
 frd_eco3,bench_traffic_to_ns,342206
-frd_eco3,cell_area_um2,857211
+frd_eco3,cell_area_um2,878636
 frd_eco3,core_area_um2,4.16766e+06
 frd_eco3,die_area_um2,4.25928e+06
 frd_eco3,excepted_endpoints,462
 frd_eco3,exceptions,27
-frd_eco3,hold_slack_ns,0.054441
+frd_eco3,hold_slack_ns,0.045548
 frd_eco3,max_delays_ns,7.272
 frd_eco3,period_ns,7.272
-frd_eco3,power_mw,89.4475
-frd_eco3,setup_slack_ns,0.056724
-frd_eco3,synth_cells,55940
-frd_eco3,timed_endpoints,19667
-frd_eco3,wire_length_um,3.1007e+06
+frd_eco3,power_mw,87.4653
+frd_eco3,setup_slack_ns,0.089567
+frd_eco3,synth_cells,55843
+frd_eco3,timed_endpoints,19927
+frd_eco3,wire_length_um,3.11739e+06
