@@ -216,9 +216,19 @@ were put in the clone's ``views/`` before its sign-off began.
   commit f09eebf matches inputs fed by an inverter of the enable and takes the input of the
   inverter on the partner pin as the read term. ECO 3 then ran: CTRL read term ``_08636_``,
   19 spares used (release 1.3: 18; a buffer copy of the enable term is new), 29 nets routed
-  again. D's final stage ended; its views and sign-off (``make -k signoff-D THREADS=6
-  SIGNOFF_THREADS=4 SIGNOFF_FLAGS=--record`` in the same clone, at commit f09eebf) were
-  running when this record was written.
+  again. D's final stage ended. Its first run of ``make -k signoff-D THREADS=6
+  SIGNOFF_THREADS=4 SIGNOFF_FLAGS=--record`` (same clone, commit f09eebf) built the views and
+  was stopped by the end of the machine's session eleven checks into the sign-off.
+- D, again (a new clone of commit 0914248, which changes only documents after f09eebf,
+  ``build/`` linked to the same folder, D's views of the first run copied into
+  ``views/D``): ``make -k signoff-D THREADS=6 SIGNOFF_THREADS=4 SIGNOFF_FLAGS=--record``
+  built the views again to the same bytes, ``make accept`` 0.6 ps (0.5 fast, 0.6 slow, 0.5
+  typical). ``signoff run signoff/frd_eco3.toml --record``: SIGNOFF PASS frd_eco3, 31
+  passed (not applicable: levels, faults, record), 2,707 s at four threads. Setup +0.0896
+  ns (C's path), hold +0.0455 ns (fast), 87.47 mW, clock-pin slew 93.5 ps, IR drop 0.115%,
+  52,893 logic cells in D's synthesis; 0 cells added, removed, resized or moved, 71 nets
+  rerouted; mean ``clk`` arrival at slow 2.370 ns. XCHECK PASS (701 samples); SCAN PASS
+  (4,667 flops on 8 chains); floorplan and chain check 0 failed.
 
 Clock trees of A (``tools/clock_trees.tcl`` on A's final layout, each corner in a session
 of its own):

@@ -8,7 +8,7 @@ next tone-frequency word. Once per ramp the block converts each channel's fundam
 phase and amplitude and streams the 512 results. It is one flat block, `frd`, in IHP SG13G2
 at 137.5 MHz, with ten two-port 256x32 SRAM macros in an L-shaped outline.
 
-**The head carries release 1.4 in progress**: a clock gate for each lane's write-back bypass
+**Release 1.4**, which builds from commit `f09eebf`, carries a clock gate for each lane's write-back bypass
 words (commit `d7cdd80`, plan, Lane pipeline), which the 150 MHz grade needs for its power
 goal, and flow fixes: the port budgets are taken on the extracted wires, every build ends
 with the fix stage's second pass, the fix stage checks the shift mode's nets (`9cad1e4`),
@@ -16,20 +16,25 @@ the grade routes its repaired design again in full (`c40da9c`), the base removes
 rebuffers inside modules as the grade does (`04e0bcf`), the ECO stage's repair buffers a
 weak gate on a long wire of a path short of its margin (`c11115c`), and ECO 3 finds the
 CTRL read term behind an inverted lane enable (`f09eebf`). Release 1.4's third build (run
-record runs/release-1.4.rst) gives, in the table below:
+record runs/release-1.4.rst), in one clone brought forward from commit `04e0bcf` to
+`f09eebf` (the commits between change only the ECO stages and A's sign-off target), gives,
+in the table below:
 
 - A: SIGNOFF PASS with the release bars, 31 passed, 86.47 mW (88.45 mW in release 1.3);
 - B: SIGNOFF PASS with the release bars, 32 passed, 87.33 mW;
 - C: SIGNOFF PASS with the release bars, 32 passed, 87.46 mW;
-- D: its ECO 3 stage ran (19 spares) after two mends of its CTRL read-term search, and its
-  sign-off had not run at this commit, so D's column and views stay release 1.3's;
+- D: SIGNOFF PASS with the release bars, 32 passed, 87.47 mW; ECO 3 used 19 spares after
+  two mends of its CTRL read-term search;
 - the 150 MHz grade: SIGNOFF PASS with the release bars, 31 passed, 97.58 mW against its
   goal of 98.0 mW, setup +0.0040 ns.
 
-Release 1.3, which builds from commit `5045d07`, stays the signed-off release of D and the
-set of all four.
+A to D and the grade pass the project's own checks on these layouts but one: A keeps 0.939
+ns of ECO 1's reserve at the E5 low bits against the plan's 1.0 ns (listed below). The
+grade's build ran at the scripts of commit `7ba2b2f`; the commits up to `f09eebf` change the
+ECO stages, A's sign-off target and the base's rebuffer cleanup, which already matched the
+grade's, and leave the grade's flow as it was.
 
-**Release 1.3** carries the mend of two lane faults (design review, rows L1 and L2): a lane
+**Release 1.3**, which builds from commit `5045d07`, carries the mend of two lane faults (design review, rows L1 and L2): a lane
 that locks again within six cycles of its last sample now computes from the model that the
 earlier samples wrote, and a calibration write that meets the lane's read is held for one
 cycle only. Revisions A to D give SIGNOFF PASS with the release bars (88.45, 89.31, 89.45
@@ -58,7 +63,7 @@ build's.
 
 | revision | content | built by | sign-off configuration |
 |---|---|---|---|
-| A | base, RTL frozen at commit `87698f8`, with the lane mend of `8803004` and, at the head (release 1.4 in progress), the bypass words' clock gate of `d7cdd80` | `make gds` | `signoff/frd.toml` |
+| A | base, RTL frozen at commit `87698f8`, with the lane mend of `8803004` and, from release 1.4, the bypass words' clock gate of `d7cdd80` | `make gds` | `signoff/frd.toml` |
 | B | A with ECO 1, convergent rounding of the ten coefficient updates | `make eco1`, on A's routed database | `signoff/frd_eco1.toml` |
 | C | B with ECO 2, sticky flags `COEF_SAT0` and `COEF_SAT1` in `STATUS` | `make eco2`, on B's routed database | `signoff/frd_eco2.toml` |
 | D | C with ECO 3, hold bits `HOLD0` and `HOLD1` in `CTRL`, `ID` 0x46524432; metal-only, from the spare cells | `make eco3`, on C's routed database | `signoff/frd_eco3.toml` |
@@ -73,38 +78,36 @@ their groups on A's layout.
 
 ## Targets and results
 
-The figures of A, B and C come from release 1.4's third build (run record
+The figures of A to D come from release 1.4's third build (run record
 runs/release-1.4.rst; each signed off with the release bars), with release 1.3's figures in
 parentheses
-(runs/release-1.3.rst). D's column is still release 1.3's (C and D of 1.3 on their layouts
-built again at commit `5071da3`), with release 1.2's figures in parentheses
-(runs/release-1.2.rst): D of release 1.4 is being built. Earlier releases are in
-runs/release-1.1.rst and runs/release-1.0.rst. The grade's column comes from its sign-off
+(runs/release-1.3.rst; C and D of 1.3 on their layouts built again at commit `5071da3`).
+Earlier releases are in runs/release-1.2.rst, runs/release-1.1.rst and runs/release-1.0.rst. The grade's column comes from its sign-off
 with the release bars on the head's RTL (release 1.4's build, scripts of commit `7ba2b2f`,
 run record runs/release-1.4.rst), with its figures on release 1.2's RTL in parentheses
 (runs/grade-150-closure.rst). Its limits are those of `signoff/frd_150.limits.toml` (clock
 6.666 ns, frame goal 12,500 cycles, power 98.0 mW), and everything else is the base's.
 
-| target | limit | A (release 1.4) | B (release 1.4) | C (release 1.4) | D (release 1.3) | grade (150 MHz, release 1.4's build) |
+| target | limit | A (release 1.4) | B (release 1.4) | C (release 1.4) | D (release 1.4) | grade (150 MHz, release 1.4's build) |
 |---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS with the release bars | **SIGNOFF PASS**, 31 passed (pass) | **SIGNOFF PASS**, 32 passed (pass) | **SIGNOFF PASS**, 32 passed (pass) | **SIGNOFF PASS**, 32 passed | **SIGNOFF PASS**, 31 passed (pass) |
-| power, workload at typical | at most 90 mW | **86.47 mW** (88.45) | **87.33 mW** (89.31) | **87.46 mW** (89.45) | **89.45 mW** (85.69) | **97.58 mW** (96.89; goal at most 98.0 mW) |
+| sign-off verdict | SIGNOFF PASS with the release bars | **SIGNOFF PASS**, 31 passed (pass) | **SIGNOFF PASS**, 32 passed (pass) | **SIGNOFF PASS**, 32 passed (pass) | **SIGNOFF PASS**, 32 passed (pass) | **SIGNOFF PASS**, 31 passed (pass) |
+| power, workload at typical | at most 90 mW | **86.47 mW** (88.45) | **87.33 mW** (89.31) | **87.46 mW** (89.45) | **87.47 mW** (89.45) | **97.58 mW** (96.89; goal at most 98.0 mW) |
 | sample to tone word | at most 11 cycles | 10 (10) | 10 (10) | 10 (10) | 10 (10) | 10 (66.7 ns) |
 | strobe to 512th result, ready held | at most 11,458 cycles | 9,487 (9,487) | 9,487 (9,487) | 9,487 (9,487) | 9,487 (9,487) | 9,487 (goal at most 12,500) |
-| setup, slow, routed and extracted, 5% OCV | 0 ns; at least 1.0's (A +0.057, B +0.024, C +0.025), D at least C's | +0.0722 ns (+0.0753) | +0.1013 ns (+0.0588) | +0.0896 ns (+0.0567) | +0.0567 ns (+0.0870) | +0.0040 ns at 6.666 ns (+0.0588; aim +0.02) |
-| hold, all corners and modes | 0 ns; at least 1.0's (A +0.029, B +0.028, C +0.029), D at least C's | +0.0455 ns (+0.0544) | +0.0455 ns (+0.0544) | +0.0455 ns (+0.0544) | +0.0544 ns (+0.0504) | +0.0519 ns (+0.0320; aim +0.03) |
-| clock-pin slew at typical | at most 150 ps; aim 140 | 93.4 ps (90.0) | 93.4 ps (90.0) | 93.5 ps (90.0) | 90.0 ps (93.0) | 81.8 ps (84.2) |
+| setup, slow, routed and extracted, 5% OCV | 0 ns; at least 1.0's (A +0.057, B +0.024, C +0.025), D at least C's | +0.0722 ns (+0.0753) | +0.1013 ns (+0.0588) | +0.0896 ns (+0.0567) | +0.0896 ns (+0.0567) | +0.0040 ns at 6.666 ns (+0.0588; aim +0.02) |
+| hold, all corners and modes | 0 ns; at least 1.0's (A +0.029, B +0.028, C +0.029), D at least C's | +0.0455 ns (+0.0544) | +0.0455 ns (+0.0544) | +0.0455 ns (+0.0544) | +0.0455 ns (+0.0544) | +0.0519 ns (+0.0320; aim +0.03) |
+| clock-pin slew at typical | at most 150 ps; aim 140 | 93.4 ps (90.0) | 93.4 ps (90.0) | 93.5 ps (90.0) | 93.5 ps (90.0) | 81.8 ps (84.2) |
 | slew, capacitance, fanout | Liberty and SDC | pass | pass | pass | pass | pass |
 | DRC, LVS, antennas | clean | clean | clean | clean | clean | clean |
-| static IR drop | 3% per rail (block budget 1.5%) | 0.11% (0.08%) | 0.11% (0.08%) | 0.11% (0.08%) | 0.08% (0.12%) | 0.11% (0.12%) |
-| cells added, removed, resized, moved (ECO) | at most 200 added and 300 moved; D none | | 182, 10, 0, 0 (180, 10, 0, 0) | 134, 2, 0, 0 (109, 2, 1, 0) | 0, 0, 0, 0; 57 nets rerouted (0, 0, 0, 0; 65 nets) | |
+| static IR drop | 3% per rail (block budget 1.5%) | 0.11% (0.08%) | 0.11% (0.08%) | 0.11% (0.08%) | 0.11% (0.08%) | 0.11% (0.12%) |
+| cells added, removed, resized, moved (ECO) | at most 200 added and 300 moved; D none | | 182, 10, 0, 0 (180, 10, 0, 0) | 134, 2, 0, 0 (109, 2, 1, 0) | 0, 0, 0, 0; 71 nets rerouted (0, 0, 0, 0; 57 nets) | |
 | clock tree, macros, pins, outline | frozen | | kept | kept | kept, with C's base layers | A's pins; LEF equals A's but for its first line |
 | outline box, notch | fixed | 2,608.32 x 1,632.96 um, notch 912.96 x 653.94 um | same | same | same | same |
-| logic cells | specification's estimate about 33,000; plan corrected to the synthesized figure | 52,858 (52,699) | 53,015 (52,865) | 53,032 (52,989) | 53,010 in its synthesis (50,302) | 53,649 (50,910) |
-| spare cells (not in the logic count), in use | plan: 32 groups of 13 spares and 5 ties | 416 and 160 ties, 0 in use | same | same | 18 in use (core registers 12, APB read 2, each lane's restart window 2) and one spare tie-high input | 416 and 160 ties, 0 in use |
+| logic cells | specification's estimate about 33,000; plan corrected to the synthesized figure | 52,858 (52,699) | 53,015 (52,865) | 53,032 (52,989) | 52,893 in its synthesis (53,010) | 53,649 (50,910) |
+| spare cells (not in the logic count), in use | plan: 32 groups of 13 spares and 5 ties | 416 and 160 ties, 0 in use | same | same | 19 in use (core registers 13, APB read 2, each lane's restart window 2; release 1.3: 18) and one spare tie-high input | 416 and 160 ties, 0 in use |
 | bench, coverage, mutants | `signoff` bars | pass | pass | pass | pass | pass |
-| views accepted (`make accept`) | 20 ps | 0.6 ps (0.4) | 0.6 ps (0.5) | 0.6 ps (0.5) | 0.5 ps (0.5) | 0.5 ps (0.4) |
-| own checks: four-state, scan shift, floorplan and chains | pass | pass, 4,609 flops (4,545) | pass, 4,645 flops (4,581) | pass, 4,667 flops (4,603) | pass, 4,603 flops | pass, 4,609 flops (4,221) |
+| views accepted (`make accept`) | 20 ps | 0.6 ps (0.4) | 0.6 ps (0.5) | 0.6 ps (0.5) | 0.6 ps (0.5) | 0.5 ps (0.4) |
+| own checks: four-state, scan shift, floorplan and chains | pass | pass, 4,609 flops (4,545) | pass, 4,645 flops (4,581) | pass, 4,667 flops (4,603) | pass, 4,667 flops (4,603) | pass, 4,609 flops (4,221) |
 | own check: ECO 1 reserve at the E5 low bits (plan, ECO provisions) | 1.0 ns | **FAIL**, 0.939 ns (0.886, not checked in 1.3) | | | | no reserve kept (plan) |
 
 The cell row: the specification estimates about 33,000 cells, and `HARMONICS` is already at
@@ -116,12 +119,12 @@ they serve later metal-only changes (plan, Spare cells).
 
 ## Status
 
-Release 1.3 for A to D (runs/release-1.3.rst), buildable from commit `5045d07`; release 1.4
-is in progress at the head (runs/release-1.4.rst); release 1.2 from commit `91b9139`
-(runs/release-1.2.rst), release 1.1 from commit `3c064c7` (runs/release-1.1.rst) and release
-1.0 from commit `23377bc` (runs/release-1.0.rst). The committed views of A, B and C are
-release 1.4's third build, those of D release 1.3's. Those of the 150 MHz grade (`views/G150`) are from its release 1.4 build on the
-head's RTL.
+Release 1.4 for A to D and the 150 MHz grade (runs/release-1.4.rst), buildable from commit
+`f09eebf`; release 1.3 from commit `5045d07` (runs/release-1.3.rst), release 1.2 from
+commit `91b9139` (runs/release-1.2.rst), release 1.1 from commit `3c064c7`
+(runs/release-1.1.rst) and release 1.0 from commit `23377bc` (runs/release-1.0.rst). The
+committed views of A to D (`views/A` to `views/D`) are release 1.4's third build, and those
+of the 150 MHz grade (`views/G150`) its release 1.4 build.
 
 Closed:
 - specification, plan (sizes corrected to the synthesized netlist) and the review tables
@@ -144,23 +147,24 @@ Closed:
 - spare cells in the base: 32 groups by region, placed by query after global placement,
   clocked and scanned from the start, counted and their ties checked by the floorplan and
   scan check (which fails on `tests/cases/damage_spares.tcl`'s damaged copy);
-- ECO 1, ECO 2 and ECO 3 made again by their scripts on the new A, B and C (B 180 cells added and 10 removed, C 82 added by ECO 2 and 2 removed before its repair),
-  with D's 18 spares and no cell added, removed, resized or moved; the ECO repair's fanout
-  step now also takes a net of 8 loads that gains one new load;
+- ECO 1, ECO 2 and ECO 3 made again by their scripts on release 1.4's A, B and C (B 182
+  cells added and 10 removed, C 134 added and 2 removed, each with its repair), with D's 19
+  spares and no cell added, removed, resized or moved; the ECO repair buffers a weak gate on
+  a long wire of a path short of its margin, and ECO 3 finds the CTRL read term behind an
+  inverted lane enable;
 - hand-off views of A to D, each accepted by `make accept`, and the integration notes;
-- release 1.3 of A to D: SIGNOFF PASS with the release bars, and the own checks passed.
+- release 1.4 of A to D and the grade: SIGNOFF PASS with the release bars, and the own
+  checks passed but A's ECO 1 reserve check (below); release 1.3 of A to D: the same, the
+  reserve check not yet written;
+- review row L3, the bypass registers' power: their clock gate takes A to D to 86.47 to
+  87.47 mW (88.45 to 89.45 in release 1.3) and the grade to 97.58 mW against its goal of
+  98.0.
 
 Open:
 - The 150 MHz grade: on the head's RTL it gives SIGNOFF PASS with the release bars, but its
   setup margin (+0.0040 ns) is below its aim of +0.02 ns. Its other open items were not measured again on this build and
   stand as release 1.2's build gave them: its clock trees (grade-150-closure run record), the
   `test_mode` fanout in the flow's own mode, and no `--early` run in CI.
-- The power of A to D rose by 3.8 mW in release 1.3 with the forwarding's bypass registers,
-  which load the write-back word in every cycle (2.16 mW in A's power run). A to D draw 88.5
-  to 89.5 mW against the goal of 90 mW. The head gates their clock (release 1.4 in progress,
-  runs/release-1.4.rst, review row L3): in its third build A draws 86.47 mW, B 87.33 mW and
-  C 87.46 mW; A, B and C pass sign-off with the release bars, and D's sign-off has not run
-  yet.
 - Release 1.4's clock tree is about 0.3 ns later than release 1.3's (mean `clk` arrival at
   slow 2.367 ns in A against 2.080 ns; integration notes, Clocks), since the tree step
   balances the gated lane and bypass trees with delay buffers.
