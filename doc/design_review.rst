@@ -517,5 +517,6 @@ that the mend of L1 costs.
      - A clock gate of its own for each lane's bypass words, open only at the edges where
        they load a word that is read (plan, Lane pipeline and Clock tree).
      - ``relock_model`` test, and its run on a copy whose gate leaves out the E1 term;
-       sign-off power of A to D and the grade in release 1.4
-     - open
+       sign-off power of A to D and the grade in release 1.4 (86.47 to 87.47 mW, and 97.58
+       mW in the grade)
+     - closed

@@ -229,6 +229,12 @@ were put in the clone's ``views/`` before its sign-off began.
   52,893 logic cells in D's synthesis; 0 cells added, removed, resized or moved, 71 nets
   rerouted; mean ``clk`` arrival at slow 2.370 ns. XCHECK PASS (701 samples); SCAN PASS
   (4,667 flops on 8 chains); floorplan and chain check 0 failed.
+- D with the release bars: ``signoff run signoff/frd_eco3.toml -j 4 --release`` in a
+  worktree of commit ebb019a (D's views and rows committed) on this build: SIGNOFF PASS
+  frd_eco3, 32 passed, the record check included.
+- With that, release 1.4's A to D and the grade each give SIGNOFF PASS with the release bars
+  on this build, and review row L3 is closed. CI (``.ci/run`` from a fresh clone with an
+  empty home folder) gave 30 passed, 0 failed, on commit 22e6123.
 
 Clock trees of A (``tools/clock_trees.tcl`` on A's final layout, each corner in a session
 of its own):

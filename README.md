@@ -129,8 +129,8 @@ of the 150 MHz grade (`views/G150`) its release 1.4 build.
 Closed:
 - specification, plan (sizes corrected to the synthesized netlist) and the review tables
   (`doc/design_review.rst`); rows S1 to S13 come from the review of the spare cells' plan and
-  revision D's specification, rows G1 to G10 from the grade's review, and rows L1 and L2 from
-  the lane faults of release 1.2; all are closed;
+  revision D's specification, rows G1 to G10 from the grade's review, rows L1 and L2 from
+  the lane faults of release 1.2, and row L3 from the power of their mend; all are closed;
 - RTL frozen at `87698f8`, with the lanes' write-back forwarding and one-cycle calibration
   hold of `8803004` (rows L1 and L2), reference model and self-checking testbench with twelve
   runs (`doc/verification.rst`); the bench and model are part of the locked set;
@@ -155,7 +155,7 @@ Closed:
 - hand-off views of A to D, each accepted by `make accept`, and the integration notes;
 - release 1.4 of A to D and the grade: SIGNOFF PASS with the release bars, and the own
   checks passed but A's ECO 1 reserve check (below); release 1.3 of A to D: the same, the
-  reserve check not yet written;
+  reserve check not yet written. CI gave 30 passed, 0 failed, on commit `22e6123`;
 - review row L3, the bypass registers' power: their clock gate takes A to D to 86.47 to
   87.47 mW (88.45 to 89.45 in release 1.3) and the grade to 97.58 mW against its goal of
   98.0.
