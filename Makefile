@@ -84,7 +84,7 @@ define openroad_stage
 	@! grep -E 'STA-[0-9]+.* (not found|no valid objects)|^\[ERROR' $(FLOW)/logs/$(2).log
 endef
 
-STAGE_COMMON := flow/setup.tcl flow/check_constraints.tcl constraints/frd.sdc
+STAGE_COMMON := flow/setup.tcl flow/check_constraints.tcl constraints/frd.sdc flow/macro_diodes.tcl
 
 $(FLOW)/stamps/floorplan: $(FLOW)/results/1_synth.v FORCE
 	$(call stamp,$(STAGE_COMMON) flow/floorplan.tcl $<,"$(TOOL_VERSIONS)" $(GRADE_STAMP))

@@ -609,5 +609,12 @@ puts -nonewline $antenna_text
 if {![regexp {Found 0 net violations} $antenna_text]} {
   error "eco3: antenna violations after routing (reports/eco3.antenna.rpt)"
 }
+# Nor can a diode be added at the macros, so a macro pin that the change left without one
+# stops the stage too (flow/macro_diodes.tcl).
+source $::env(FRD_ROOT)/flow/macro_diodes.tcl
+set bare [macro_diode_missing [ord::get_db_block] 1]
+if {[llength $bare]} {
+  error "eco3: [llength $bare] macro pins without a diode, the first [[[lindex $bare 0 0] getInst] getName]/[[[lindex $bare 0 0] getMTerm] getName]"
+}
 global_connect
 write_db $::env(FLOW_DIR)/eco3.odb

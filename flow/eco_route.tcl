@@ -1,3 +1,8 @@
+# DIODES AT THE MACROS
+# Where the change left a pin without one (flow/macro_diodes.tcl).
+source $::env(FRD_ROOT)/flow/macro_diodes.tcl
+macro_diodes $block $eco_out 1
+
 # LEGALIZATION
 # Cells that the change left as they were are locked, so only new and resized ones move.
 foreach inst [$block getInsts] {

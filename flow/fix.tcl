@@ -175,6 +175,10 @@ if {$second_pass} {
   source $::env(FRD_ROOT)/flow/fix_late.tcl
 }
 
+# Diodes at the macros where the repairs left a pin without one (flow/macro_diodes.tcl).
+source $::env(FRD_ROOT)/flow/macro_diodes.tcl
+macro_diodes $block $fix_out 1
+
 # Unchanged cells are locked while the new and resized ones are legalized.
 foreach inst [$block getInsts] {
   set name [$inst getName]

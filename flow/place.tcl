@@ -107,6 +107,12 @@ if {[llength $rebuffers]} {
   repair_timing -setup -repair_tns 100 -setup_margin 0.05 -sequence unbuffer,sizeup,swap,clone,split
 }
 
+# DIODES AT THE MACROS
+# Before legalization, beside every macro input and every gate that a macro output drives
+# (flow/macro_diodes.tcl). The clock pins get theirs after the clock tree.
+source $::env(FRD_ROOT)/flow/macro_diodes.tcl
+macro_diodes $block place 0
+
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring

@@ -60,6 +60,10 @@ if {$repair_out eq "repair"} {
   recover_check $repair_out
 }
 
+# Diodes at the macros where the repair left a pin without one (flow/macro_diodes.tcl).
+source $::env(FRD_ROOT)/flow/macro_diodes.tcl
+macro_diodes $block $repair_out 1
+
 # Unchanged cells are locked while the new and resized ones are legalized.
 set changed {}
 foreach inst [$block getInsts] {

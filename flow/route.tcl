@@ -27,6 +27,10 @@ read_constraints_on_parasitics
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 0.05 -repair_tns 100
+# Diodes at the macros where the repair or the clock tree left a pin without one
+# (flow/macro_diodes.tcl), the macros' clock pins among them.
+source $::env(FRD_ROOT)/flow/macro_diodes.tcl
+macro_diodes [ord::get_db_block] route_global 1
 detailed_placement
 # The 150 MHz grade's incremental route of the repaired nets ended with congestion in
 # release 1.4 (GRT-0116, after about 35 minutes of extra iterations), since it reroutes the

@@ -682,5 +682,78 @@ check spare_cells [expr {![llength $spare_problems]}] [expr {[llength $spare_pro
   : "$spare_groups groups, [expr {$spare_groups * 13}] spares and [expr {$spare_groups * 5}] ties, [llength $spare_used] in use"}]
 puts "     spares in use by region: [join $by_region ", "]"
 
+# DIODES AT THE MACROS
+# Every macro input, and every gate input on a net that a macro output drives, has a diode of
+# its own on its net with its pin within 60 um of the pin (centres, Manhattan), matched
+# nearest first; a macro input whose net a tie cell drives from within 60 um needs none
+# (flow/macro_diodes.tcl says why). The macros' clock pins count on a database with its
+# chains, that is after the clock tree, and are left out before it.
+set diode_reach [expr {60.0 * $dbu}]
+set diode_used [dict create]
+set diode_bare {}
+set diode_pins 0
+set diode_tied 0
+set diode_far 0.0
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+set diode_targets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_name} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set mterm [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal]} {
+      if {$want_chains || ![string match *_CLK $mterm]} {
+        lappend diode_targets [list $iterm input]
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        set master [[$load getInst] getMaster]
+        if {[$load isInputSignal] && ![string match sg13g2_antenna* [$master getName]] && ![$master isBlock]} {
+          lappend diode_targets [list $load load]
+        }
+      }
+    }
+  }
+}
+foreach target $diode_targets {
+  lassign $target iterm kind
+  incr diode_pins
+  lassign [pin_center $iterm] x y
+  set best ""
+  set best_distance $diode_reach
+  set tied 0
+  foreach other [[$iterm getNet] getITerms] {
+    set master [[[$other getInst] getMaster] getName]
+    lassign [pin_center $other] ox oy
+    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {$kind eq "input" && [string match sg13g2_tie* $master] && [$other isOutputSignal] && $distance <= $diode_reach} {
+      set tied 1
+    }
+    if {[string match sg13g2_antenna* $master] && ![dict exists $diode_used [[$other getInst] getId]] && $distance <= $best_distance} {
+      set best [$other getInst]
+      set best_distance $distance
+    }
+  }
+  if {$tied} {
+    incr diode_tied
+  } elseif {$best ne ""} {
+    dict set diode_used [$best getId] 1
+    set diode_far [expr {max($diode_far, $best_distance / $dbu)}]
+  } else {
+    lappend diode_bare "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+}
+check macro_diodes [expr {$diode_pins > 0 && ![llength $diode_bare]}] [expr {[llength $diode_bare] \
+  ? "[llength $diode_bare] of $diode_pins pins without a diode within 60 um: [join [lrange $diode_bare 0 3] {, }]" \
+  : "$diode_pins pins: [dict size $diode_used] with a diode, farthest [format %.1f $diode_far] um, $diode_tied on a tie cell"}]
+
 puts "$failures checks failed"
 exit [expr {$failures ? 1 : 0}]
