@@ -349,7 +349,10 @@ SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release,)
 # $(1) revision, $(2) configuration, $(3) flow folder, $(4) what builds the layout, $(5) the
 # views' settings beyond the base's, $(6) a check of the revision's own (A checks the ECO 1
 # reserve that its flow keeps at the E5 low bits, plan, ECO provisions). The views come
-# first, since the rebuilt check compares the committed ones with them. Each revision runs
+# first, since the rebuilt check compares the committed ones with them. The strict antenna
+# check (tools/antenna_strict.sh) reads the GDS with the macros' own metal and gates, which
+# neither check_antennas nor sign-off's antenna count sees, and takes up to an hour on one
+# revision. Each revision runs
 # every step and leaves its result in build/signoff-REV.rc, so that `make -j3 signoff` judges
 # A while the ECO layouts are built, and the target fails at the end if anything did.
 define signoff_revision
@@ -360,6 +363,7 @@ signoff-$(1): $(4)
 	tools/run_xcheck.sh $(3)/xcheck $(3)/final.v || failed=1; \
 	tools/run_scan_shift.sh $(3)/final.v $(3)/scan_shift || failed=1; \
 	$$(MAKE) --no-print-directory check-floorplan CHECK_CHAINS=1 CHECK_DB=$(3)/final.odb || failed=1; \
+	tools/antenna_strict.sh $(3)/final.gds frd $(3)/antenna_strict || failed=1; \
 	$(if $(6),$(6) || failed=1;) \
 	echo $$$$failed > build/signoff-$(1).rc
 endef

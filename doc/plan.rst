@@ -624,6 +624,39 @@ per read and 33 pJ per write. Each lane makes four reads and three writes per cy
 hand estimate gives well under 0.5% in the block's grid. The static analysis with the
 workload's activity replaces it.
 
+Antennas at the macros
+----------------------
+
+The antenna rule counts, layer by layer, the metal of a net against the gate area on it, and
+a diode or a driver's diffusion protects the gates only from the first metal level that
+joins it. The SRAM's own wires take up to 41% of the limit of 200 behind each of its inputs,
+and its LEF gives a partial area on Metal2 alone, so ``check_antennas`` and
+``repair_antennas`` count only the block's share of such a net, and a long route to an
+address pin over Metal4 or Metal5 can break the rule in the GDS while both pass it. The
+gates that an SRAM output drives are joined to their driver, inside the macro, only
+through the macro's pin.
+
+- Every macro input, and every gate input on a net that a macro output drives, has a
+  ``sg13g2_antennanp`` diode of its own on its net, its pin within 60 um of the pin
+  (``flow/macro_diodes.tcl``). A macro input's diode is placed at the pin just outside the
+  macro's 20 um keep-out, facing it, and legalized; a gate's at the gate. The placement stage
+  adds them after its timing repair, the clock pins' after the clock tree, and every later
+  stage that changes the routed layout (the global route's repair, both repair rounds, both
+  fix passes and the ECO stages) adds one wherever its change left a pin without one. ECO 3
+  can add none, and stops if a pin lacks one.
+- A macro input whose net a tie cell drives from within 60 um needs no diode: the tie's own
+  diffusion lies beside the pin on a net with no other gate. Those are 220 of the 308
+  inputs of each macro (the bit masks, the delay pins and the BIST port) and the data
+  inputs that a macro's use leaves constant.
+- The floorplan check (item ``macro_diodes``) checks the rule on its own on the placed and
+  on each final database, and CI sees it fail on a copy with one diode removed
+  (``tests/cases/damage_diodes.tcl``).
+- Each revision's sign-off target also runs the kit's antenna deck on the final GDS, made
+  stricter (``tools/antenna_strict.sh``): the macros' own metal and gates count, a diode or
+  driver counts only from the metal level that joins it, and the deck's whole-net diode
+  flag is off. CI sees it fail on a small layout of one gate on a large Metal1 plate
+  (``tests/cases/antenna_bad_gds.py``) and pass once a diode joins the plate.
+
 ECO provisions
 --------------
 
@@ -645,7 +678,9 @@ CI check looks for it in the synthesized netlist.
 - The routed base keeps at least 0.5 ns of setup slack at E6 and 1.0 ns at the kept low
   product bits, at the slow corner with OCV. One gate at E6 takes about 0.3 ns, and three
   levels of 4-input OR about 0.3 ns each. In the flow's own mode the SDC bounds the
-  drivers of the kept low product bits by their reserve; the sign-off modes carry no such
+  drivers of the kept low product bits by their reserve, with 0.55 ns for the E5 registers'
+  setup time (0.46 ns at placement) and the skew between the launching and the E5
+  registers' clocks, which the bound does not see; the sign-off modes carry no such
   bound. E6 keeps its reserve without a bound.
 - Note that a tie cell launches nothing and the low product bits have no load in the base, so
   no sign-off path covers either (the flow's bound above makes the low bits endpoints only

@@ -112,6 +112,16 @@ step eco_reserve_short expect_failure_with "^ECO RESERVE FAIL: E5 low bits keep 
 step eco_reserve_missing expect_failure_with "^ECO RESERVE FAIL: .* has 0 rows E5_low_bits" \
     tools/check_eco_reserve.py tests/cases/stages_reserve_missing.csv
 
+# STRICT ANTENNA CHECK
+# The check that each revision's sign-off target runs on its GDS, here on two small layouts
+# written for the test: a gate on a large Metal1 plate, which must fail, and the same with a
+# diode joined on Metal1, which must pass.
+python3 tests/cases/antenna_bad_gds.py "$out/antenna_bad.gds" > "$out/antenna_bad_gds.log" 2>&1
+python3 tests/cases/antenna_bad_gds.py --diode "$out/antenna_diode.gds" > "$out/antenna_diode_gds.log" 2>&1
+step antenna_strict_bad expect_failure_with "^ANTENNA STRICT FAIL: 7 markers in 7 rules" \
+    tools/antenna_strict.sh "$out/antenna_bad.gds" antenna_bad "$out/antenna-bad"
+step antenna_strict_diode tools/antenna_strict.sh "$out/antenna_diode.gds" antenna_bad "$out/antenna-diode"
+
 # FLOW THROUGH PLACEMENT
 step flow make place THREADS=6
 step eco_provisions tclsh tools/check_eco_provisions.tcl build/flow/results/1_synth.v 2
@@ -122,6 +132,8 @@ DAMAGE_IN=build/flow/floorplan.odb DAMAGE_OUT="$out/outline_damaged.odb" openroa
 step floorplan_damaged expect_item_failure outline_fixed make check-floorplan CHECK_DB="$out/outline_damaged.odb"
 DAMAGE_IN=build/flow/place.odb DAMAGE_OUT="$out/spares_damaged.odb" openroad -exit -no_init tests/cases/damage_spares.tcl > "$out/spares_damage.log" 2>&1
 step spares_damaged expect_item_failure spare_cells make check-floorplan CHECK_DB="$out/spares_damaged.odb"
+DAMAGE_IN=build/flow/place.odb DAMAGE_OUT="$out/diodes_damaged.odb" openroad -exit -no_init tests/cases/damage_diodes.tcl > "$out/diodes_damage.log" 2>&1
+step diodes_damaged expect_item_failure macro_diodes make check-floorplan CHECK_DB="$out/diodes_damaged.odb"
 step early run_signoff "$out/early.txt" signoff/frd.toml --early build/flow/place.odb --out build/ci/signoff-early
 
 echo
