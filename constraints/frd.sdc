@@ -219,9 +219,11 @@ if {$frd_mode eq "flow"} {
 # ECO 1 adds a sticky OR of each update product's discarded low bits ahead of new E5 flops,
 # so those bits must arrive 1.0 ns before an E5 register's required time (the plan's ECO
 # provisions). They have no load in the base, so no timed path reaches them. In the flow's
-# mode their drivers are bounded as endpoints: the period less the setup uncertainty, a
-# flop's setup time at the slow corner (0.35 ns) and the reserve, counted from the launching
-# clock pin. The discarded bits of a product are the run of unloaded bits that starts at its
+# mode their drivers are bounded as endpoints: the period less the setup uncertainty, 0.55 ns
+# and the reserve, counted from the launching clock pin. The 0.55 ns hold the E5 registers'
+# setup time at the slow corner (0.46 ns at placement, where the flow's table measures the
+# reserve against the worst E5 register's required time) and 0.09 ns for the skew between
+# the launching and the E5 registers' clocks, which the bound does not see. The discarded bits of a product are the run of unloaded bits that starts at its
 # lowest unloaded bit, as the flow's timing report reads them. Sign-off's modes carry no
 # such bound. The 150 MHz grade keeps no reserve, because no ECO is planned on its layout.
 if {$frd_mode eq "flow" && ![info exists ::env(FRD_GRADE)]} {
@@ -251,5 +253,5 @@ if {$frd_mode eq "flow" && ![info exists ::env(FRD_GRADE)]} {
   if {![llength $low_bit_drivers]} {
     error "frd.sdc: no discarded update product bit found"
   }
-  set_max_delay [expr {$clk_period - 0.22 - 0.35 - 1.0}] -ignore_clock_latency -to $low_bit_drivers
+  set_max_delay [expr {$clk_period - 0.22 - 0.55 - 1.0}] -ignore_clock_latency -to $low_bit_drivers
 }
