@@ -220,11 +220,14 @@ if {$frd_mode eq "flow"} {
 # so those bits must arrive 1.0 ns before an E5 register's required time (the plan's ECO
 # provisions). They have no load in the base, so no timed path reaches them. In the flow's
 # mode their drivers are bounded as endpoints: the period less the setup uncertainty, 0.55 ns
-# and the reserve, counted from the launching clock pin. The 0.55 ns hold the E5 registers'
-# setup time at the slow corner (0.46 ns at placement, where the flow's table measures the
-# reserve against the worst E5 register's required time) and 0.09 ns for the skew between
-# the launching and the E5 registers' clocks, which the bound does not see. The discarded bits of a product are the run of unloaded bits that starts at its
-# lowest unloaded bit, as the flow's timing report reads them. Sign-off's modes carry no
+# for the E5 registers' setup time at the slow corner (0.46 ns at placement) and the reserve,
+# counted from the launching register's clock as built and against the earliest clock
+# arrival at an E5 register, which is where the flow's table measures the reserve (against
+# the worst E5 register's required time). Before the clock tree the clocks are ideal and
+# both arrivals are zero; after it an E5 register's clock can arrive several tenths of a
+# nanosecond before a launching register's. The discarded bits of a product are the run of
+# unloaded bits that starts at its lowest unloaded bit, as the flow's timing report reads
+# them. Sign-off's modes carry no
 # such bound. The 150 MHz grade keeps no reserve, because no ECO is planned on its layout.
 if {$frd_mode eq "flow" && ![info exists ::env(FRD_GRADE)]} {
   set low_bit_buses [dict create]
@@ -253,5 +256,16 @@ if {$frd_mode eq "flow" && ![info exists ::env(FRD_GRADE)]} {
   if {![llength $low_bit_drivers]} {
     error "frd.sdc: no discarded update product bit found"
   }
-  set_max_delay [expr {$clk_period - 0.22 - 0.55 - 1.0}] -ignore_clock_latency -to $low_bit_drivers
+  set e5_clock_arrival 0.0
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set e5_clock_pins [get_pins -quiet -of_objects [get_cells {u_lane*.e5_* u_lane*.*.e5_*}] -filter "name == CLK"]
+    if {![llength $e5_clock_pins]} {
+      error "frd.sdc: no E5 register clock pin found"
+    }
+    set e5_clock_arrival 1e30
+    foreach pin $e5_clock_pins {
+      set e5_clock_arrival [expr {min($e5_clock_arrival, [get_property $pin arrival_max_rise])}]
+    }
+  }
+  set_max_delay [expr {$clk_period - 0.22 - 0.55 - 1.0 + $e5_clock_arrival}] -to $low_bit_drivers
 }

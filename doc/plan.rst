@@ -679,9 +679,9 @@ CI check looks for it in the synthesized netlist.
   product bits, at the slow corner with OCV. One gate at E6 takes about 0.3 ns, and three
   levels of 4-input OR about 0.3 ns each. In the flow's own mode the SDC bounds the
   drivers of the kept low product bits by their reserve, with 0.55 ns for the E5 registers'
-  setup time (0.46 ns at placement) and the skew between the launching and the E5
-  registers' clocks, which the bound does not see; the sign-off modes carry no such
-  bound. E6 keeps its reserve without a bound.
+  setup time (0.46 ns at placement), counted from the launching register's clock as built
+  and against the earliest clock arrival at an E5 register once the tree is in; the
+  sign-off modes carry no such bound. E6 keeps its reserve without a bound.
 - Note that a tie cell launches nothing and the low product bits have no load in the base, so
   no sign-off path covers either (the flow's bound above makes the low bits endpoints only
   while the flow repairs). The carry-in's depth through the lookahead is no greater than

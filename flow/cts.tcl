@@ -669,6 +669,11 @@ foreach inst [$block getInsts] {
 puts [format "clock slew at %d register pins after sizing: %.3f ns at most (slow, placement estimate)" $register_pins $worst]
 detailed_placement
 estimate_parasitics -placement
+# The SDC is read once more on these wires: the ECO 1 reserve's bound in the flow's mode
+# counts from the E5 registers' clock arrival, which the tree's wires set (on the wires of
+# the placement estimate they arrive about 1 ns later than without them), and so do the
+# port budgets.
+read_sdc $::env(FRD_ROOT)/constraints/frd.sdc
 
 # TIMING REPAIR
 # Both corners are loaded, so setup is repaired at slow and hold at slow and fast. Hold
