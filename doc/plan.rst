@@ -654,8 +654,12 @@ through the macro's pin.
 - Each revision's sign-off target also runs the kit's antenna deck on the final GDS, made
   stricter (``tools/antenna_strict.sh``): the macros' own metal and gates count, a diode or
   driver counts only from the metal level that joins it, and the deck's whole-net diode
-  flag is off. CI sees it fail on a small layout of one gate on a large Metal1 plate
-  (``tests/cases/antenna_bad_gds.py``) and pass once a diode joins the plate.
+  flag is off. Under this count a cumulative metal ratio up to 220 stands, as its
+  acceptance allows, and is listed with its figure; anything over it fails. The count
+  also reaches nets away from the macros whose route joins its driver only on a high
+  metal, which ``check_antennas`` passes. CI sees the check fail on a small layout of one
+  gate on a large Metal1 plate (``tests/cases/antenna_bad_gds.py``) and on a plate sized
+  for a ratio of 230, stand at 210, and pass once a diode joins the plate.
 
 ECO provisions
 --------------

@@ -52,6 +52,20 @@ expect_failure_with() {
     echo "$text" | grep -Eq "$pattern"
 }
 
+# A check that must pass with the given line.
+expect_pass_with() {
+    local pattern="$1"
+    shift
+    local text
+    if ! text=$("$@" 2>&1); then
+        echo "$text"
+        echo "expected a pass with '$pattern', but the check failed"
+        return 1
+    fi
+    echo "$text"
+    echo "$text" | grep -Eq "$pattern"
+}
+
 # A damaged copy must fail on the named item of the check, not on anything else: the
 # command must exit non-zero and print "FAIL ITEM".
 expect_item_failure() {
@@ -113,13 +127,20 @@ step eco_reserve_missing expect_failure_with "^ECO RESERVE FAIL: .* has 0 rows E
     tools/check_eco_reserve.py tests/cases/stages_reserve_missing.csv
 
 # STRICT ANTENNA CHECK
-# The check that each revision's sign-off target runs on its GDS, here on two small layouts
-# written for the test: a gate on a large Metal1 plate, which must fail, and the same with a
+# The check that each revision's sign-off target runs on its GDS, here on small layouts
+# written for the test: a gate on a large Metal1 plate and on plates sized for ratios of 230
+# and 210, of which the first two must fail and the third stand, and the large plate with a
 # diode joined on Metal1, which must pass.
 python3 tests/cases/antenna_bad_gds.py "$out/antenna_bad.gds" > "$out/antenna_bad_gds.log" 2>&1
-python3 tests/cases/antenna_bad_gds.py --diode "$out/antenna_diode.gds" > "$out/antenna_diode_gds.log" 2>&1
-step antenna_strict_bad expect_failure_with "^ANTENNA STRICT FAIL: 7 markers in 7 rules" \
+python3 tests/cases/antenna_bad_gds.py --ratio 230 "$out/antenna_230.gds" >> "$out/antenna_bad_gds.log" 2>&1
+python3 tests/cases/antenna_bad_gds.py --ratio 210 "$out/antenna_210.gds" >> "$out/antenna_bad_gds.log" 2>&1
+python3 tests/cases/antenna_bad_gds.py --diode "$out/antenna_diode.gds" >> "$out/antenna_bad_gds.log" 2>&1
+step antenna_strict_bad expect_failure_with "^ANTENNA STRICT FAIL: 7 markers in 7 rules, 0 standing" \
     tools/antenna_strict.sh "$out/antenna_bad.gds" antenna_bad "$out/antenna-bad"
+step antenna_strict_230 expect_failure_with "^  Ant.b_Metal1: 1 markers, first at ratio 230.0" \
+    tools/antenna_strict.sh "$out/antenna_230.gds" antenna_bad "$out/antenna-230"
+step antenna_strict_210 expect_pass_with "^ANTENNA STRICT PASS: .* 7 standing" \
+    tools/antenna_strict.sh "$out/antenna_210.gds" antenna_bad "$out/antenna-210"
 step antenna_strict_diode tools/antenna_strict.sh "$out/antenna_diode.gds" antenna_bad "$out/antenna-diode"
 
 # FLOW THROUGH PLACEMENT
