@@ -98,10 +98,23 @@ proc recover_power_step {tag setup_margin hold_margin} {
   puts "$tag: [llength $changed] cells with at least $floor_slack ns of setup slack taken one size down"
 
   # Put back every downsized cell on a path below the floor, until none is left.
-  set by_name {}
+  set ::recover_downsized {}
   foreach entry $changed {
-    dict set by_name [[lindex $entry 0] getName] $entry
+    dict set ::recover_downsized [[lindex $entry 0] getName] $entry
   }
+  set restored [recover_put_back $setup_floor $hold_floor]
+  set setup_after [recover_worst_slack max]
+  set hold_after [recover_worst_slack min]
+  puts [format "%s: %d cells put back; %d stay downsized; setup WNS %.3f -> %.3f ns, hold WNS %.3f -> %.3f ns" \
+    $tag $restored [dict size $::recover_downsized] $setup_before $setup_after $hold_before $hold_after]
+  set ::recover_floors [list $setup_floor $hold_floor]
+  return [dict size $::recover_downsized]
+}
+
+# Puts back every cell of ::recover_downsized that lies on a path below a floor, until none
+# is left, and returns how many it put back.
+proc recover_put_back {setup_floor hold_floor} {
+  set db [ord::get_db]
   set restored 0
   for {set round 0} {$round < 10} {incr round} {
     set back 0
@@ -110,12 +123,12 @@ proc recover_power_step {tag setup_margin hold_margin} {
         foreach point [get_property $path points] {
           set pin [get_property $point pin]
           set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-          if {$inst eq "NULL" || ![dict exists $by_name [$inst getName]]} {
+          if {$inst eq "NULL" || ![dict exists $::recover_downsized [$inst getName]]} {
             continue
           }
-          lassign [dict get $by_name [$inst getName]] inst master
+          lassign [dict get $::recover_downsized [$inst getName]] inst master
           $inst swapMaster [$db findMaster $master]
-          dict unset by_name [$inst getName]
+          dict unset ::recover_downsized [$inst getName]
           incr back
         }
       }
@@ -125,12 +138,7 @@ proc recover_power_step {tag setup_margin hold_margin} {
       break
     }
   }
-  set setup_after [recover_worst_slack max]
-  set hold_after [recover_worst_slack min]
-  puts [format "%s: %d cells put back; %d stay downsized; setup WNS %.3f -> %.3f ns, hold WNS %.3f -> %.3f ns" \
-    $tag $restored [dict size $by_name] $setup_before $setup_after $hold_before $hold_after]
-  set ::recover_floors [list $setup_floor $hold_floor]
-  return [dict size $by_name]
+  return $restored
 }
 
 # A resized cell loses the extracted parasitics of its nets until the round's ECO routing
@@ -138,10 +146,21 @@ proc recover_power_step {tag setup_margin hold_margin} {
 # (0.100 to 0.099 ns in the first run). The round therefore repairs setup and hold again at
 # its margins after the step, and this check, run after that repair, stops the stage if
 # either worst slack is still under its floor.
-proc recover_check {tag} {
+# Where a worst slack is under its floor after that repair, the downsized cells on the paths
+# under it are put back once more and setup and hold repaired again at the round's margins
+# before the check is made, since the repair can stop a picosecond short of its margin.
+proc recover_check {tag {setup_margin ""} {hold_margin ""}} {
   lassign $::recover_floors setup_floor hold_floor
   set setup [recover_worst_slack max]
   set hold [recover_worst_slack min]
+  if {($setup < $setup_floor - 1e-4 || $hold < $hold_floor - 1e-4) && $setup_margin ne ""} {
+    set back [recover_put_back $setup_floor $hold_floor]
+    puts [format "%s: setup WNS %.3f ns, hold WNS %.3f ns under the floors; %d more cells put back" $tag $setup $hold $back]
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence sizeup,swap,buffer
+    repair_timing -hold -hold_margin $hold_margin -repair_tns 100
+    set setup [recover_worst_slack max]
+    set hold [recover_worst_slack min]
+  }
   puts [format "%s: after power recovery and repair, setup WNS %.3f ns (floor %.3f), hold WNS %.3f ns (floor %.3f)" \
     $tag $setup $setup_floor $hold $hold_floor]
   if {$setup < $setup_floor - 1e-4 || $hold < $hold_floor - 1e-4} {

@@ -57,7 +57,7 @@ if {$repair_out eq "repair"} {
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence sizeup,swap,buffer
   repair_timing -hold -hold_margin 0.05 -repair_tns 100
-  recover_check $repair_out
+  recover_check $repair_out $setup_margin 0.05
 }
 
 # Diodes at the macros where the repair left a pin without one (flow/macro_diodes.tcl).
