@@ -441,9 +441,17 @@ foreach entry $eco_flops {
 }
 
 # REPAIR
-# Only paths that the change made fail are repaired: the base has positive setup slack and
-# at least 0.029 ns of hold slack at every corner.
+# Only paths that the change made fail are repaired: the base has positive setup slack in
+# the functional mode and at least 0.029 ns of hold slack at every corner. The setup repair
+# holds scan_en and test_mode at 0, as the functional mode does: the flow's own mode leaves
+# them free and times them at the core period, where the base's scan-enable tree and chain
+# ends can miss, and the repair would then size and move the base's cells on them, which
+# the ECO keeps frozen. Shift mode is signed off at its own 40 ns.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence sizeup,swap,buffer
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
 repair_timing -hold -hold_margin 0.02 -repair_tns 100
 
 source $::env(FRD_ROOT)/flow/eco_route.tcl

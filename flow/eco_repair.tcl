@@ -185,7 +185,14 @@ foreach inst [$block getInsts] {
   }
 }
 set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 0.1}]
+# The setup repair and the walk of long wires below hold scan_en and test_mode at 0, as the
+# functional mode does (flow/eco.tcl, section Repair, says why); shift mode is signed off at
+# its own 40 ns, and the hold repair sees both free.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence sizeup,swap
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
 repair_timing -hold -hold_margin 0.02 -repair_tns 100
 foreach inst $held {
   $inst setDoNotTouch 0
@@ -206,6 +213,8 @@ set wire_scene [sta::find_scene slow]
 if {$wire_scene eq "NULL" || $wire_scene eq ""} {
   error "eco: no slow scene for the wire capacitance"
 }
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 set wire_count 0
 set wire_master [[ord::get_db] findMaster sg13g2_buf_4]
 set long_wires [dict create]
@@ -276,6 +285,8 @@ dict for {net_name choice} $long_wires {
     $net_name [expr {$best_cap * 1e15}] $best_slew $endpoint]
 }
 puts "$eco_name: $wire_count buffers on long wires of paths short of the margin"
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
 
 report_worst_slack -max
 report_worst_slack -min
