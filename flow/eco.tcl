@@ -447,11 +447,25 @@ foreach entry $eco_flops {
 # them free and times them at the core period, where the base's scan-enable tree and chain
 # ends can miss, and the repair would then size and move the base's cells on them, which
 # the ECO keeps frozen. Shift mode is signed off at its own 40 ns.
+# A resize that would move a cell of the previous revision is taken back, and the repair
+# runs again without that cell, up to three times (flow/eco_state.tcl, eco_keep_places).
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence sizeup,swap,buffer
+set kept_places {}
+for {set round 0} {$round < 3} {incr round} {
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence sizeup,swap,buffer
+  set taken [eco_keep_places $block]
+  lappend kept_places {*}$taken
+  if {![llength $taken]} {
+    break
+  }
+}
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 repair_timing -hold -hold_margin 0.02 -repair_tns 100
+set taken [eco_keep_places $block]
+foreach inst [concat $kept_places $taken] {
+  $inst setDoNotTouch 0
+}
 
 source $::env(FRD_ROOT)/flow/eco_route.tcl

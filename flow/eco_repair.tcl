@@ -188,12 +188,22 @@ set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN)
 # The setup repair and the walk of long wires below hold scan_en and test_mode at 0, as the
 # functional mode does (flow/eco.tcl, section Repair, says why); shift mode is signed off at
 # its own 40 ns, and the hold repair sees both free.
+# A resize that would move a cell of the previous revision is taken back, and the repair
+# runs again without that cell, up to three times (flow/eco_state.tcl, eco_keep_places).
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence sizeup,swap
+for {set round 0} {$round < 3} {incr round} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence sizeup,swap
+  set taken [eco_keep_places $block $eco_cells]
+  lappend held {*}$taken
+  if {![llength $taken]} {
+    break
+  }
+}
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 repair_timing -hold -hold_margin 0.02 -repair_tns 100
+lappend held {*}[eco_keep_places $block $eco_cells]
 foreach inst $held {
   $inst setDoNotTouch 0
 }
