@@ -19,9 +19,11 @@ if [ $# -ne 3 ]; then
     sed -n 2p "$0"
     exit 2
 fi
-gds="$1"
 top="$2"
-out="$3"
+# KLayout reads a relative report path from the layout's folder, so both are made absolute.
+mkdir -p "$3"
+gds="$(realpath -m "$1")"
+out="$(realpath "$3")"
 fail() {
     echo "ANTENNA STRICT FAIL: $*"
     exit 1
@@ -48,6 +50,10 @@ if ! klayout -b -r "$out/strict.drc" -rd input="$gds" -rd topcell="$top" -rd rep
         -rd threads="${ANTENNA_THREADS:-2}" > "$out/klayout.log" 2>&1; then
     tail -20 "$out/klayout.log"
     fail "klayout stopped (log $out/klayout.log)"
+fi
+if grep -q '^ERROR' "$out/klayout.log"; then
+    grep '^ERROR' "$out/klayout.log" | head -5
+    fail "klayout reported an error (log $out/klayout.log)"
 fi
 echo "antenna_strict: $gds checked in $(( $(date +%s) - start )) s"
 
