@@ -3,36 +3,36 @@ frd,bench_frame_cycles,9487
 frd,bench_tone_latency_cycles,10
 frd,bench_traffic_from_ns,106572
 frd,bench_traffic_to_ns,342206
-frd,cell_area_um2,872198
+frd,cell_area_um2,883787
 frd,core_area_um2,4.16766e+06
 frd,die_area_um2,4.25928e+06
 frd,excepted_endpoints,446
 frd,exceptions,27
-frd,hold_slack_ns,0.045516
+frd,hold_slack_ns,0.052055
 frd,max_delays_ns,7.272
 frd,period_ns,7.272
-frd,power_mw,86.474
-frd,setup_slack_ns,0.072212
+frd,power_mw,86.7785
+frd,setup_slack_ns,0.027756
 frd,synth_cells,55801
 frd,timed_endpoints,19689
-frd,wire_length_um,3.07145e+06
+frd,wire_length_um,3.074e+06
 frd_150,bench_frame_cycles,9487
 frd_150,bench_tone_latency_cycles,10
 frd_150,bench_traffic_from_ns,95991
 frd_150,bench_traffic_to_ns,311989
-frd_150,cell_area_um2,913857
+frd_150,cell_area_um2,920122
 frd_150,core_area_um2,4.16766e+06
 frd_150,die_area_um2,4.25928e+06
 frd_150,excepted_endpoints,446
 frd_150,exceptions,27
-frd_150,hold_slack_ns,0.051922
+frd_150,hold_slack_ns,0.055894
 frd_150,max_delays_ns,6.666
 frd_150,period_ns,6.666
-frd_150,power_mw,97.5846
-frd_150,setup_slack_ns,0.004022
+frd_150,power_mw,97.7261
+frd_150,setup_slack_ns,0.053359
 frd_150,synth_cells,56679
 frd_150,timed_endpoints,19689
-frd_150,wire_length_um,3.12259e+06
+frd_150,wire_length_um,3.13627e+06
 frd_eco1,bench_frame_cycles,9487
 frd_eco1,bench_tone_latency_cycles,10
 frd_eco1,bench_traffic_from_ns,106572
