@@ -68,3 +68,6 @@ g150-slack-skew-signoff,87698f8,signoff,-0.138,,-0.011,0,0,855660,grade-150-clos
 g150-fix2-one-buffer,87698f8,signoff,-0.059,,0.032,0,,,grade-150-closure.rst
 g150-signoff,87698f8,signoff,0.059,,0.032,0,0,855852,grade-150-closure.rst
 g150-signoff-release,87698f8,signoff,0.059,,0.032,0,0,855852,grade-150-closure.rst
+release-1.5-A-first-diodes,d7cdd80,final,0.043,0.00,0.110,0,,,release-1.5.rst
+release-1.5-A,d7cdd80,signoff,0.028,,0.052,0,0,883787,release-1.5.rst
+release-1.5-g150,d7cdd80,signoff,0.053,,0.056,0,0,920122,release-1.5.rst

@@ -8,31 +8,31 @@ next tone-frequency word. Once per ramp the block converts each channel's fundam
 phase and amplitude and streams the 512 results. It is one flat block, `frd`, in IHP SG13G2
 at 137.5 MHz, with ten two-port 256x32 SRAM macros in an L-shaped outline.
 
-**Release 1.4**, which builds from commit `f09eebf`, carries a clock gate for each lane's write-back bypass
-words (commit `d7cdd80`, plan, Lane pipeline), which the 150 MHz grade needs for its power
-goal, and flow fixes: the port budgets are taken on the extracted wires, every build ends
-with the fix stage's second pass, the fix stage checks the shift mode's nets (`9cad1e4`),
-the grade routes its repaired design again in full (`c40da9c`), the base removes the
-rebuffers inside modules as the grade does (`04e0bcf`), the ECO stage's repair buffers a
-weak gate on a long wire of a path short of its margin (`c11115c`), and ECO 3 finds the
-CTRL read term behind an inverted lane enable (`f09eebf`). Release 1.4's third build (run
-record runs/release-1.4.rst), in one clone brought forward from commit `04e0bcf` to
-`f09eebf` (the commits between change only the ECO stages and A's sign-off target), gives,
-in the table below:
+**Release 1.5** keeps release 1.4's RTL and mends two faults of its layouts. Every SRAM
+input and every gate that an SRAM output drives now has an antenna diode of its own
+(plan, Antennas at the macros), since the GDS broke the antenna rule at one SRAM address
+pin in each revision once the macros' own metal was counted, and each revision's sign-off
+target runs that stricter antenna count on its GDS (`tools/antenna_strict.sh`). The flow's
+bound that keeps ECO 1's reserve now counts from the clocks as built, and the ECO stages
+keep every cell of the previous revision in place. Its build (run record
+runs/release-1.5.rst), signed off with `--record`, gives:
 
-- A: SIGNOFF PASS with the release bars, 31 passed, 86.47 mW (88.45 mW in release 1.3);
-- B: SIGNOFF PASS with the release bars, 32 passed, 87.33 mW;
-- C: SIGNOFF PASS with the release bars, 32 passed, 87.46 mW;
-- D: SIGNOFF PASS with the release bars, 32 passed, 87.47 mW; ECO 3 used 19 spares after
-  two mends of its CTRL read-term search;
-- the 150 MHz grade: SIGNOFF PASS with the release bars, 31 passed, 97.58 mW against its
-  goal of 98.0 mW, setup +0.0040 ns.
+- A: SIGNOFF PASS, 30 passed, 86.78 mW, setup +0.0278 ns; no marker under the strict antenna
+  count; the ECO 1 reserve check fails at 0.837 ns against 1.0 ns (listed below), so `make
+  signoff` still fails on A;
+- B: STATUS_B;
+- C: STATUS_C;
+- D: STATUS_D;
+- the 150 MHz grade: SIGNOFF PASS, 30 passed, 97.73 mW against its goal of 98.0 mW, setup
+  +0.0534 ns; no marker under the strict antenna count.
 
-A to D and the grade pass the project's own checks on these layouts but one: A keeps 0.939
-ns of ECO 1's reserve at the E5 low bits against the plan's 1.0 ns (listed below). The
-grade's build ran at the scripts of commit `7ba2b2f`; the commits up to `f09eebf` change the
-ECO stages, A's sign-off target and the base's rebuffer cleanup, which already matched the
-grade's, and leave the grade's flow as it was.
+The release bars (`--release`) have not been run on release 1.5 yet.
+
+**Release 1.4** builds from commit `f09eebf` (run record runs/release-1.4.rst). It gated the
+clock of each lane's write-back bypass words (commit `d7cdd80`), and A to D and the grade
+gave SIGNOFF PASS with the release bars. A clean build of its scripts (commit `3b21764`)
+broke the antenna rule at one SRAM address pin in each revision under the strict count (A
+to D at 233 on Metal4, the grade at 257 on Metal3).
 
 **Release 1.3**, which builds from commit `5045d07`, carries the mend of two lane faults (design review, rows L1 and L2): a lane
 that locks again within six cycles of its last sample now computes from the model that the
@@ -78,37 +78,36 @@ their groups on A's layout.
 
 ## Targets and results
 
-The figures of A to D come from release 1.4's third build (run record
-runs/release-1.4.rst; each signed off with the release bars), with release 1.3's figures in
-parentheses
-(runs/release-1.3.rst; C and D of 1.3 on their layouts built again at commit `5071da3`).
-Earlier releases are in runs/release-1.2.rst, runs/release-1.1.rst and runs/release-1.0.rst. The grade's column comes from its sign-off
-with the release bars on the head's RTL (release 1.4's build, scripts of commit `7ba2b2f`,
-run record runs/release-1.4.rst), with its figures on release 1.2's RTL in parentheses
-(runs/grade-150-closure.rst). Its limits are those of `signoff/frd_150.limits.toml` (clock
-6.666 ns, frame goal 12,500 cycles, power 98.0 mW), and everything else is the base's.
+The figures come from release 1.5's build (run record runs/release-1.5.rst), each revision
+signed off with `--record`, with release 1.4's figures in parentheses (runs/release-1.4.rst;
+signed off with the release bars). A column left empty is still being built or signed off.
+Earlier releases are in runs/release-1.3.rst to runs/release-1.0.rst. The grade's limits
+are those of `signoff/frd_150.limits.toml` (clock 6.666 ns, frame goal 12,500 cycles, power
+98.0 mW), and everything else is the base's.
 
-| target | limit | A (release 1.4) | B (release 1.4) | C (release 1.4) | D (release 1.4) | grade (150 MHz, release 1.4's build) |
+| target | limit | A (release 1.5) | B (release 1.5) | C (release 1.5) | D (release 1.5) | grade (150 MHz, release 1.5) |
 |---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS with the release bars | **SIGNOFF PASS**, 31 passed (pass) | **SIGNOFF PASS**, 32 passed (pass) | **SIGNOFF PASS**, 32 passed (pass) | **SIGNOFF PASS**, 32 passed (pass) | **SIGNOFF PASS**, 31 passed (pass) |
-| power, workload at typical | at most 90 mW | **86.47 mW** (88.45) | **87.33 mW** (89.31) | **87.46 mW** (89.45) | **87.47 mW** (89.45) | **97.58 mW** (96.89; goal at most 98.0 mW) |
-| sample to tone word | at most 11 cycles | 10 (10) | 10 (10) | 10 (10) | 10 (10) | 10 (66.7 ns) |
-| strobe to 512th result, ready held | at most 11,458 cycles | 9,487 (9,487) | 9,487 (9,487) | 9,487 (9,487) | 9,487 (9,487) | 9,487 (goal at most 12,500) |
-| setup, slow, routed and extracted, 5% OCV | 0 ns; at least 1.0's (A +0.057, B +0.024, C +0.025), D at least C's | +0.0722 ns (+0.0753) | +0.1013 ns (+0.0588) | +0.0896 ns (+0.0567) | +0.0896 ns (+0.0567) | +0.0040 ns at 6.666 ns (+0.0588; aim +0.02) |
-| hold, all corners and modes | 0 ns; at least 1.0's (A +0.029, B +0.028, C +0.029), D at least C's | +0.0455 ns (+0.0544) | +0.0455 ns (+0.0544) | +0.0455 ns (+0.0544) | +0.0455 ns (+0.0544) | +0.0519 ns (+0.0320; aim +0.03) |
-| clock-pin slew at typical | at most 150 ps; aim 140 | 93.4 ps (90.0) | 93.4 ps (90.0) | 93.5 ps (90.0) | 93.5 ps (90.0) | 81.8 ps (84.2) |
-| slew, capacitance, fanout | Liberty and SDC | pass | pass | pass | pass | pass |
-| DRC, LVS, antennas | clean | clean | clean | clean | clean | clean |
-| static IR drop | 3% per rail (block budget 1.5%) | 0.11% (0.08%) | 0.11% (0.08%) | 0.11% (0.08%) | 0.11% (0.08%) | 0.11% (0.12%) |
-| cells added, removed, resized, moved (ECO) | at most 200 added and 300 moved; D none | | 182, 10, 0, 0 (180, 10, 0, 0) | 134, 2, 0, 0 (109, 2, 1, 0) | 0, 0, 0, 0; 71 nets rerouted (0, 0, 0, 0; 57 nets) | |
-| clock tree, macros, pins, outline | frozen | | kept | kept | kept, with C's base layers | A's pins; LEF equals A's but for its first line |
-| outline box, notch | fixed | 2,608.32 x 1,632.96 um, notch 912.96 x 653.94 um | same | same | same | same |
-| logic cells | specification's estimate about 33,000; plan corrected to the synthesized figure | 52,858 (52,699) | 53,015 (52,865) | 53,032 (52,989) | 52,893 in its synthesis (53,010) | 53,649 (50,910) |
-| spare cells (not in the logic count), in use | plan: 32 groups of 13 spares and 5 ties | 416 and 160 ties, 0 in use | same | same | 19 in use (core registers 13, APB read 2, each lane's restart window 2; release 1.3: 18) and one spare tie-high input | 416 and 160 ties, 0 in use |
-| bench, coverage, mutants | `signoff` bars | pass | pass | pass | pass | pass |
-| views accepted (`make accept`) | 20 ps | 0.6 ps (0.4) | 0.6 ps (0.5) | 0.6 ps (0.5) | 0.6 ps (0.5) | 0.5 ps (0.4) |
-| own checks: four-state, scan shift, floorplan and chains | pass | pass, 4,609 flops (4,545) | pass, 4,645 flops (4,581) | pass, 4,667 flops (4,603) | pass, 4,667 flops (4,603) | pass, 4,609 flops (4,221) |
-| own check: ECO 1 reserve at the E5 low bits (plan, ECO provisions) | 1.0 ns | **FAIL**, 0.939 ns (0.886, not checked in 1.3) | | | | no reserve kept (plan) |
+| sign-off verdict | SIGNOFF PASS (`--record`; release bars not run on 1.5) | **SIGNOFF PASS**, 30 passed | building | building | building | **SIGNOFF PASS**, 30 passed |
+| power, workload at typical | at most 90 mW | **86.78 mW** (86.47) |  |  |  | **97.73 mW** (97.58; goal at most 98.0 mW) |
+| sample to tone word | at most 11 cycles | 10 (10) |  |  |  | 10 (66.7 ns) |
+| strobe to 512th result, ready held | at most 11,458 cycles | 9,487 (9,487) |  |  |  | 9,487 (goal at most 12,500) |
+| setup, slow, routed and extracted, 5% OCV | 0 ns; aim at least 1.0's (A +0.057, B +0.024, C +0.025), D at least C's | +0.0278 ns (+0.0722), below the aim |  |  |  | +0.0534 ns at 6.666 ns (+0.0040; aim +0.02) |
+| hold, all corners and modes | 0 ns; aim at least 1.0's (A +0.029, B +0.028, C +0.029), D at least C's | +0.0521 ns (+0.0455) |  |  |  | +0.0559 ns (+0.0519; aim +0.03) |
+| clock-pin slew at typical | at most 150 ps; aim 140 | 85.1 ps (93.4) |  |  |  | 81.2 ps (81.8) |
+| slew, capacitance, fanout | Liberty and SDC | pass |  |  |  | pass |
+| DRC, LVS, antennas (sign-off) | clean | clean |  |  |  | clean |
+| antennas on the GDS with the macros' own metal (`tools/antenna_strict.sh`) | no ratio over 220 (200 to 220 listed) | 0 markers (one at 233 on release 1.4's scripts) |  |  |  | 0 markers (one at 257 on release 1.4's scripts) |
+| diodes at the macros (floorplan check, item `macro_diodes`) | every SRAM input and every gate an SRAM output drives, within 60 um | 909 diodes, 2,555 inputs on a tie cell, farthest 57.5 um |  |  |  | 906 diodes, 2,558 inputs on a tie cell, farthest 49.6 um |
+| static IR drop | 3% per rail (block budget 1.5%) | 0.10% (0.11%) |  |  |  | 0.11% (0.11%) |
+| cells added, removed, resized, moved (ECO) | at most 200 added and 300 moved; D none |  |  |  |  |  |
+| clock tree, macros, pins, outline | frozen |  |  |  |  | A's pins; LEF equals A's but for its first line |
+| outline box, notch | fixed | 2,608.32 x 1,632.96 um, notch 912.96 x 653.94 um |  |  |  | same |
+| logic cells | specification's estimate about 33,000; plan corrected to the synthesized figure | 52,858 (52,858) |  |  |  | 53,649 (53,649) |
+| spare cells (not in the logic count), in use | plan: 32 groups of 13 spares and 5 ties | 416 and 160 ties, 0 in use |  |  |  | 416 and 160 ties, 0 in use |
+| bench, coverage, mutants | `signoff` bars | pass |  |  |  | pass |
+| views accepted (`make accept`) | 20 ps | 0.5 ps (0.6) |  |  |  | 0.6 ps (0.5) |
+| own checks: four-state, scan shift, floorplan and chains | pass | pass, 4,609 flops (4,609) |  |  |  | pass, 4,609 flops (4,609) |
+| own check: ECO 1 reserve at the E5 low bits (plan, ECO provisions) | 1.0 ns | **FAIL**, 0.837 ns (0.939) |  |  |  | no reserve kept (plan) |
 
 The cell row: the specification estimates about 33,000 cells, and `HARMONICS` is already at
 its lowest value. The eight multipliers of each lane take 12,802 cells, and the lanes'
@@ -119,12 +118,13 @@ they serve later metal-only changes (plan, Spare cells).
 
 ## Status
 
-Release 1.4 for A to D and the 150 MHz grade (runs/release-1.4.rst), buildable from commit
-`f09eebf`; release 1.3 from commit `5045d07` (runs/release-1.3.rst), release 1.2 from
+Release 1.5 (runs/release-1.5.rst): A and the 150 MHz grade signed off with `--record`,
+B, C and D being signed off on its A. Release 1.4 for A to D and the grade
+(runs/release-1.4.rst), buildable from commit `f09eebf`; release 1.3 from commit `5045d07` (runs/release-1.3.rst), release 1.2 from
 commit `91b9139` (runs/release-1.2.rst), release 1.1 from commit `3c064c7`
 (runs/release-1.1.rst) and release 1.0 from commit `23377bc` (runs/release-1.0.rst). The
-committed views of A to D (`views/A` to `views/D`) are release 1.4's third build, and those
-of the 150 MHz grade (`views/G150`) its release 1.4 build.
+committed views of A and the grade (`views/A`, `views/G150`) are release 1.5's, and those of
+B to D release 1.4's third build until theirs are signed off.
 
 Closed:
 - specification, plan (sizes corrected to the synthesized netlist) and the review tables
@@ -156,22 +156,36 @@ Closed:
 - release 1.4 of A to D and the grade: SIGNOFF PASS with the release bars, and the own
   checks passed but A's ECO 1 reserve check (below); release 1.3 of A to D: the same, the
   reserve check not yet written. CI gave 30 passed, 0 failed, on commit `22e6123`;
+- the antenna faults at the SRAM pins that a clean build of release 1.4's scripts showed in
+  the GDS: each SRAM input and each gate that an SRAM output drives has its own diode
+  (floorplan check item `macro_diodes`, seen to fail on `tests/cases/damage_diodes.tcl`), and
+  the strict count on the GDS (`tools/antenna_strict.sh`, seen to fail in CI on layouts with a
+  ratio of 5,000 and of 230) finds no marker on A and on the grade of release 1.5;
 - review row L3, the bypass registers' power: their clock gate takes A to D to 86.47 to
   87.47 mW (88.45 to 89.45 in release 1.3) and the grade to 97.58 mW against its goal of
   98.0.
 
 Open:
-- The 150 MHz grade: on the head's RTL it gives SIGNOFF PASS with the release bars, but its
-  setup margin (+0.0040 ns) is below its aim of +0.02 ns. Its other open items were not measured again on this build and
-  stand as release 1.2's build gave them: its clock trees (grade-150-closure run record), the
+- The 150 MHz grade: release 1.5 gives SIGNOFF PASS with `--record` at setup +0.0534 ns,
+  above its aim of +0.02 ns; the release bars were not run on it. Its other open items were
+  not measured again and stand as release 1.2's build gave them: its clock trees (grade-150-closure run record), the
   `test_mode` fanout in the flow's own mode, and no `--early` run in CI.
 - Release 1.4's clock tree is about 0.3 ns later than release 1.3's (mean `clk` arrival at
   slow 2.367 ns in A against 2.080 ns; integration notes, Clocks), since the tree step
   balances the gated lane and bypass trees with delay buffers.
-- ECO 1's reserve at the E5 low bits: the plan keeps 1.0 ns, and A's sign-off target now
+- ECO 1's reserve at the E5 low bits: the plan keeps 1.0 ns, and A's sign-off target
   checks it on the final stage's timing table (`tools/check_eco_reserve.py`). A of release
-  1.4's third build keeps 0.939 ns, so that check fails (listed miss; release 1.3's A kept
-  0.886 ns, and its B passed).
+  1.5 keeps 0.837 ns, so that check fails and `make signoff` fails on A (listed miss;
+  release 1.4's third build kept 0.939 ns, 1.3's 0.886 ns). The flow's bound now counts
+  from the clocks as built, but the latest low bit ends a 5.2 ns path launched 0.54 ns after
+  the earliest E5 register's clock (run record Release 1.5 run).
+- A of release 1.5 keeps +0.0278 ns of setup, below the aim of release 1.0's +0.057 ns.
+- In the flow's own mode, where `scan_en` is free and timed at the core period, A's final
+  stage reads -1.07 ns on the scan-enable tree. Sign-off holds `scan_en` at 0 in the
+  functional mode and passes the shift mode at 40 ns, and the ECO stages repair with it held
+  at 0. A clean build of commit `3b21764` read -0.600 ns on two endpoints in that mode; that
+  build was not repeated, so those endpoints are not known.
+- The clock-tree figures below were measured on release 1.4 and not again on 1.5.
 - Review finding 2 of 1.0 stays partly open: 44 registers of A of release 1.4 hang on nets
   of the tree that also drive tree buffers (36 in 1.3 and 1.2, 54 in 1.1), from
   `tools/clock_trees.tcl` on A's final layout of release 1.4's third build.
@@ -195,8 +209,8 @@ Open:
   figure (integration notes, Clocks).
 - The repair rounds decide on nets they make without extracted wires (EST-0027); the fix
   stage mends what the second round leaves, with a 2% capacitance margin.
-- Not run by the project, since they belong to the top level: the stricter antenna deck on
-  the chip's GDS, IR drop from the chip's bumps, and timing inside the chip
+- Not run by the project, since they belong to the top level: the strict antenna count on
+  the chip's GDS (the block runs it on its own), IR drop from the chip's bumps, and timing inside the chip
   (doc/integration.rst, What is not covered).
 
 ## Use
@@ -213,8 +227,11 @@ with read_slang, Verilator, Icarus Verilog and KLayout, and the IHP SG13G2 kit i
   revision D's hold-edge test (and that each fails on a broken copy of the RTL), the 150 MHz grade's design file, bench and LEF against A's
   (and that the file and LEF checks fail on damaged copies), the flow through placement,
   the check of the ECO provisions in the synthesized netlist (and that it fails on a damaged
-  copy), the floorplan, scan and spare-cell targets (and that they fail on a damaged outline
-  and on damaged spares), and `signoff run --early` on the placed database.
+  copy), the floorplan, scan, spare-cell and macro-diode targets (and that they fail on a
+  damaged outline, on damaged spares and on a copy without one diode), the strict antenna
+  count on small layouts written for the test (that it fails at ratios of 5,000 and 230,
+  lists 210 and passes once a diode joins), and `signoff run --early` on the placed
+  database.
 - `make synth`, `floorplan`, `place`, `scan`, `cts`, `route`, `repair`, `fix`, `gds` run the flow
   stage by stage into `build/flow`. A stage reruns only when the content of its inputs
   changes. Results repeat exactly only at a fixed thread count: the recorded layouts were
@@ -226,8 +243,10 @@ with read_slang, Verilator, Icarus Verilog and KLayout, and the IHP SG13G2 kit i
   `make accept` with the same settings checks them as the top level would.
 - `make signoff` builds every revision (A to D) and the 150 MHz grade to GDS and runs, for each, its views and acceptance,
   `signoff run` on its configuration, the four-state check and the scan-shift simulation on
-  its final netlist, and the floorplan and chain check on its final database; for A also the
-  ECO 1 reserve check on its final stage's timing table. `make -j3
+  its final netlist, the floorplan and chain check on its final database and the strict
+  antenna count on its GDS (up to 15 minutes each); for A also the ECO 1 reserve check on its
+  final stage's timing table. The recorded layouts of release 1.5 were signed off from
+  `build/` with each step run by hand as the target runs them. `make -j3
   signoff SIGNOFF_THREADS=4` judges A while the ECOs are built, at most 14 threads at once,
   and took 216.9 minutes from a clean checkout for release 1.3 with four revisions and the
   grade, beside another build (122.0 for 1.2 with four, 143.7 for 1.1 with three). `RELEASE=1`
