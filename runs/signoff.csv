@@ -37,36 +37,36 @@ frd_eco1,bench_frame_cycles,9487
 frd_eco1,bench_tone_latency_cycles,10
 frd_eco1,bench_traffic_from_ns,106572
 frd_eco1,bench_traffic_to_ns,342206
-frd_eco1,cell_area_um2,875998
+frd_eco1,cell_area_um2,887585
 frd_eco1,core_area_um2,4.16766e+06
 frd_eco1,die_area_um2,4.25928e+06
 frd_eco1,excepted_endpoints,446
 frd_eco1,exceptions,27
-frd_eco1,hold_slack_ns,0.045538
+frd_eco1,hold_slack_ns,0.052152
 frd_eco1,max_delays_ns,7.272
 frd_eco1,period_ns,7.272
-frd_eco1,power_mw,87.3271
-frd_eco1,setup_slack_ns,0.101291
+frd_eco1,power_mw,87.6302
+frd_eco1,setup_slack_ns,0.035466
 frd_eco1,synth_cells,55923
 frd_eco1,timed_endpoints,19833
-frd_eco1,wire_length_um,3.096e+06
+frd_eco1,wire_length_um,3.09799e+06
 frd_eco2,bench_frame_cycles,9487
 frd_eco2,bench_tone_latency_cycles,10
 frd_eco2,bench_traffic_from_ns,106572
 frd_eco2,bench_traffic_to_ns,342206
-frd_eco2,cell_area_um2,878636
+frd_eco2,cell_area_um2,890355
 frd_eco2,core_area_um2,4.16766e+06
 frd_eco2,die_area_um2,4.25928e+06
 frd_eco2,excepted_endpoints,462
 frd_eco2,exceptions,27
-frd_eco2,hold_slack_ns,0.04553
+frd_eco2,hold_slack_ns,0.053602
 frd_eco2,max_delays_ns,7.272
 frd_eco2,period_ns,7.272
-frd_eco2,power_mw,87.4641
-frd_eco2,setup_slack_ns,0.089567
+frd_eco2,power_mw,87.7744
+frd_eco2,setup_slack_ns,0.036988
 frd_eco2,synth_cells,55949
 frd_eco2,timed_endpoints,19923
-frd_eco2,wire_length_um,3.11576e+06
+frd_eco2,wire_length_um,3.11828e+06
 frd_eco2a,bench_frame_cycles,9487
 frd_eco2a,bench_tone_latency_cycles,10
 frd_eco2a,bench_traffic_from_ns,106572
@@ -88,16 +88,16 @@ frd_eco3,bench_frame_cycles,9487
 frd_eco3,bench_tone_latency_cycles,10
 frd_eco3,bench_traffic_from_ns,106572
 frd_eco3,bench_traffic_to_ns,342206
-frd_eco3,cell_area_um2,878636
+frd_eco3,cell_area_um2,890355
 frd_eco3,core_area_um2,4.16766e+06
 frd_eco3,die_area_um2,4.25928e+06
 frd_eco3,excepted_endpoints,462
 frd_eco3,exceptions,27
-frd_eco3,hold_slack_ns,0.045548
+frd_eco3,hold_slack_ns,0.052152
 frd_eco3,max_delays_ns,7.272
 frd_eco3,period_ns,7.272
-frd_eco3,power_mw,87.4653
-frd_eco3,setup_slack_ns,0.089567
+frd_eco3,power_mw,87.775
+frd_eco3,setup_slack_ns,0.036681
 frd_eco3,synth_cells,55843
 frd_eco3,timed_endpoints,19927
-frd_eco3,wire_length_um,3.11739e+06
+frd_eco3,wire_length_um,3.11979e+06
