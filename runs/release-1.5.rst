@@ -51,29 +51,45 @@ All in one checkout with ``THREADS=6``, sign-off with ``-j 4 --record``.
   failed sign-off's ``frozen`` check: its repair sized up and moved five of A's cells, three
   on the scan-enable tree and the chain ends, which the flow's mode times at the core period
   (-1.07 ns on A's final layout), and two multiplier gates of
-  ``u_lane1.harmonic[0].update_cos`` and ``update_sin`` on ECO 1's sticky paths.
+  ``u_lane1.harmonic[0].update_cos`` and ``update_sin`` on ECO 1's sticky paths. The
+  second ECO 1, and then ECO 2 and ECO 3, were built by ``make eco1``, ``eco2`` and ``eco3``
+  in turn, each revision's sign-off steps running beside the next stage, and each gave
+  SIGNOFF PASS, 31 passed.
 
 Figures
 -------
 
-From each revision's ``report.json``; release 1.4's in parentheses.
+From each revision's ``report.json``; release 1.4's in parentheses. Every revision was signed
+off with ``signoff run CONFIG -j 4 --record``; the release bars were not run.
 
-==========================================  ===================  ==================
-figure                                      A                    grade
-==========================================  ===================  ==================
-sign-off verdict (--record)                 PASS                 PASS, 30 passed
-power, workload at typical                  86.78 mW (86.47)     97.73 mW (97.58)
-setup, slow                                 +0.0278 ns (+0.0722) +0.0534 ns (+0.0040)
-hold, all corners and modes                 +0.0521 ns (+0.0455) +0.0559 ns (+0.0519)
-strict antenna count on the GDS             0 markers            0 markers
-diodes at the macros                        909                  906
-macro inputs on a tie cell                  2,555                2,558
-farthest diode from its pin                 57.5 um              49.6 um
-ECO 1 reserve at the E5 low bits            0.837 ns (0.939)     none kept
-==========================================  ===================  ==================
+====================================  ==========  ==========  ==========  ==========  ==========
+figure                                A           B           C           D           grade
+====================================  ==========  ==========  ==========  ==========  ==========
+sign-off verdict                      PASS, 30    PASS, 31    PASS, 31    PASS, 31    PASS, 30
+power, workload at typical (mW)       86.78       87.63       87.77       87.77       97.73
+                                      (86.47)     (87.33)     (87.46)     (87.47)     (97.58)
+setup, slow (ns)                      +0.0278     +0.0355     +0.0370     +0.0367     +0.0534
+                                      (+0.0722)   (+0.1013)   (+0.0896)   (+0.0896)   (+0.0040)
+hold, all corners and modes (ns)      +0.0521     +0.0522     +0.0536     +0.0522     +0.0559
+                                      (+0.0455)   (+0.0455)   (+0.0455)   (+0.0455)   (+0.0519)
+clock-pin slew at typical (ps)        85.1        85.6        88.1        88.1        81.2
+cells added, removed, resized, moved  none        184, 10,    140, 2,     0, 0, 0, 0  none
+                                                  2, 0        0, 0
+nets rerouted by the ECO                          827         336         67
+strict antenna count on the GDS       0           0           0           0           0
+diodes at the macros                  909         909         909         909         906
+macro inputs on a tie cell            2,555       2,555       2,555       2,555       2,558
+farthest diode from its pin (um)      57.5        57.5        57.5        57.5        49.6
+scan flops                            4,609       4,645       4,667       4,667       4,609
+``make accept``, worst (ps)           0.5         0.5         0.6         0.5         0.6
+ECO 1 reserve at the E5 low bits      0.837 ns                                        none kept
+                                      (0.939)
+====================================  ==========  ==========  ==========  ==========  ==========
 
-Each passed ``make accept`` (A 0.6 ps, grade 0.6 ps), the four-state check (701 samples),
-the scan shift (4,609 flops on 8 chains) and the floorplan and chain check.
+Each passed the four-state check (701 samples), the scan shift on its 8 chains and the
+floorplan and chain check. The strict count took 787 to 963 s on each of B, C and D. ECO 1's
+repair sized up three cells of A, took one back to keep its place (``eco: 3 cells of the
+previous revision resized, 1 of them taken back``) and kept two that fit in place.
 
 Open
 ----
@@ -88,3 +104,7 @@ Open
   functional mode and times the shift mode at 40 ns, where it passes.
 - The clean build of commit 3b21764 that gave -0.600 ns was not run again here, so which
   endpoints those were is not known.
+- D keeps less than C on both margins, against the aim that D keeps at least C's: setup
+  +0.0367 ns against +0.0370 ns and hold +0.0522 ns against +0.0536 ns. D's worst hold path,
+  ``u_lane0.wb_offset_q[17]`` to ``u_lane0.model0_memory.macro/B_DIN[17]`` at the fast
+  corner, is B's worst at B's figure; ECO 3 rerouted 67 nets.

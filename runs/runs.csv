@@ -71,3 +71,6 @@ g150-signoff-release,87698f8,signoff,0.059,,0.032,0,0,855852,grade-150-closure.r
 release-1.5-A-first-diodes,d7cdd80,final,0.043,0.00,0.110,0,,,release-1.5.rst
 release-1.5-A,d7cdd80,signoff,0.028,,0.052,0,0,883787,release-1.5.rst
 release-1.5-g150,d7cdd80,signoff,0.053,,0.056,0,0,920122,release-1.5.rst
+release-1.5-B,d7cdd80+eco1,signoff,0.035,,0.052,0,0,887585,release-1.5.rst
+release-1.5-C,d7cdd80+eco1+eco2,signoff,0.037,,0.054,0,0,890355,release-1.5.rst
+release-1.5-D,d7cdd80+eco1+eco2+eco3,signoff,0.037,,0.052,0,0,890355,release-1.5.rst

@@ -18,19 +18,21 @@ keep every cell of the previous revision in place. Its build (run record
 runs/release-1.5.rst), signed off with `--record`, gives:
 
 - A: SIGNOFF PASS, 30 passed, 86.78 mW, setup +0.0278 ns; no marker under the strict antenna
-  count; the ECO 1 reserve check fails at 0.837 ns against 1.0 ns (listed below), so `make
-  signoff` still fails on A;
-- B: STATUS_B;
-- C: STATUS_C;
-- D: STATUS_D;
+  count; the ECO 1 reserve check fails at 0.837 ns against 1.0 ns (listed below);
+- B: SIGNOFF PASS, 31 passed, 87.63 mW, setup +0.0355 ns; no marker under the strict count;
+- C: SIGNOFF PASS, 31 passed, 87.77 mW, setup +0.0370 ns; no marker under the strict count;
+- D: SIGNOFF PASS, 31 passed, 87.77 mW, setup +0.0367 ns; no marker under the strict count;
 - the 150 MHz grade: SIGNOFF PASS, 30 passed, 97.73 mW against its goal of 98.0 mW, setup
   +0.0534 ns; no marker under the strict antenna count.
 
-The release bars (`--release`) have not been run on release 1.5 yet.
+**The design is not signed off.** `make signoff` fails on A while A's own check of the
+ECO 1 reserve fails (`signoff/pending`, row `eco_reserve`), although the sign-off command
+passes every revision. The release bars (`--release`) have not been run on release 1.5.
 
 **Release 1.4** builds from commit `f09eebf` (run record runs/release-1.4.rst). It gated the
 clock of each lane's write-back bypass words (commit `d7cdd80`), and A to D and the grade
-gave SIGNOFF PASS with the release bars. A clean build of its scripts (commit `3b21764`)
+gave SIGNOFF PASS with the release bars, but A's ECO 1 reserve check failed at 0.939 ns,
+so release 1.4 was not signed off either. A clean build of its scripts (commit `3b21764`)
 broke the antenna rule at one SRAM address pin in each revision under the strict count (A
 to D at 233 on Metal4, the grade at 257 on Metal3).
 
@@ -38,7 +40,8 @@ to D at 233 on Metal4, the grade at 257 on Metal3).
 that locks again within six cycles of its last sample now computes from the model that the
 earlier samples wrote, and a calibration write that meets the lane's read is held for one
 cycle only. Revisions A to D give SIGNOFF PASS with the release bars (88.45, 89.31, 89.45
-and 89.45 mW against the power goal of 90 mW), and pass the project's own checks. The layouts come from one fresh clone (run record runs/release-1.3.rst): `make -j3
+and 89.45 mW against the power goal of 90 mW), and pass the project's own checks of that
+time; A kept 0.886 ns of the ECO 1 reserve, which the later check fails. The layouts come from one fresh clone (run record runs/release-1.3.rst): `make -j3
 signoff SIGNOFF_THREADS=4 RELEASE=1` at commit `8803004` built them all, and after the ECO
 repair's fanout step was mended (commit `5071da3`) C and D were built again from B's routed
 database in the same folder. The GDS, netlists and timing views of A to D change from
@@ -80,33 +83,33 @@ their groups on A's layout.
 
 The figures come from release 1.5's build (run record runs/release-1.5.rst), each revision
 signed off with `--record`, with release 1.4's figures in parentheses (runs/release-1.4.rst;
-signed off with the release bars). A column left empty is still being built or signed off.
+signed off with the release bars). An empty cell means that the row does not apply to that revision.
 Earlier releases are in runs/release-1.3.rst to runs/release-1.0.rst. The grade's limits
 are those of `signoff/frd_150.limits.toml` (clock 6.666 ns, frame goal 12,500 cycles, power
 98.0 mW), and everything else is the base's.
 
 | target | limit | A (release 1.5) | B (release 1.5) | C (release 1.5) | D (release 1.5) | grade (150 MHz, release 1.5) |
 |---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS (`--record`; release bars not run on 1.5) | **SIGNOFF PASS**, 30 passed | building | building | building | **SIGNOFF PASS**, 30 passed |
-| power, workload at typical | at most 90 mW | **86.78 mW** (86.47) |  |  |  | **97.73 mW** (97.58; goal at most 98.0 mW) |
-| sample to tone word | at most 11 cycles | 10 (10) |  |  |  | 10 (66.7 ns) |
-| strobe to 512th result, ready held | at most 11,458 cycles | 9,487 (9,487) |  |  |  | 9,487 (goal at most 12,500) |
-| setup, slow, routed and extracted, 5% OCV | 0 ns; aim at least 1.0's (A +0.057, B +0.024, C +0.025), D at least C's | +0.0278 ns (+0.0722), below the aim |  |  |  | +0.0534 ns at 6.666 ns (+0.0040; aim +0.02) |
-| hold, all corners and modes | 0 ns; aim at least 1.0's (A +0.029, B +0.028, C +0.029), D at least C's | +0.0521 ns (+0.0455) |  |  |  | +0.0559 ns (+0.0519; aim +0.03) |
-| clock-pin slew at typical | at most 150 ps; aim 140 | 85.1 ps (93.4) |  |  |  | 81.2 ps (81.8) |
-| slew, capacitance, fanout | Liberty and SDC | pass |  |  |  | pass |
-| DRC, LVS, antennas (sign-off) | clean | clean |  |  |  | clean |
-| antennas on the GDS with the macros' own metal (`tools/antenna_strict.sh`) | no ratio over 220 (200 to 220 listed) | 0 markers (one at 233 on release 1.4's scripts) |  |  |  | 0 markers (one at 257 on release 1.4's scripts) |
-| diodes at the macros (floorplan check, item `macro_diodes`) | every SRAM input and every gate an SRAM output drives, within 60 um | 909 diodes, 2,555 inputs on a tie cell, farthest 57.5 um |  |  |  | 906 diodes, 2,558 inputs on a tie cell, farthest 49.6 um |
-| static IR drop | 3% per rail (block budget 1.5%) | 0.10% (0.11%) |  |  |  | 0.11% (0.11%) |
-| cells added, removed, resized, moved (ECO) | at most 200 added and 300 moved; D none |  |  |  |  |  |
-| clock tree, macros, pins, outline | frozen |  |  |  |  | A's pins; LEF equals A's but for its first line |
-| outline box, notch | fixed | 2,608.32 x 1,632.96 um, notch 912.96 x 653.94 um |  |  |  | same |
-| logic cells | specification's estimate about 33,000; plan corrected to the synthesized figure | 52,858 (52,858) |  |  |  | 53,649 (53,649) |
-| spare cells (not in the logic count), in use | plan: 32 groups of 13 spares and 5 ties | 416 and 160 ties, 0 in use |  |  |  | 416 and 160 ties, 0 in use |
-| bench, coverage, mutants | `signoff` bars | pass |  |  |  | pass |
-| views accepted (`make accept`) | 20 ps | 0.5 ps (0.6) |  |  |  | 0.6 ps (0.5) |
-| own checks: four-state, scan shift, floorplan and chains | pass | pass, 4,609 flops (4,609) |  |  |  | pass, 4,609 flops (4,609) |
+| sign-off verdict | SIGNOFF PASS (`--record`; release bars not run on 1.5) | **SIGNOFF PASS**, 30 passed | **SIGNOFF PASS**, 31 passed | **SIGNOFF PASS**, 31 passed | **SIGNOFF PASS**, 31 passed | **SIGNOFF PASS**, 30 passed |
+| power, workload at typical | at most 90 mW | **86.78 mW** (86.47) | **87.63 mW** (87.33) | **87.77 mW** (87.46) | **87.77 mW** (87.47) | **97.73 mW** (97.58; goal at most 98.0 mW) |
+| sample to tone word | at most 11 cycles | 10 (10) | 10 (10) | 10 (10) | 10 (10) | 10 (66.7 ns) |
+| strobe to 512th result, ready held | at most 11,458 cycles | 9,487 (9,487) | 9,487 (9,487) | 9,487 (9,487) | 9,487 (9,487) | 9,487 (goal at most 12,500) |
+| setup, slow, routed and extracted, 5% OCV | 0 ns; aim at least 1.0's (A +0.057, B +0.024, C +0.025), D at least C's | +0.0278 ns (+0.0722), below the aim | +0.0355 ns (+0.1013) | +0.0370 ns (+0.0896) | +0.0367 ns (+0.0896), 0.3 ps under C's | +0.0534 ns at 6.666 ns (+0.0040; aim +0.02) |
+| hold, all corners and modes | 0 ns; aim at least 1.0's (A +0.029, B +0.028, C +0.029), D at least C's | +0.0521 ns (+0.0455) | +0.0522 ns (+0.0455) | +0.0536 ns (+0.0455) | +0.0522 ns (+0.0455), 1.5 ps under C's | +0.0559 ns (+0.0519; aim +0.03) |
+| clock-pin slew at typical | at most 150 ps; aim 140 | 85.1 ps (93.4) | 85.6 ps (93.4) | 88.1 ps (93.5) | 88.1 ps (93.5) | 81.2 ps (81.8) |
+| slew, capacitance, fanout | Liberty and SDC | pass | pass | pass | pass | pass |
+| DRC, LVS, antennas (sign-off) | clean | clean | clean | clean | clean | clean |
+| antennas on the GDS with the macros' own metal (`tools/antenna_strict.sh`) | no ratio over 220 (200 to 220 listed) | 0 markers (one at 233 on release 1.4's scripts) | 0 markers (one at 233 on release 1.4's scripts) | 0 markers (one at 233 on release 1.4's scripts) | 0 markers (one at 233 on release 1.4's scripts) | 0 markers (one at 257 on release 1.4's scripts) |
+| diodes at the macros (floorplan check, item `macro_diodes`) | every SRAM input and every gate an SRAM output drives, within 60 um | 909 diodes, 2,555 inputs on a tie cell, farthest 57.5 um | 909 diodes, 2,555 inputs on a tie cell, farthest 57.5 um | 909 diodes, 2,555 inputs on a tie cell, farthest 57.5 um | 909 diodes, 2,555 inputs on a tie cell, farthest 57.5 um | 906 diodes, 2,558 inputs on a tie cell, farthest 49.6 um |
+| static IR drop | 3% per rail (block budget 1.5%) | 0.10% (0.11%) | 0.10% (0.11%) | 0.10% (0.11%) | 0.10% (0.11%) | 0.11% (0.11%) |
+| cells added, removed, resized, moved (ECO) | at most 200 added and 300 moved; D none |  | 184, 10, 2, 0; 827 nets rerouted (182, 10, 0, 0) | 140, 2, 0, 0; 336 nets rerouted (134, 2, 0, 0) | 0, 0, 0, 0; 67 nets rerouted (0, 0, 0, 0; 71 nets) |  |
+| clock tree, macros, pins, outline | frozen |  | kept | kept | kept | A's pins; LEF equals A's but for its first line |
+| outline box, notch | fixed | 2,608.32 x 1,632.96 um, notch 912.96 x 653.94 um | same | same | same | same |
+| logic cells | specification's estimate about 33,000; plan corrected to the synthesized figure | 52,858 (52,858) | 53,015 (53,015) | 53,032 (53,032) | 52,893 in its synthesis (52,893) | 53,649 (53,649) |
+| spare cells (not in the logic count), in use | plan: 32 groups of 13 spares and 5 ties | 416 and 160 ties, 0 in use | 416 and 160 ties, 0 in use | 416 and 160 ties, 0 in use | 19 in use (core registers 13, APB read 2, each lane's restart window 2) | 416 and 160 ties, 0 in use |
+| bench, coverage, mutants | `signoff` bars | pass | pass | pass | pass | pass |
+| views accepted (`make accept`) | 20 ps | 0.5 ps (0.6) | 0.5 ps (0.6) | 0.6 ps (0.6) | 0.5 ps (0.6) | 0.6 ps (0.5) |
+| own checks: four-state, scan shift, floorplan and chains | pass | pass, 4,609 flops (4,609) | pass, 4,645 flops (4,645) | pass, 4,667 flops (4,667) | pass, 4,667 flops (4,667) | pass, 4,609 flops (4,609) |
 | own check: ECO 1 reserve at the E5 low bits (plan, ECO provisions) | 1.0 ns | **FAIL**, 0.837 ns (0.939) |  |  |  | no reserve kept (plan) |
 
 The cell row: the specification estimates about 33,000 cells, and `HARMONICS` is already at
@@ -118,13 +121,14 @@ they serve later metal-only changes (plan, Spare cells).
 
 ## Status
 
-Release 1.5 (runs/release-1.5.rst): A and the 150 MHz grade signed off with `--record`,
-B, C and D being signed off on its A. Release 1.4 for A to D and the grade
-(runs/release-1.4.rst), buildable from commit `f09eebf`; release 1.3 from commit `5045d07` (runs/release-1.3.rst), release 1.2 from
-commit `91b9139` (runs/release-1.2.rst), release 1.1 from commit `3c064c7`
+Release 1.5 (runs/release-1.5.rst): A to D and the 150 MHz grade give SIGNOFF PASS with
+`--record`, and every own check passes except A's ECO 1 reserve check, so the design is not
+signed off. Release 1.4 for A to D and the grade (runs/release-1.4.rst), buildable from
+commit `f09eebf`; release 1.3 from commit `5045d07` (runs/release-1.3.rst), release 1.2
+from commit `91b9139` (runs/release-1.2.rst), release 1.1 from commit `3c064c7`
 (runs/release-1.1.rst) and release 1.0 from commit `23377bc` (runs/release-1.0.rst). The
-committed views of A and the grade (`views/A`, `views/G150`) are release 1.5's, and those of
-B to D release 1.4's third build until theirs are signed off.
+committed views of A to D and of the grade (`views/A` to `views/D`, `views/G150`) are
+release 1.5's.
 
 Closed:
 - specification, plan (sizes corrected to the synthesized netlist) and the review tables
@@ -147,20 +151,23 @@ Closed:
 - spare cells in the base: 32 groups by region, placed by query after global placement,
   clocked and scanned from the start, counted and their ties checked by the floorplan and
   scan check (which fails on `tests/cases/damage_spares.tcl`'s damaged copy);
-- ECO 1, ECO 2 and ECO 3 made again by their scripts on release 1.4's A, B and C (B 182
-  cells added and 10 removed, C 134 added and 2 removed, each with its repair), with D's 19
-  spares and no cell added, removed, resized or moved; the ECO repair buffers a weak gate on
+- ECO 1, ECO 2 and ECO 3 made again by their scripts on release 1.5's A, B and C (B 184
+  cells added, 10 removed and 2 resized, C 140 added and 2 removed, each with its repair),
+  with D's 19 spares and no cell added, removed, resized or moved; the ECO repair buffers a weak gate on
   a long wire of a path short of its margin, and ECO 3 finds the CTRL read term behind an
   inverted lane enable;
 - hand-off views of A to D, each accepted by `make accept`, and the integration notes;
 - release 1.4 of A to D and the grade: SIGNOFF PASS with the release bars, and the own
   checks passed but A's ECO 1 reserve check (below); release 1.3 of A to D: the same, the
-  reserve check not yet written. CI gave 30 passed, 0 failed, on commit `22e6123`;
+  reserve check not yet written;
+- release 1.5 of A to D and the grade: SIGNOFF PASS with `--record`, and the own checks
+  passed but A's ECO 1 reserve check (below). CI gave 35 passed, 0 failed, on commit
+  `d165cd1`;
 - the antenna faults at the SRAM pins that a clean build of release 1.4's scripts showed in
   the GDS: each SRAM input and each gate that an SRAM output drives has its own diode
   (floorplan check item `macro_diodes`, seen to fail on `tests/cases/damage_diodes.tcl`), and
   the strict count on the GDS (`tools/antenna_strict.sh`, seen to fail in CI on layouts with a
-  ratio of 5,000 and of 230) finds no marker on A and on the grade of release 1.5;
+  ratio of 5,000 and of 230) finds no marker on A to D and on the grade of release 1.5;
 - review row L3, the bypass registers' power: their clock gate takes A to D to 86.47 to
   87.47 mW (88.45 to 89.45 in release 1.3) and the grade to 97.58 mW against its goal of
   98.0.
@@ -175,11 +182,17 @@ Open:
   balances the gated lane and bypass trees with delay buffers.
 - ECO 1's reserve at the E5 low bits: the plan keeps 1.0 ns, and A's sign-off target
   checks it on the final stage's timing table (`tools/check_eco_reserve.py`). A of release
-  1.5 keeps 0.837 ns, so that check fails and `make signoff` fails on A (listed miss;
-  release 1.4's third build kept 0.939 ns, 1.3's 0.886 ns). The flow's bound now counts
-  from the clocks as built, but the latest low bit ends a 5.2 ns path launched 0.54 ns after
-  the earliest E5 register's clock (run record Release 1.5 run).
+  1.5 keeps 0.837 ns, so that check fails, `make signoff` fails on A and the design is not
+  signed off (`signoff/pending`, row `eco_reserve`). Three different bounds in the flow
+  have missed it: with 0.35 ns counted for the E5 registers' setup, 0.939 ns in release 1.4
+  (the best figure) and 0.886 ns in 1.3; with 0.55 ns, 0.684 ns; and counted from the
+  clocks as built, 0.837 ns (run record Release 1.5 run). The latest low bit ends a 5.2 ns path launched 0.54 ns after the
+  earliest E5 register's clock.
 - A of release 1.5 keeps +0.0278 ns of setup, below the aim of release 1.0's +0.057 ns.
+- D of release 1.5 keeps less than C, against the aim that D keeps at least C's margins:
+  setup +0.0367 ns against C's +0.0370 ns and hold +0.0522 ns against C's +0.0536 ns. Its
+  worst hold path (`u_lane0.wb_offset_q[17]` to `B_DIN[17]` of `u_lane0.model0_memory`, fast
+  corner) is B's, at B's figure, after ECO 3 rerouted 67 nets.
 - In the flow's own mode, where `scan_en` is free and timed at the core period, A's final
   stage reads -1.07 ns on the scan-enable tree. Sign-off holds `scan_en` at 0 in the
   functional mode and passes the shift mode at 40 ns, and the ECO stages repair with it held
