@@ -84,7 +84,8 @@ define openroad_stage
 	@! grep -E 'STA-[0-9]+.* (not found|no valid objects)|^\[ERROR' $(FLOW)/logs/$(2).log
 endef
 
-STAGE_COMMON := flow/setup.tcl flow/check_constraints.tcl constraints/frd.sdc flow/macro_diodes.tcl
+STAGE_COMMON := flow/setup.tcl flow/check_constraints.tcl constraints/frd.sdc flow/macro_diodes.tcl \
+	flow/eco_reserve_gate.tcl flow/report_timing.tcl
 
 $(FLOW)/stamps/floorplan: $(FLOW)/results/1_synth.v FORCE
 	$(call stamp,$(STAGE_COMMON) flow/floorplan.tcl $<,"$(TOOL_VERSIONS)" $(GRADE_STAMP))
@@ -123,7 +124,7 @@ $(FLOW)/scan.odb: $(FLOW)/stamps/scan
 scan: $(FLOW)/scan.odb
 
 $(FLOW)/stamps/cts: $(FLOW)/scan.odb FORCE
-	$(call stamp,$(STAGE_COMMON) flow/cts.tcl flow/skew.tcl flow/report_timing.tcl flow/report_clock.tcl $<,"$(TOOL_VERSIONS)" $(GRADE_STAMP))
+	$(call stamp,$(STAGE_COMMON) flow/cts.tcl flow/skew.tcl flow/skew_e5.tcl flow/report_timing.tcl flow/report_clock.tcl $<,"$(TOOL_VERSIONS)" $(GRADE_STAMP))
 
 $(FLOW)/cts.odb: $(FLOW)/stamps/cts
 	$(call openroad_stage,flow/cts.tcl,cts)

@@ -222,10 +222,12 @@ if {$frd_mode eq "flow"} {
 # mode their drivers are bounded as endpoints: the period less the setup uncertainty, 0.55 ns
 # for the E5 registers' setup time at the slow corner (0.46 ns at placement) and the reserve,
 # counted from the launching register's clock as built and against the earliest clock
-# arrival at an E5 register, which is where the flow's table measures the reserve (against
-# the worst E5 register's required time). Before the clock tree the clocks are ideal and
-# both arrivals are zero; after it an E5 register's clock can arrive several tenths of a
-# nanosecond before a launching register's. The discarded bits of a product are the run of
+# arrival at an E5 product register (e5_sin_delta and e5_cos_delta), since the flow's table
+# measures the reserve against the worst E5 register's required time, and the worst E5
+# registers are the product registers at the multipliers' ends. Before the clock tree the
+# clocks are ideal and both arrivals are zero. After it the product registers are clocked
+# late (flow/skew_e5.tcl), and a launching register's clock can still arrive after the
+# earliest of them. The discarded bits of a product are the run of
 # unloaded bits that starts at its lowest unloaded bit, as the flow's timing report reads
 # them. Sign-off's modes carry no
 # such bound. The 150 MHz grade keeps no reserve, because no ECO is planned on its layout.
@@ -258,7 +260,7 @@ if {$frd_mode eq "flow" && ![info exists ::env(FRD_GRADE)]} {
   }
   set e5_clock_arrival 0.0
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    set e5_clock_pins [get_pins -quiet -of_objects [get_cells {u_lane*.e5_* u_lane*.*.e5_*}] -filter "name == CLK"]
+    set e5_clock_pins [get_pins -quiet -of_objects [get_cells {u_lane*.harmonic*.e5_sin_delta* u_lane*.harmonic*.e5_cos_delta*}] -filter "name == CLK"]
     if {![llength $e5_clock_pins]} {
       error "frd.sdc: no E5 register clock pin found"
     }

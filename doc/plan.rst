@@ -573,6 +573,14 @@ inserting it, and the instance in the wrapper stays.
   slow corner (about 0.11 ns at typical, on placement estimates) goes up a size at a time.
   The clock-pin slew stays under 150 ps at the typical corner with room for an ECO's
   loads; the aim is 140 ps or less in every revision.
+- The 96 E5 product registers (``e5_sin_delta``, ``e5_cos_delta``) are clocked late in the
+  base (``flow/skew_e5.tcl``): on each leaf they get a clock of their own behind three
+  sg13g2_buf_4 in a row, beside them, which moves their clock 0.38 to 0.44 ns later at the
+  slow corner on placement estimates. Without it the tree clocked the harmonics' gain copies
+  and Booth digit registers, which launch the update products, up to 0.45 ns after the
+  earliest product register, and that skew took ECO 1's reserve at the low product bits
+  (see ECO provisions). The paths out of them, into the E6 coefficient adders, keep over
+  1.2 ns. The 150 MHz grade clocks registers late by slack instead (150 MHz speed grade).
 - The free-running register tree is balanced with the two lane trees: buffers at its root
   bring its mean register arrival within 0.04 ns of theirs at the slow corner, so that hold
   margin between them does not rest on skew.
@@ -684,8 +692,13 @@ CI check looks for it in the synthesized netlist.
   levels of 4-input OR about 0.3 ns each. In the flow's own mode the SDC bounds the
   drivers of the kept low product bits by their reserve, with 0.55 ns for the E5 registers'
   setup time (0.46 ns at placement), counted from the launching register's clock as built
-  and against the earliest clock arrival at an E5 register once the tree is in; the
-  sign-off modes carry no such bound. E6 keeps its reserve without a bound.
+  and against the earliest clock arrival at an E5 product register once the tree is in; the
+  sign-off modes carry no such bound. The product registers are clocked late (see Clock
+  tree), since the skew between them and the launching registers cannot be won back by
+  sizing. Each stage of A that repairs timing stops when its result keeps less than 1.0 ns
+  there (``flow/eco_reserve_gate.tcl``): the placement and the tree stage on their own
+  timing tables, and each repair and fix round on the extraction of its result, which the
+  next round reads first. E6 keeps its reserve without a bound.
 - Note that a tie cell launches nothing and the low product bits have no load in the base, so
   no sign-off path covers either (the flow's bound above makes the low bits endpoints only
   while the flow repairs). The carry-in's depth through the lookahead is no greater than

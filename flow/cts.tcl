@@ -381,11 +381,12 @@ for {set step 0} {$step <= 4} {incr step} {
 # the cycle after they load, and their paths into E3 are short.
 foreach lane {0 1} {
   set lane_root [lindex $lane_roots $lane]
+  # The tree below the last buffer put in is found from one of its loads, whose pin the
+  # buffer takes over: insert_buffer may give the buffer another name than the one asked
+  # for, and looking it up by that name stopped the tree stage ("invalid command name NULL")
+  # the first time a bypass tree needed a second step.
+  set bypass_net [lane_gate_root $block $lane bypass]
   for {set step 0} {$step <= 4} {incr step} {
-    set bypass_net [lane_gate_root $block $lane bypass]
-    for {set below 0} {$below < $step} {incr below} {
-      set bypass_net [[[$block findInst clkbuf_bypass_balance_${lane}_$below] findITerm X] getNet]
-    }
     set bypass_arrival [mean_register_arrival $bypass_net]
     set lane_arrival [mean_register_arrival $lane_root]
     puts [format "bypass tree balance u_lane%d %d: bypass registers at %.3f ns, lane registers at %.3f ns" \
@@ -395,9 +396,20 @@ foreach lane {0 1} {
     }
     set gate [$block findInst "u_lane$lane.bypass_gate.gate"]
     lassign [[$gate findITerm GCLK] getAvgXY] found x y
+    set load ""
+    foreach iterm [$bypass_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set load $iterm
+        break
+      }
+    }
+    if {$load eq ""} {
+      error "bypass tree of u_lane$lane has no load on [$bypass_net getName]"
+    }
     insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$bypass_net getName]] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name clkbuf_bypass_balance_${lane}_$step -net_name clknet_bypass_balance_${lane}_$step
+    set bypass_net [$load getNet]
     estimate_parasitics -placement
   }
 }
@@ -594,6 +606,8 @@ foreach entry $macro_pins {
 
 if {[info exists ::env(FRD_GRADE)] && $::env(FRD_GRADE) eq "150"} {
   source $::env(FRD_ROOT)/flow/skew.tcl
+} else {
+  source $::env(FRD_ROOT)/flow/skew_e5.tcl
 }
 
 # PROPAGATED CLOCKS
@@ -698,3 +712,5 @@ write_db $::env(FLOW_DIR)/cts.odb
 # REPORTS
 source $::env(FRD_ROOT)/flow/report_timing.tcl
 source $::env(FRD_ROOT)/flow/report_clock.tcl
+source $::env(FRD_ROOT)/flow/eco_reserve_gate.tcl
+eco_reserve_gate $table_file

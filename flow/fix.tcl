@@ -69,6 +69,13 @@ proc read_corner_spefs_margin {spef margin} {
 # the result still meets the limits.
 read_corner_spefs_margin $::env(FLOW_DIR)/$fix_in.spef 0.02
 read_constraints_on_parasitics
+# The input's timing table on that extraction: the round before must keep ECO 1's reserve
+# (flow/eco_reserve_gate.tcl).
+set stage_name ${fix_in}_extracted
+source $::env(FRD_ROOT)/flow/report_timing.tcl
+source $::env(FRD_ROOT)/flow/eco_reserve_gate.tcl
+eco_reserve_gate $table_file
+set stage_name $fix_out
 source $::env(FRD_ROOT)/flow/electrical.tcl
 
 set block [ord::get_db_block]

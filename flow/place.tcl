@@ -125,3 +125,5 @@ write_db $::env(FLOW_DIR)/place.odb
 
 # REPORTS
 source $::env(FRD_ROOT)/flow/report_timing.tcl
+source $::env(FRD_ROOT)/flow/eco_reserve_gate.tcl
+eco_reserve_gate $table_file

@@ -27,6 +27,14 @@ read_corner_spefs $::env(FLOW_DIR)/$repair_in.spef
 read_constraints_on_parasitics
 set stage_name ${repair_in}_extracted
 source $::env(FRD_ROOT)/flow/report_clock.tcl
+# The input's timing table on its extraction; the previous repair round's result must keep
+# ECO 1's reserve (flow/eco_reserve_gate.tcl). The routed database before the first round
+# is only reported: the first round repairs it.
+source $::env(FRD_ROOT)/flow/report_timing.tcl
+if {$repair_in ne "route"} {
+  source $::env(FRD_ROOT)/flow/eco_reserve_gate.tcl
+  eco_reserve_gate $table_file
+}
 
 set block [ord::get_db_block]
 remove_fillers

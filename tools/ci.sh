@@ -125,6 +125,13 @@ step eco_reserve_short expect_failure_with "^ECO RESERVE FAIL: E5 low bits keep 
     tools/check_eco_reserve.py tests/cases/stages_reserve_short.csv
 step eco_reserve_missing expect_failure_with "^ECO RESERVE FAIL: .* has 0 rows E5_low_bits" \
     tools/check_eco_reserve.py tests/cases/stages_reserve_missing.csv
+# The stage gate that the base's placement, tree and repair stages run on their own tables
+# (flow/eco_reserve_gate.tcl), on the same tables.
+step reserve_gate tclsh tools/reserve_gate.tcl tests/cases/stages_reserve_kept.csv
+step reserve_gate_short expect_failure_with "^STAGE GATE FAIL: ECO 1 reserve: stages_reserve_short.csv keeps 0.413 ns at the E5 low bits, below 1.000 ns" \
+    tclsh tools/reserve_gate.tcl tests/cases/stages_reserve_short.csv
+step reserve_gate_missing expect_failure_with "^STAGE GATE FAIL: ECO 1 reserve: .* has 0 rows E5_low_bits" \
+    tclsh tools/reserve_gate.tcl tests/cases/stages_reserve_missing.csv
 
 # STRICT ANTENNA CHECK
 # The check that each revision's sign-off target runs on its GDS, here on small layouts
