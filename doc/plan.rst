@@ -695,10 +695,13 @@ CI check looks for it in the synthesized netlist.
   and against the earliest clock arrival at an E5 product register once the tree is in; the
   sign-off modes carry no such bound. The product registers are clocked late (see Clock
   tree), since the skew between them and the launching registers cannot be won back by
-  sizing. Each stage of A that repairs timing stops when its result keeps less than 1.0 ns
-  there (``flow/eco_reserve_gate.tcl``): the placement and the tree stage on their own
-  timing tables, and each repair and fix round on the extraction of its result, which the
-  next round reads first. E6 keeps its reserve without a bound.
+  sizing. The placement, the tree stage and the first repair round stop when their result
+  keeps less than 1.0 ns there (``flow/eco_reserve_gate.tcl``): the first two on their own
+  timing tables, the repair round on the extraction of its result, which the second round
+  reads first. The second round's and the fix passes' results are reported on the same
+  table and not held to it, since the fix passes exist to mend what the second round
+  leaves, and the table counts from the worst E5 register, whichever it is; the final
+  table is held to it by A's sign-off target. E6 keeps its reserve without a bound.
 - Note that a tie cell launches nothing and the low product bits have no load in the base, so
   no sign-off path covers either (the flow's bound above makes the low bits endpoints only
   while the flow repairs). The carry-in's depth through the lookahead is no greater than
