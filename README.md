@@ -8,26 +8,37 @@ next tone-frequency word. Once per ramp the block converts each channel's fundam
 phase and amplitude and streams the 512 results. It is one flat block, `frd`, in IHP SG13G2
 at 137.5 MHz, with ten two-port 256x32 SRAM macros in an L-shaped outline.
 
-**Release 1.5** keeps release 1.4's RTL and mends two faults of its layouts. Every SRAM
-input and every gate that an SRAM output drives now has an antenna diode of its own
-(plan, Antennas at the macros), since the GDS broke the antenna rule at one SRAM address
-pin in each revision once the macros' own metal was counted, and each revision's sign-off
-target runs that stricter antenna count on its GDS (`tools/antenna_strict.sh`). The flow's
-bound that keeps ECO 1's reserve now counts from the clocks as built, and the ECO stages
-keep every cell of the previous revision in place. Its build (run record
-runs/release-1.5.rst), signed off with `--record`, gives:
+**Release 1.6** keeps release 1.5's RTL and mends revision A's ECO 1 reserve at the update
+products' discarded low bits (plan, ECO provisions), which release 1.5's A missed at 0.837
+ns against 1.0 ns. The base now clocks its 96 E5 product registers late, behind three
+sg13g2_buf_4 on each of their leaves (plan, Clock tree), since the tree had clocked the
+registers that launch the update products up to 0.45 ns after them and the repair could not
+win that back by sizing. The flow's bound on the low bits counts from the product registers,
+and the placement, the tree stage and the first repair round stop when their result keeps
+less than 1.0 ns there (`flow/eco_reserve_gate.tcl`). Its build (run record
+runs/release-1.6.rst), from the scripts of commit `4acdf7f`, gives:
 
-- A: SIGNOFF PASS, 30 passed, 86.78 mW, setup +0.0278 ns; no marker under the strict antenna
-  count; the ECO 1 reserve check fails at 0.837 ns against 1.0 ns (listed below);
-- B: SIGNOFF PASS, 31 passed, 87.63 mW, setup +0.0355 ns; no marker under the strict count;
-- C: SIGNOFF PASS, 31 passed, 87.77 mW, setup +0.0370 ns; no marker under the strict count;
-- D: SIGNOFF PASS, 31 passed, 87.77 mW, setup +0.0367 ns; no marker under the strict count;
-- the 150 MHz grade: SIGNOFF PASS, 30 passed, 97.73 mW against its goal of 98.0 mW, setup
-  +0.0534 ns; no marker under the strict antenna count.
+- A: its ECO 1 reserve check passes at 1.049 ns on the final stage's table (0.837 ns in
+  release 1.5), and the flow's tables keep at least 1.0 ns at the placement (1.242 ns),
+  the tree stage (1.135 ns) and the first repair round (1.042 ns). A sign-off run of A
+  alone, before the `make signoff` run (`signoff run signoff/frd.toml -j 4`), gave SIGNOFF
+  PASS, 31 passed, 87.24 mW, setup +0.1493 ns, hold +0.0467 ns;
+- B, C and D, made again by ECO 1, 2 and 3 on that A: 164 cells added and 10 removed in B,
+  107 added and 2 removed in C, 19 spares in use and no cell added in D; no cell of the
+  previous revision resized;
+- the grade, built again: none of the changes acts on it, and release 1.5's committed views
+  pass `make accept` against its new layout (0.5 to 0.6 ps).
 
-**The design is not signed off.** `make signoff` fails on A while A's own check of the
-ECO 1 reserve fails (`signoff/pending`, row `eco_reserve`), although the sign-off command
-passes every revision. The release bars (`--release`) have not been run on release 1.5.
+**The design is not signed off yet.** At this commit the `make signoff` run that judges
+release 1.6 has not ended: a first one with five revisions at once ran out of memory
+(sign-off of B and of the grade killed), and it was started again with `-j3
+SIGNOFF_THREADS=4`. `signoff/pending` keeps the row `eco_reserve` until one run gives
+SIGNOFF PASS at every level with A's check passing.
+
+**Release 1.5** builds from commit `a20f94e` (run record runs/release-1.5.rst). It gave
+each SRAM input and each gate that an SRAM output drives a diode of its own, and A to D and
+the grade gave SIGNOFF PASS with `--record`, but A's ECO 1 reserve check failed at 0.837 ns,
+so release 1.5 was not signed off.
 
 **Release 1.4** builds from commit `f09eebf` (run record runs/release-1.4.rst). It gated the
 clock of each lane's write-back bypass words (commit `d7cdd80`), and A to D and the grade
@@ -81,8 +92,10 @@ their groups on A's layout.
 
 ## Targets and results
 
-The figures come from release 1.5's build (run record runs/release-1.5.rst), each revision
-signed off with `--record`, with release 1.4's figures in parentheses (runs/release-1.4.rst;
+Until release 1.6's `make signoff` run has ended, the table gives release 1.5's figures; of
+release 1.6 it has only A's reserve (last row) and the figures above. The figures come from
+release 1.5's build (run record runs/release-1.5.rst), each revision signed off with
+`--record`, with release 1.4's figures in parentheses (runs/release-1.4.rst;
 signed off with the release bars). An empty cell means that the row does not apply to that revision.
 Earlier releases are in runs/release-1.3.rst to runs/release-1.0.rst. The grade's limits
 are those of `signoff/frd_150.limits.toml` (clock 6.666 ns, frame goal 12,500 cycles, power
@@ -110,7 +123,7 @@ are those of `signoff/frd_150.limits.toml` (clock 6.666 ns, frame goal 12,500 cy
 | bench, coverage, mutants | `signoff` bars | pass | pass | pass | pass | pass |
 | views accepted (`make accept`) | 20 ps | 0.5 ps (0.6) | 0.5 ps (0.6) | 0.6 ps (0.6) | 0.5 ps (0.6) | 0.6 ps (0.5) |
 | own checks: four-state, scan shift, floorplan and chains | pass | pass, 4,609 flops (4,609) | pass, 4,645 flops (4,645) | pass, 4,667 flops (4,667) | pass, 4,667 flops (4,667) | pass, 4,609 flops (4,609) |
-| own check: ECO 1 reserve at the E5 low bits (plan, ECO provisions) | 1.0 ns | **FAIL**, 0.837 ns (0.939) |  |  |  | no reserve kept (plan) |
+| own check: ECO 1 reserve at the E5 low bits (plan, ECO provisions) | 1.0 ns | **FAIL**, 0.837 ns (0.939); release 1.6: pass, 1.049 ns |  |  |  | no reserve kept (plan) |
 
 The cell row: the specification estimates about 33,000 cells, and `HARMONICS` is already at
 its lowest value. The eight multipliers of each lane take 12,802 cells, and the lanes'
@@ -121,14 +134,15 @@ they serve later metal-only changes (plan, Spare cells).
 
 ## Status
 
-Release 1.5 (runs/release-1.5.rst): A to D and the 150 MHz grade give SIGNOFF PASS with
-`--record`, and every own check passes except A's ECO 1 reserve check, so the design is not
-signed off. Release 1.4 for A to D and the grade (runs/release-1.4.rst), buildable from
-commit `f09eebf`; release 1.3 from commit `5045d07` (runs/release-1.3.rst), release 1.2
-from commit `91b9139` (runs/release-1.2.rst), release 1.1 from commit `3c064c7`
-(runs/release-1.1.rst) and release 1.0 from commit `23377bc` (runs/release-1.0.rst). The
-committed views of A to D and of the grade (`views/A` to `views/D`, `views/G150`) are
-release 1.5's.
+Release 1.6 (runs/release-1.6.rst): A, B, C, D and the grade are built from the scripts of
+commit `4acdf7f`, A's ECO 1 reserve check passes at 1.049 ns and a sign-off run of A alone
+gives SIGNOFF PASS; the `make signoff` run that judges all five has not ended at this
+commit, so the design is not signed off. The committed views of A to D are release 1.6's,
+those of the grade release 1.5's. Release 1.5 for A to D and the grade
+(runs/release-1.5.rst), buildable from commit `a20f94e`; release 1.4 from commit `f09eebf`
+(runs/release-1.4.rst); release 1.3 from commit `5045d07` (runs/release-1.3.rst), release
+1.2 from commit `91b9139` (runs/release-1.2.rst), release 1.1 from commit `3c064c7`
+(runs/release-1.1.rst) and release 1.0 from commit `23377bc` (runs/release-1.0.rst).
 
 Closed:
 - specification, plan (sizes corrected to the synthesized netlist) and the review tables
@@ -181,20 +195,27 @@ Open:
   slow 2.367 ns in A against 2.080 ns; integration notes, Clocks), since the tree step
   balances the gated lane and bypass trees with delay buffers.
 - ECO 1's reserve at the E5 low bits: the plan keeps 1.0 ns, and A's sign-off target
-  checks it on the final stage's timing table (`tools/check_eco_reserve.py`). A of release
-  1.5 keeps 0.837 ns, so that check fails, `make signoff` fails on A and the design is not
-  signed off (`signoff/pending`, row `eco_reserve`). Three different bounds in the flow
-  have missed it: with 0.35 ns counted for the E5 registers' setup, 0.939 ns in release 1.4
-  (the best figure) and 0.886 ns in 1.3; with 0.55 ns, 0.684 ns; and counted from the
-  clocks as built, 0.837 ns (run record Release 1.5 run). The latest low bit ends a 5.2 ns path launched 0.54 ns after the
-  earliest E5 register's clock.
-- A of release 1.5 keeps +0.0278 ns of setup, below the aim of release 1.0's +0.057 ns.
+  checks it on the final stage's timing table (`tools/check_eco_reserve.py`). Release 1.6's
+  A keeps 1.049 ns, so the check passes; the row `eco_reserve` stays in `signoff/pending`
+  until one `make signoff` run gives SIGNOFF PASS at every level with it. Release 1.5's A
+  kept 0.837 ns, 1.4's 0.939 ns and 1.3's 0.886 ns.
+- ECO 1's guard and sticky flops join the nearest leaf with a free sink (plan, ECO
+  provisions), and in B of release 1.6 11 of the 32 beside the products joined ordinary
+  leaves rather than the late clocks of the product registers, so their paths do not get
+  the late clock's time (B's eco1 log).
+- The flow's tables of the second repair round's and the first fix pass's results are
+  reported and not held to the reserve; in A of release 1.6 the second round's result read
+  0.647 ns while a rerouted net left E5 at -1.22 ns, and the fix pass mended it (1.023 ns).
+- A of release 1.5 keeps +0.0278 ns of setup, below the aim of release 1.0's +0.057 ns;
+  release 1.6's A gave +0.1493 ns in its sign-off run alone.
 - D of release 1.5 keeps less than C, against the aim that D keeps at least C's margins:
   setup +0.0367 ns against C's +0.0370 ns and hold +0.0522 ns against C's +0.0536 ns. Its
   worst hold path (`u_lane0.wb_offset_q[17]` to `B_DIN[17]` of `u_lane0.model0_memory`, fast
   corner) is B's, at B's figure, after ECO 3 rerouted 67 nets.
-- In the flow's own mode, where `scan_en` is free and timed at the core period, A's final
-  stage reads -1.07 ns on the scan-enable tree. Sign-off holds `scan_en` at 0 in the
+- In the flow's own mode, where `scan_en` and `test_mode` are free and timed at the core
+  period, A's final stage reads -1.07 ns on the scan-enable tree in release 1.5, and -1.094
+  ns from `test_mode` to `scan_out[4]` and -0.826 ns to a bypass gate's enable in release
+  1.6. Sign-off holds `scan_en` at 0 in the
   functional mode and passes the shift mode at 40 ns, and the ECO stages repair with it held
   at 0. A clean build of commit `3b21764` read -0.600 ns on two endpoints in that mode; that
   build was not repeated, so those endpoints are not known.
