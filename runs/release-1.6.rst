@@ -101,5 +101,13 @@ Sign-off
 - A first ``make -j5 signoff SIGNOFF_THREADS=3 SIGNOFF_FLAGS=--record`` ran out of memory:
   the kernel killed the sign-off runs of B and of the grade (48 GB, five runs at once). It
   was stopped, and ``make -j3 signoff SIGNOFF_THREADS=4 SIGNOFF_FLAGS=--record`` started
-  again from the same ``build/``.
+  again from the same ``build/``. A 24 GB swap file was added to the machine while it ran,
+  with 1 GB of memory left.
+- In that run: A SIGNOFF PASS frd, 30 passed (87.24 mW, setup +0.1493 ns, hold +0.0467 ns,
+  the same figures as alone), views accepted (0.5, 0.5, 0.4 ps), four-state check, scan shift
+  (4,609 flops), strict antenna count (no marker, 807 s) and ECO RESERVE PASS at 1.049 ns.
+  B SIGNOFF PASS frd_eco1, 31 passed: 88.08 mW, setup +0.1269 ns, hold +0.0468 ns, 178 cells
+  added, 10 removed, 0 resized, 0 moved, 648 nets rerouted; views accepted (0.5 ps), scan
+  shift 4,645 flops, strict count no marker. The grade SIGNOFF PASS frd_150, 30 passed,
+  97.73 mW, setup +0.0534 ns, hold +0.0559 ns, release 1.5's figures.
 

@@ -18,22 +18,24 @@ and the placement, the tree stage and the first repair round stop when their res
 less than 1.0 ns there (`flow/eco_reserve_gate.tcl`). Its build (run record
 runs/release-1.6.rst), from the scripts of commit `4acdf7f`, gives:
 
-- A: its ECO 1 reserve check passes at 1.049 ns on the final stage's table (0.837 ns in
-  release 1.5), and the flow's tables keep at least 1.0 ns at the placement (1.242 ns),
-  the tree stage (1.135 ns) and the first repair round (1.042 ns). A sign-off run of A
-  alone, before the `make signoff` run (`signoff run signoff/frd.toml -j 4`), gave SIGNOFF
-  PASS, 31 passed, 87.24 mW, setup +0.1493 ns, hold +0.0467 ns;
-- B, C and D, made again by ECO 1, 2 and 3 on that A: 164 cells added and 10 removed in B,
-  107 added and 2 removed in C, 19 spares in use and no cell added in D; no cell of the
-  previous revision resized;
-- the grade, built again: none of the changes acts on it, and release 1.5's committed views
-  pass `make accept` against its new layout (0.5 to 0.6 ps).
+- A: SIGNOFF PASS, 30 passed, 87.24 mW, setup +0.1493 ns, hold +0.0467 ns; its ECO 1
+  reserve check passes at 1.049 ns on the final stage's table (0.837 ns in release 1.5), and
+  the flow's tables keep at least 1.0 ns at the placement (1.242 ns), the tree stage (1.135
+  ns) and the first repair round (1.042 ns); no marker under the strict antenna count;
+- B: SIGNOFF PASS, 31 passed, 88.08 mW, setup +0.1269 ns, hold +0.0468 ns; 178 cells added,
+  10 removed, none resized or moved; no marker under the strict count;
+- the grade, built again: none of the changes acts on it, and it gives release 1.5's figures
+  (SIGNOFF PASS, 30 passed, 97.73 mW, setup +0.0534 ns, hold +0.0559 ns); release 1.5's
+  committed views pass `make accept` against it (0.5 to 0.6 ps);
+- C and D, made again by ECO 2 and ECO 3 (107 cells added and 2 removed in C, 19 spares in
+  use and no cell added in D): their sign-off in the same run has not ended at this commit.
 
-**The design is not signed off yet.** At this commit the `make signoff` run that judges
-release 1.6 has not ended: a first one with five revisions at once ran out of memory
-(sign-off of B and of the grade killed), and it was started again with `-j3
-SIGNOFF_THREADS=4`. `signoff/pending` keeps the row `eco_reserve` until one run gives
-SIGNOFF PASS at every level with A's check passing.
+**The design is not signed off yet.** At this commit the `make -j3 signoff
+SIGNOFF_THREADS=4 SIGNOFF_FLAGS=--record` run that judges release 1.6 has judged A and B,
+with every step passing, and the grade up to its strict antenna count, and goes on with C
+and D. A first run with five
+revisions at once ran out of memory (the sign-off of B and of the grade killed).
+`signoff/pending` keeps the row `eco_reserve` until the whole run has passed.
 
 **Release 1.5** builds from commit `a20f94e` (run record runs/release-1.5.rst). It gave
 each SRAM input and each gate that an SRAM output drives a diode of its own, and A to D and
