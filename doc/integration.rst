@@ -94,8 +94,11 @@ pins and leaves 1.5% to the chip's grid down to them.
 
 On the workload at the typical corner, the block draws 86.47 mW in A, 87.33 mW in B and
 87.46 mW in C and 87.47 mW in D of release 1.4 (sign-off's power check, run record Release
-1.4 run). Release 1.5's A draws 86.78 mW, B 87.63 mW, C and D 87.77 mW and its grade
-97.73 mW (run record Release 1.5 run). Release 1.3's layouts drew
+1.4 run). Release 1.5's A drew 86.78 mW, B 87.63 mW, C and D 87.77 mW and its grade
+97.73 mW (run record Release 1.5 run). Release 1.6's A draws 87.24 mW, B 88.08 mW, C and D
+88.23 mW and its grade 97.73 mW (run record Release 1.6 run). A draws 0.46 mW more than in release 1.5;
+that run did not split the difference between the 111 buffers that clock the E5 product
+registers late and the rest. Release 1.3's layouts drew
 88.5 mW in A, 89.3 mW in B, 89.45 mW in C and 89.45 mW in D, and release 1.2's 84.7, 85.6 and
 85.7 mW: the lanes' write-back forwarding of release 1.3 added 3.8 mW, most of it in bypass
 registers that loaded in every cycle (run record Lane macro access), and release 1.4 gives
@@ -123,10 +126,11 @@ pclk   fast       0.20            0.32            0.20, 0.21      0.20, 0.28
 =====  =========  ==============  ==============  ==============  ==============
 
 These are revision A's figures of release 1.4 (rise edge). The committed views of A to D
-are release 1.5's, whose clock paths were not read into this table. Release 1.4's views of
+are release 1.6's, whose clock paths were not read into this table. Release 1.4's views of
 B, C and D gave the same figures to 4 ps. Sign-off's mean ``clk`` arrival at slow was 2.367
 ns in A, 2.368 ns in B and 2.370 ns in D of release 1.4 (release 1.3: 2.080 ns in A), and
-is 2.308 ns in A, 2.307 ns in B and 2.309 ns in C and D of release 1.5. The tree of release 1.4 is later by about
+was 2.308 ns in A, 2.307 ns in B and 2.309 ns in C and D of release 1.5, and is 2.333 ns
+in A, 2.336 ns in B, 2.339 ns in C and 2.340 ns in D of release 1.6. The tree of release 1.4 is later by about
 0.3 ns: its builder balances the lane trees, behind their clock gates, against the
 free-running tree with delay buffers. The ``pclk`` registers' own arrivals at slow lie from
 0.681 to 0.983 ns, mean 0.729 ns (``tools/clock_trees.tcl`` on A's final layout), partly
@@ -422,8 +426,9 @@ What is not covered
 - No top-level floorplan, power grid or route has read the LEF yet.
 - The views describe functional mode. Shift mode is given by ``frd_shift.sdc`` and the
   netlist with its SPEF.
-- The views of A to D and the grade were accepted by ``make accept`` on their own layouts
-  of release 1.5 (worst difference 0.5 to 0.6 ps, run record Release 1.5 run).
+- The views of A to D were accepted by ``make accept`` on their own layouts of release 1.6,
+  and the grade's views of release 1.5 on its layout of release 1.6 (worst difference 0.5 to
+  0.6 ps, run record Release 1.6 run).
 - Sign-off times the functional and shift modes only, and checks clock-domain crossings in
   functional mode only. The capture cycle of a scan test (``scan_en`` at 0, ``test_mode`` at
   1) has no mode of its own.

@@ -715,7 +715,10 @@ CI check looks for it in the synthesized netlist.
   leaves of the E5 product registers and of both sides of the status synchronizer keep at
   most 6 sinks, two spare for the ECOs; all other leaves take up to 8, and the E6 flags join
   the nearest leaf with a free sink. The clock stage prints how many sinks it moved to keep
-  the provision, and the ECO logs record the leaf that each new flop joins.
+  the provision, and the ECO logs record the leaf that each new flop joins. The product
+  registers' late clocks (see Clock tree) are such leaves, but the rule takes the nearest
+  one: in B of release 1.6, 21 of the 32 guard and sticky flops beside the update products
+  joined a late clock and 11 an ordinary leaf.
 - New flops join the scan chain of their leaf, and the scan shift simulation is run again on
   each ECO revision.
 

@@ -1,10 +1,11 @@
 # ECO 1 RESERVE AT EACH STAGE, BASE
 # The plan (ECO provisions) keeps 1.0 ns of setup slack at the update products' discarded
 # low bits. Revision A's sign-off target checks it on the final stage's timing table
-# (tools/check_eco_reserve.py), and each stage of A that repairs timing stops here when its
-# own result misses it, so that a miss is seen at the stage that makes it: the placement and
-# the tree stage on their own tables, and each repair and fix round on the extraction of its
-# result, which the next round reads first. The 150 MHz grade keeps no reserve.
+# (tools/check_eco_reserve.py), and the stages of A that repair timing for it stop here when
+# their own result misses it, so that a miss is seen at the stage that makes it: the
+# placement and the tree stage on their own tables, and the first repair round on the
+# extraction of its result, which the second round reads first. The second round's and the
+# fix passes' results are only reported (flow/fix.tcl). The 150 MHz grade keeps no reserve.
 proc eco_reserve_gate {table_file {reserve 1.0}} {
   if {[info exists ::env(FRD_GRADE)]} {
     return

@@ -103,11 +103,43 @@ Sign-off
   was stopped, and ``make -j3 signoff SIGNOFF_THREADS=4 SIGNOFF_FLAGS=--record`` started
   again from the same ``build/``. A 24 GB swap file was added to the machine while it ran,
   with 1 GB of memory left.
-- In that run: A SIGNOFF PASS frd, 30 passed (87.24 mW, setup +0.1493 ns, hold +0.0467 ns,
-  the same figures as alone), views accepted (0.5, 0.5, 0.4 ps), four-state check, scan shift
-  (4,609 flops), strict antenna count (no marker, 807 s) and ECO RESERVE PASS at 1.049 ns.
-  B SIGNOFF PASS frd_eco1, 31 passed: 88.08 mW, setup +0.1269 ns, hold +0.0468 ns, 178 cells
-  added, 10 removed, 0 resized, 0 moved, 648 nets rerouted; views accepted (0.5 ps), scan
-  shift 4,645 flops, strict count no marker. The grade SIGNOFF PASS frd_150, 30 passed,
-  97.73 mW, setup +0.0534 ns, hold +0.0559 ns, release 1.5's figures.
+- In that run, from each revision's ``report.json`` (release 1.5's figures in parentheses):
 
+====================================  ==========  ==========  ==========  ==========  ==========
+figure                                A           B           C           D           grade
+====================================  ==========  ==========  ==========  ==========  ==========
+sign-off verdict                      PASS, 30    PASS, 31    PASS, 31    PASS, 31    PASS, 30
+power, workload at typical (mW)       87.24       88.08       88.23       88.23       97.73
+                                      (86.78)     (87.63)     (87.77)     (87.77)     (97.73)
+setup, slow (ns)                      +0.1493     +0.1269     +0.1168     +0.1167     +0.0534
+                                      (+0.0278)   (+0.0355)   (+0.0370)   (+0.0367)   (+0.0534)
+hold, all corners and modes (ns)      +0.0467     +0.0468     +0.0468     +0.0468     +0.0559
+                                      (+0.0521)   (+0.0522)   (+0.0536)   (+0.0522)   (+0.0559)
+clock-pin slew at typical (ps)        84.0        84.2        85.3        85.3        81.2
+mean ``clk`` arrival at slow (ns)     2.333       2.336       2.339       2.340       2.378
+cells added, removed, resized, moved              178, 10,    141, 2,     0, 0, 0, 0
+                                                  0, 0        0, 0
+nets rerouted by the ECO                          648         354         73
+strict antenna count on the GDS       0           0           0           0           0
+diodes at the macros                  910         910         910         910         906
+scan flops                            4,609       4,645       4,667       4,667       4,609
+``make accept``, worst (ps)           0.5         0.5         0.6         0.6         0.6
+ECO 1 reserve at the E5 low bits      1.049 ns                                        none kept
+                                      (0.837)
+====================================  ==========  ==========  ==========  ==========  ==========
+
+  Each also passed the four-state check (701 samples) and the floorplan and chain check in
+  the same run, and A's ECO 1 reserve check passed (``ECO RESERVE PASS: E5 low bits keep
+  1.049 ns``). The grade's layout gives release 1.5's figures to the last digit.
+- The release bars (``--release``) were not run.
+
+Open
+----
+
+- ECO 1's guard and sticky flops join the nearest leaf with a free sink: 11 of the 32 beside
+  the update products joined ordinary leaves, whose clocks come about 0.4 ns before the
+  product registers'. B still keeps +0.1269 ns of setup.
+- D keeps less than C, against the aim that D keeps at least C's margins: setup 0.1 ps and
+  hold 0.005 ps under C's.
+- The reserve's margin is small: 1.049 ns on the final table, and 0.933 ns on the routed
+  layout before the first repair round.

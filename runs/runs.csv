@@ -74,3 +74,8 @@ release-1.5-g150,d7cdd80,signoff,0.053,,0.056,0,0,920122,release-1.5.rst
 release-1.5-B,d7cdd80+eco1,signoff,0.035,,0.052,0,0,887585,release-1.5.rst
 release-1.5-C,d7cdd80+eco1+eco2,signoff,0.037,,0.054,0,0,890355,release-1.5.rst
 release-1.5-D,d7cdd80+eco1+eco2+eco3,signoff,0.037,,0.052,0,0,890355,release-1.5.rst
+release-1.6-A,d7cdd80,signoff,0.149,,0.047,0,0,885953,release-1.6.rst
+release-1.6-g150,d7cdd80,signoff,0.053,,0.056,0,0,920122,release-1.6.rst
+release-1.6-B,d7cdd80+eco1,signoff,0.127,,0.047,0,0,889629,release-1.6.rst
+release-1.6-C,d7cdd80+eco1+eco2,signoff,0.117,,0.047,0,0,892462,release-1.6.rst
+release-1.6-D,d7cdd80+eco1+eco2+eco3,signoff,0.117,,0.047,0,0,892462,release-1.6.rst

@@ -21,21 +21,26 @@ runs/release-1.6.rst), from the scripts of commit `4acdf7f`, gives:
 - A: SIGNOFF PASS, 30 passed, 87.24 mW, setup +0.1493 ns, hold +0.0467 ns; its ECO 1
   reserve check passes at 1.049 ns on the final stage's table (0.837 ns in release 1.5), and
   the flow's tables keep at least 1.0 ns at the placement (1.242 ns), the tree stage (1.135
-  ns) and the first repair round (1.042 ns); no marker under the strict antenna count;
-- B: SIGNOFF PASS, 31 passed, 88.08 mW, setup +0.1269 ns, hold +0.0468 ns; 178 cells added,
-  10 removed, none resized or moved; no marker under the strict count;
+  ns) and the first repair round (1.042 ns);
+- B: SIGNOFF PASS, 31 passed, 88.08 mW, setup +0.1269 ns; 178 cells added, 10 removed, none
+  resized or moved;
+- C: SIGNOFF PASS, 31 passed, 88.23 mW, setup +0.1168 ns; 141 cells added, 2 removed;
+- D: SIGNOFF PASS, 31 passed, 88.23 mW, setup +0.1167 ns; 19 spares in use, no cell added,
+  removed, resized or moved;
 - the grade, built again: none of the changes acts on it, and it gives release 1.5's figures
-  (SIGNOFF PASS, 30 passed, 97.73 mW, setup +0.0534 ns, hold +0.0559 ns); release 1.5's
-  committed views pass `make accept` against it (0.5 to 0.6 ps);
-- C and D, made again by ECO 2 and ECO 3 (107 cells added and 2 removed in C, 19 spares in
-  use and no cell added in D): their sign-off in the same run has not ended at this commit.
+  (SIGNOFF PASS, 30 passed, 97.73 mW against its goal of 98.0 mW, setup +0.0534 ns).
 
-**The design is not signed off yet.** At this commit the `make -j3 signoff
-SIGNOFF_THREADS=4 SIGNOFF_FLAGS=--record` run that judges release 1.6 has judged A and B,
-with every step passing, and the grade up to its strict antenna count, and goes on with C
-and D. A first run with five
-revisions at once ran out of memory (the sign-off of B and of the grade killed).
-`signoff/pending` keeps the row `eco_reserve` until the whole run has passed.
+Every revision passes its own checks in the same run: the views' acceptance, the four-state
+check, the scan shift, the floorplan and chain check and the strict antenna count on its GDS
+(no marker), and for A the ECO 1 reserve check. **The design is signed off** on release
+1.6: one `make -j3 signoff SIGNOFF_THREADS=4 SIGNOFF_FLAGS=--record` run over `build/`,
+which this release's make targets had built from an empty folder at the scripts of commit
+`4acdf7f`, gave SIGNOFF PASS at every level and passed those scripts (run record
+runs/release-1.6.rst). The head differs from commit `4acdf7f` in the build's inputs only by a comment of
+`flow/eco_reserve_gate.tcl` and by the documents under `doc/`, which the stages' and the
+ECO copies' stamps count, so a build at the head redoes those stages. It was not one run from a clean checkout: the layouts were built by
+`make gds`, `make g150` and `make eco3` first, and the release bars (`--release`) were not
+run.
 
 **Release 1.5** builds from commit `a20f94e` (run record runs/release-1.5.rst). It gave
 each SRAM input and each gate that an SRAM output drives a diode of its own, and A to D and
@@ -94,38 +99,36 @@ their groups on A's layout.
 
 ## Targets and results
 
-Until release 1.6's `make signoff` run has ended, the table gives release 1.5's figures; of
-release 1.6 it has only A's reserve (last row) and the figures above. The figures come from
-release 1.5's build (run record runs/release-1.5.rst), each revision signed off with
-`--record`, with release 1.4's figures in parentheses (runs/release-1.4.rst;
-signed off with the release bars). An empty cell means that the row does not apply to that revision.
-Earlier releases are in runs/release-1.3.rst to runs/release-1.0.rst. The grade's limits
+The figures come from release 1.6's `make signoff` run (run record runs/release-1.6.rst),
+each revision signed off with `--record`, with release 1.5's figures in parentheses
+(runs/release-1.5.rst). An empty cell means that the row does not apply to that revision.
+Earlier releases are in runs/release-1.4.rst to runs/release-1.0.rst. The grade's limits
 are those of `signoff/frd_150.limits.toml` (clock 6.666 ns, frame goal 12,500 cycles, power
 98.0 mW), and everything else is the base's.
 
-| target | limit | A (release 1.5) | B (release 1.5) | C (release 1.5) | D (release 1.5) | grade (150 MHz, release 1.5) |
+| target | limit | A (release 1.6) | B (release 1.6) | C (release 1.6) | D (release 1.6) | grade (150 MHz, release 1.6) |
 |---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS (`--record`; release bars not run on 1.5) | **SIGNOFF PASS**, 30 passed | **SIGNOFF PASS**, 31 passed | **SIGNOFF PASS**, 31 passed | **SIGNOFF PASS**, 31 passed | **SIGNOFF PASS**, 30 passed |
-| power, workload at typical | at most 90 mW | **86.78 mW** (86.47) | **87.63 mW** (87.33) | **87.77 mW** (87.46) | **87.77 mW** (87.47) | **97.73 mW** (97.58; goal at most 98.0 mW) |
+| sign-off verdict | SIGNOFF PASS (`make signoff`, `--record`; release bars not run on 1.6) | **SIGNOFF PASS**, 30 passed | **SIGNOFF PASS**, 31 passed | **SIGNOFF PASS**, 31 passed | **SIGNOFF PASS**, 31 passed | **SIGNOFF PASS**, 30 passed |
+| power, workload at typical | at most 90 mW | **87.24 mW** (86.78) | **88.08 mW** (87.63) | **88.23 mW** (87.77) | **88.23 mW** (87.77) | **97.73 mW** (97.73; goal at most 98.0 mW) |
 | sample to tone word | at most 11 cycles | 10 (10) | 10 (10) | 10 (10) | 10 (10) | 10 (66.7 ns) |
 | strobe to 512th result, ready held | at most 11,458 cycles | 9,487 (9,487) | 9,487 (9,487) | 9,487 (9,487) | 9,487 (9,487) | 9,487 (goal at most 12,500) |
-| setup, slow, routed and extracted, 5% OCV | 0 ns; aim at least 1.0's (A +0.057, B +0.024, C +0.025), D at least C's | +0.0278 ns (+0.0722), below the aim | +0.0355 ns (+0.1013) | +0.0370 ns (+0.0896) | +0.0367 ns (+0.0896), 0.3 ps under C's | +0.0534 ns at 6.666 ns (+0.0040; aim +0.02) |
-| hold, all corners and modes | 0 ns; aim at least 1.0's (A +0.029, B +0.028, C +0.029), D at least C's | +0.0521 ns (+0.0455) | +0.0522 ns (+0.0455) | +0.0536 ns (+0.0455) | +0.0522 ns (+0.0455), 1.5 ps under C's | +0.0559 ns (+0.0519; aim +0.03) |
-| clock-pin slew at typical | at most 150 ps; aim 140 | 85.1 ps (93.4) | 85.6 ps (93.4) | 88.1 ps (93.5) | 88.1 ps (93.5) | 81.2 ps (81.8) |
+| setup, slow, routed and extracted, 5% OCV | 0 ns; aim at least 1.0's (A +0.057, B +0.024, C +0.025), D at least C's | +0.1493 ns (+0.0278) | +0.1269 ns (+0.0355) | +0.1168 ns (+0.0370) | +0.1167 ns (+0.0367), 0.1 ps under C's | +0.0534 ns at 6.666 ns (+0.0534; aim +0.02) |
+| hold, all corners and modes | 0 ns; aim at least 1.0's (A +0.029, B +0.028, C +0.029), D at least C's | +0.0467 ns (+0.0521) | +0.0468 ns (+0.0522) | +0.0468 ns (+0.0536) | +0.0468 ns (+0.0522), 0.005 ps under C's | +0.0559 ns (+0.0559; aim +0.03) |
+| clock-pin slew at typical | at most 150 ps; aim 140 | 84.0 ps (85.1) | 84.2 ps (85.6) | 85.3 ps (88.1) | 85.3 ps (88.1) | 81.2 ps (81.2) |
 | slew, capacitance, fanout | Liberty and SDC | pass | pass | pass | pass | pass |
 | DRC, LVS, antennas (sign-off) | clean | clean | clean | clean | clean | clean |
-| antennas on the GDS with the macros' own metal (`tools/antenna_strict.sh`) | no ratio over 220 (200 to 220 listed) | 0 markers (one at 233 on release 1.4's scripts) | 0 markers (one at 233 on release 1.4's scripts) | 0 markers (one at 233 on release 1.4's scripts) | 0 markers (one at 233 on release 1.4's scripts) | 0 markers (one at 257 on release 1.4's scripts) |
-| diodes at the macros (floorplan check, item `macro_diodes`) | every SRAM input and every gate an SRAM output drives, within 60 um | 909 diodes, 2,555 inputs on a tie cell, farthest 57.5 um | 909 diodes, 2,555 inputs on a tie cell, farthest 57.5 um | 909 diodes, 2,555 inputs on a tie cell, farthest 57.5 um | 909 diodes, 2,555 inputs on a tie cell, farthest 57.5 um | 906 diodes, 2,558 inputs on a tie cell, farthest 49.6 um |
-| static IR drop | 3% per rail (block budget 1.5%) | 0.10% (0.11%) | 0.10% (0.11%) | 0.10% (0.11%) | 0.10% (0.11%) | 0.11% (0.11%) |
-| cells added, removed, resized, moved (ECO) | at most 200 added and 300 moved; D none |  | 184, 10, 2, 0; 827 nets rerouted (182, 10, 0, 0) | 140, 2, 0, 0; 336 nets rerouted (134, 2, 0, 0) | 0, 0, 0, 0; 67 nets rerouted (0, 0, 0, 0; 71 nets) |  |
+| antennas on the GDS with the macros' own metal (`tools/antenna_strict.sh`) | no ratio over 220 (200 to 220 listed) | 0 markers (0) | 0 markers (0) | 0 markers (0) | 0 markers (0) | 0 markers (0) |
+| diodes at the macros (floorplan check, item `macro_diodes`) | every SRAM input and every gate an SRAM output drives, within 60 um | 910 diodes, 2,554 inputs on a tie cell, farthest 58.1 um | 910 diodes, 2,554 inputs on a tie cell, farthest 58.1 um | 910 diodes, 2,554 inputs on a tie cell, farthest 58.1 um | 910 diodes, 2,554 inputs on a tie cell, farthest 58.1 um | 906 diodes, 2,558 inputs on a tie cell, farthest 49.6 um |
+| static IR drop | 3% per rail (block budget 1.5%) | 0.10% (0.10%) | 0.10% (0.10%) | 0.10% (0.10%) | 0.10% (0.10%) | 0.11% (0.11%) |
+| cells added, removed, resized, moved (ECO) | at most 200 added and 300 moved; D none |  | 178, 10, 0, 0; 648 nets rerouted (184, 10, 2, 0; 827) | 141, 2, 0, 0; 354 nets rerouted (140, 2, 0, 0; 336) | 0, 0, 0, 0; 73 nets rerouted (0, 0, 0, 0; 67) |  |
 | clock tree, macros, pins, outline | frozen |  | kept | kept | kept | A's pins; LEF equals A's but for its first line |
 | outline box, notch | fixed | 2,608.32 x 1,632.96 um, notch 912.96 x 653.94 um | same | same | same | same |
 | logic cells | specification's estimate about 33,000; plan corrected to the synthesized figure | 52,858 (52,858) | 53,015 (53,015) | 53,032 (53,032) | 52,893 in its synthesis (52,893) | 53,649 (53,649) |
 | spare cells (not in the logic count), in use | plan: 32 groups of 13 spares and 5 ties | 416 and 160 ties, 0 in use | 416 and 160 ties, 0 in use | 416 and 160 ties, 0 in use | 19 in use (core registers 13, APB read 2, each lane's restart window 2) | 416 and 160 ties, 0 in use |
 | bench, coverage, mutants | `signoff` bars | pass | pass | pass | pass | pass |
-| views accepted (`make accept`) | 20 ps | 0.5 ps (0.6) | 0.5 ps (0.6) | 0.6 ps (0.6) | 0.5 ps (0.6) | 0.6 ps (0.5) |
+| views accepted (`make accept`) | 20 ps | 0.5 ps (0.5) | 0.5 ps (0.5) | 0.6 ps (0.6) | 0.6 ps (0.5) | 0.6 ps (0.6) |
 | own checks: four-state, scan shift, floorplan and chains | pass | pass, 4,609 flops (4,609) | pass, 4,645 flops (4,645) | pass, 4,667 flops (4,667) | pass, 4,667 flops (4,667) | pass, 4,609 flops (4,609) |
-| own check: ECO 1 reserve at the E5 low bits (plan, ECO provisions) | 1.0 ns | **FAIL**, 0.837 ns (0.939); release 1.6: pass, 1.049 ns |  |  |  | no reserve kept (plan) |
+| own check: ECO 1 reserve at the E5 low bits (plan, ECO provisions) | 1.0 ns | **pass**, 1.049 ns (0.837, a fail) |  |  |  | no reserve kept (plan) |
 
 The cell row: the specification estimates about 33,000 cells, and `HARMONICS` is already at
 its lowest value. The eight multipliers of each lane take 12,802 cells, and the lanes'
@@ -136,15 +139,15 @@ they serve later metal-only changes (plan, Spare cells).
 
 ## Status
 
-Release 1.6 (runs/release-1.6.rst): A, B, C, D and the grade are built from the scripts of
-commit `4acdf7f`, A's ECO 1 reserve check passes at 1.049 ns and a sign-off run of A alone
-gives SIGNOFF PASS; the `make signoff` run that judges all five has not ended at this
-commit, so the design is not signed off. The committed views of A to D are release 1.6's,
-those of the grade release 1.5's. Release 1.5 for A to D and the grade
-(runs/release-1.5.rst), buildable from commit `a20f94e`; release 1.4 from commit `f09eebf`
-(runs/release-1.4.rst); release 1.3 from commit `5045d07` (runs/release-1.3.rst), release
-1.2 from commit `91b9139` (runs/release-1.2.rst), release 1.1 from commit `3c064c7`
-(runs/release-1.1.rst) and release 1.0 from commit `23377bc` (runs/release-1.0.rst).
+Release 1.6 (runs/release-1.6.rst): A to D and the 150 MHz grade give SIGNOFF PASS with
+`--record` in one `make signoff` run, and every own check passes in it, A's ECO 1 reserve
+check included, so the design is signed off (see above for what that run was). The
+committed views of A to D are release 1.6's; the grade's are release 1.5's, which its new
+layout accepts. Release 1.5 for A to D and the grade (runs/release-1.5.rst), buildable from
+commit `a20f94e`; release 1.4 from commit `f09eebf` (runs/release-1.4.rst); release 1.3
+from commit `5045d07` (runs/release-1.3.rst), release 1.2 from commit `91b9139`
+(runs/release-1.2.rst), release 1.1 from commit `3c064c7` (runs/release-1.1.rst) and
+release 1.0 from commit `23377bc` (runs/release-1.0.rst).
 
 Closed:
 - specification, plan (sizes corrected to the synthesized netlist) and the review tables
@@ -167,9 +170,9 @@ Closed:
 - spare cells in the base: 32 groups by region, placed by query after global placement,
   clocked and scanned from the start, counted and their ties checked by the floorplan and
   scan check (which fails on `tests/cases/damage_spares.tcl`'s damaged copy);
-- ECO 1, ECO 2 and ECO 3 made again by their scripts on release 1.5's A, B and C (B 184
-  cells added, 10 removed and 2 resized, C 140 added and 2 removed, each with its repair),
-  with D's 19 spares and no cell added, removed, resized or moved; the ECO repair buffers a weak gate on
+- ECO 1, ECO 2 and ECO 3 made again by their scripts on release 1.6's A, B and C (B 178
+  cells added and 10 removed, C 141 added and 2 removed, each with its repair, no cell of
+  the previous revision resized or moved), with D's 19 spares and no cell added, removed, resized or moved; the ECO repair buffers a weak gate on
   a long wire of a path short of its margin, and ECO 3 finds the CTRL read term behind an
   inverted lane enable;
 - hand-off views of A to D, each accepted by `make accept`, and the integration notes;
@@ -177,30 +180,34 @@ Closed:
   checks passed but A's ECO 1 reserve check (below); release 1.3 of A to D: the same, the
   reserve check not yet written;
 - release 1.5 of A to D and the grade: SIGNOFF PASS with `--record`, and the own checks
-  passed but A's ECO 1 reserve check (below). CI gave 35 passed, 0 failed, on commit
-  `d165cd1`;
+  passed but A's ECO 1 reserve check; CI gave 35 passed, 0 failed, on commit `d165cd1`;
+- ECO 1's reserve at the E5 low bits (plan, ECO provisions): A of release 1.6 keeps 1.049
+  ns, and A's check (`tools/check_eco_reserve.py`, 1.0 ns on the final stage's table) passes
+  in the `make signoff` run in which every level gives SIGNOFF PASS. The E5 product registers
+  are clocked late, and the placement, tree stage and first repair round stop under 1.0 ns
+  (`flow/eco_reserve_gate.tcl`, seen to fail in CI on a short table and on one without the
+  row). Release 1.5's A kept 0.837 ns, 1.4's 0.939 ns and 1.3's 0.886 ns. CI gave 38
+  passed, 0 failed, on commit `4acdf7f`;
+- A's setup aim: A of release 1.6 keeps +0.1493 ns against the aim of release 1.0's +0.057
+  ns (release 1.5: +0.0278 ns);
 - the antenna faults at the SRAM pins that a clean build of release 1.4's scripts showed in
   the GDS: each SRAM input and each gate that an SRAM output drives has its own diode
   (floorplan check item `macro_diodes`, seen to fail on `tests/cases/damage_diodes.tcl`), and
   the strict count on the GDS (`tools/antenna_strict.sh`, seen to fail in CI on layouts with a
-  ratio of 5,000 and of 230) finds no marker on A to D and on the grade of release 1.5;
+  ratio of 5,000 and of 230) finds no marker on A to D and on the grade of releases 1.5 and 1.6;
 - review row L3, the bypass registers' power: their clock gate takes A to D to 86.47 to
   87.47 mW (88.45 to 89.45 in release 1.3) and the grade to 97.58 mW against its goal of
   98.0.
 
 Open:
-- The 150 MHz grade: release 1.5 gives SIGNOFF PASS with `--record` at setup +0.0534 ns,
-  above its aim of +0.02 ns; the release bars were not run on it. Its other open items were
+- The 150 MHz grade: releases 1.5 and 1.6 give SIGNOFF PASS with `--record` at setup
+  +0.0534 ns, above its aim of +0.02 ns; the release bars were not run on them. Its other open items were
   not measured again and stand as release 1.2's build gave them: its clock trees (grade-150-closure run record), the
   `test_mode` fanout in the flow's own mode, and no `--early` run in CI.
 - Release 1.4's clock tree is about 0.3 ns later than release 1.3's (mean `clk` arrival at
   slow 2.367 ns in A against 2.080 ns; integration notes, Clocks), since the tree step
   balances the gated lane and bypass trees with delay buffers.
-- ECO 1's reserve at the E5 low bits: the plan keeps 1.0 ns, and A's sign-off target
-  checks it on the final stage's timing table (`tools/check_eco_reserve.py`). Release 1.6's
-  A keeps 1.049 ns, so the check passes; the row `eco_reserve` stays in `signoff/pending`
-  until one `make signoff` run gives SIGNOFF PASS at every level with it. Release 1.5's A
-  kept 0.837 ns, 1.4's 0.939 ns and 1.3's 0.886 ns.
+- The release bars (`--release`) were not run on release 1.6, nor on 1.5.
 - ECO 1's guard and sticky flops join the nearest leaf with a free sink (plan, ECO
   provisions), and in B of release 1.6 11 of the 32 beside the products joined ordinary
   leaves rather than the late clocks of the product registers, so their paths do not get
@@ -208,12 +215,10 @@ Open:
 - The flow's tables of the second repair round's and the first fix pass's results are
   reported and not held to the reserve; in A of release 1.6 the second round's result read
   0.647 ns while a rerouted net left E5 at -1.22 ns, and the fix pass mended it (1.023 ns).
-- A of release 1.5 keeps +0.0278 ns of setup, below the aim of release 1.0's +0.057 ns;
-  release 1.6's A gave +0.1493 ns in its sign-off run alone.
-- D of release 1.5 keeps less than C, against the aim that D keeps at least C's margins:
-  setup +0.0367 ns against C's +0.0370 ns and hold +0.0522 ns against C's +0.0536 ns. Its
-  worst hold path (`u_lane0.wb_offset_q[17]` to `B_DIN[17]` of `u_lane0.model0_memory`, fast
-  corner) is B's, at B's figure, after ECO 3 rerouted 67 nets.
+- D of release 1.6 keeps less than C, against the aim that D keeps at least C's margins:
+  setup +0.116662 ns against C's +0.116781 ns (0.1 ps) and hold +0.046817 ns against C's
+  +0.046822 ns (0.005 ps); ECO 3 rerouted 73 nets. In release 1.5 D was 0.3 ps and 1.5 ps
+  under C.
 - In the flow's own mode, where `scan_en` and `test_mode` are free and timed at the core
   period, A's final stage reads -1.07 ns on the scan-enable tree in release 1.5, and -1.094
   ns from `test_mode` to `scan_out[4]` and -0.826 ns to a bypass gate's enable in release
@@ -221,7 +226,7 @@ Open:
   functional mode and passes the shift mode at 40 ns, and the ECO stages repair with it held
   at 0. A clean build of commit `3b21764` read -0.600 ns on two endpoints in that mode; that
   build was not repeated, so those endpoints are not known.
-- The clock-tree figures below were measured on release 1.4 and not again on 1.5.
+- The clock-tree figures below were measured on release 1.4 and not again on 1.5 or 1.6.
 - Review finding 2 of 1.0 stays partly open: 44 registers of A of release 1.4 hang on nets
   of the tree that also drive tree buffers (36 in 1.3 and 1.2, 54 in 1.1), from
   `tools/clock_trees.tcl` on A's final layout of release 1.4's third build.
@@ -281,8 +286,10 @@ with read_slang, Verilator, Icarus Verilog and KLayout, and the IHP SG13G2 kit i
   `signoff run` on its configuration, the four-state check and the scan-shift simulation on
   its final netlist, the floorplan and chain check on its final database and the strict
   antenna count on its GDS (up to 15 minutes each); for A also the ECO 1 reserve check on its
-  final stage's timing table. The recorded layouts of release 1.5 were signed off from
-  `build/` with each step run by hand as the target runs them. `make -j3
+  final stage's timing table. The recorded layouts of release 1.6 were judged by one `make -j3 signoff
+  SIGNOFF_THREADS=4 SIGNOFF_FLAGS=--record` run over `build/`, after `make gds`, `make g150`
+  and `make eco3` had built them there; with `-j5` on 48 GB the kernel killed two sign-off
+  runs for want of memory. `make -j3
   signoff SIGNOFF_THREADS=4` judges A while the ECOs are built, at most 14 threads at once,
   and took 216.9 minutes from a clean checkout for release 1.3 with four revisions and the
   grade, beside another build (122.0 for 1.2 with four, 143.7 for 1.1 with three). `RELEASE=1`
